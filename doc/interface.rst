@@ -1,0 +1,388 @@
+Interface
+=========
+
+frondelite-ct is the ordering and completion tracker of one adapter port. It
+takes remote operations from the transmit scheduler on the west edge, gives
+each a 12-bit tag, sends it east to the packet builder as a tagged descriptor,
+takes acknowledgments from the receive pipeline in any order, and returns
+completions to the west. This page is the contract seen at the ports and the
+register ring. Everything a testbench needs is here, and nothing inside the
+block is visible except through these ports.
+
+Ports
+-----
+
+Every port is sampled or driven on the rising edge of its clock. A valid/ready
+transfer happens at an edge where both valid and ready are high, and at no
+other edge. A word offered while ready is low has not transferred and must be
+held by the sender.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 850 MHz (1.176 ns)
+   * - ``rst_n``
+     - in
+     - 1
+     - clk
+     - core reset, active low, held for at least 4 ``clk`` cycles
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - register-ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ring_clk
+     - ring reset, active low, held for at least 4 ``ring_clk`` cycles
+   * - ``issue_valid``, ``issue_data``
+     - in
+     - 1, 72
+     - clk
+     - operation from the transmit scheduler
+   * - ``issue_ready``
+     - out
+     - 1
+     - clk
+     - the block takes an operation at this edge
+   * - ``desc_valid``, ``desc_data``
+     - out
+     - 1, 84
+     - clk
+     - tagged descriptor to the packet builder
+   * - ``desc_ready``
+     - in
+     - 1
+     - clk
+     - the packet builder takes the descriptor
+   * - ``ack_valid``, ``ack_data``
+     - in
+     - 1, 16
+     - clk
+     - acknowledgment from the receive pipeline
+   * - ``ack_ready``
+     - out
+     - 1
+     - clk
+     - the block takes an acknowledgment at this edge
+   * - ``cpl_valid``, ``cpl_data``
+     - out
+     - 1, 64
+     - clk
+     - completion to the host completion engine
+   * - ``cpl_ready``
+     - in
+     - 1
+     - clk
+     - the completion engine takes the completion
+   * - ``credit_in``
+     - in
+     - 48
+     - clk
+     - credit return from the receive pipeline
+   * - ``credit_out``
+     - out
+     - 48
+     - clk
+     - the same credits towards the transmit scheduler
+   * - ``ring_in``
+     - in
+     - 8
+     - ring_clk
+     - register ring, from the previous node
+   * - ``ring_out``
+     - out
+     - 8
+     - ring_clk
+     - register ring, to the next node
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1 each
+     -
+     - test controls, low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     -
+     - scan chains, used in shift mode only
+
+``issue_ready`` and ``ack_ready`` are driven from flops. ``desc_valid``,
+``desc_data``, ``cpl_valid``, ``cpl_data`` and ``credit_out`` are driven from
+flops at the pins. ``desc_ready`` and ``cpl_ready`` are used in the cycle in
+which they arrive.
+
+Word formats
+------------
+
+Issue word (``issue_data``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - use in the block
+   * - 1:0
+     - operation (0 put, 1 get, 2 atomic, 3 reserved)
+     - returned in the completion
+   * - 8:2
+     - destination
+     - queue selection
+   * - 10:9
+     - class
+     - queue selection, strict or relaxed by ``CLASS_MODE``
+   * - 11
+     - fence
+     - the descriptor waits until every earlier operation of its queue has retired
+   * - 43:12
+     - cookie
+     - returned in the completion
+   * - 71:44
+     - payload
+     - passed to the packet builder unchanged
+
+The queue of an operation is ``{destination, class}``, one of 512.
+
+Descriptor word (``desc_data``) is ``{tag[11:0], issue_word[71:0]}``, so the
+tag is in bits 83:72 and the issue word is passed unchanged in bits 71:0.
+
+A tag is ``{bank[3:0], slot[7:0]}``. The bank is below the bank count
+(``BANKS``, 8 in this design) and the slot is 0 to 255.
+
+Acknowledgment word (``ack_data``) is ``{status[3:0], tag[11:0]}``.
+
+Completion word (``cpl_data``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - cookie
+   * - 43:32
+     - tag
+   * - 47:44
+     - status, from the acknowledgment
+   * - 49:48
+     - operation
+   * - 56:50
+     - destination
+   * - 58:57
+     - class
+   * - 63:59
+     - zero
+
+Normal operation
+----------------
+
+Every operation taken at ``issue`` gets a tag that no other outstanding
+operation holds. Its descriptor carries that tag. The operation is outstanding
+from its issue until its tag is freed.
+
+Each queue keeps its operations in issue order. An operation retires when it
+and every earlier operation of its queue have been acknowledged, and its tag
+is freed at retirement. A retired operation's tag can be given to a later
+operation.
+
+Every operation gets exactly one completion, with the status of its
+acknowledgment.
+
+* Strict class (``CLASS_MODE`` bit set): the completion is sent at
+  retirement, so the completions of one queue leave in issue order.
+* Relaxed class (bit clear): the completion is sent when the acknowledgment
+  arrives, in any order.
+
+The mode is sampled when the operation is taken at ``issue`` and kept with the
+operation, so a change of ``CLASS_MODE`` affects later operations only.
+
+Descriptors leave in issue order, except fenced operations. A fenced
+operation gets its tag at issue, but its descriptor is held until every
+earlier operation of its queue has retired. While it is held, no later
+operation to the same queue is taken (``issue_ready`` stays low once such an
+operation is next in line), and a fenced operation to a queue that already
+holds one waits likewise. At most four fenced operations are held at once; a
+fifth waits at ``issue``. A released fenced descriptor leaves ahead of the
+operations taken after it, and ahead of any new issue in the same cycle.
+
+Rates and latencies
+-------------------
+
+The block takes one issue and one acknowledgment in every cycle, sustained,
+for traffic spread over all queues, for one class spread over all
+destinations and for one queue alone, with acknowledgments in order or in
+random order, while ``desc_ready`` and ``cpl_ready`` are high.
+
+Latencies count edges between transfers, with the ready inputs high and no
+other traffic in the way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - design
+     - bound
+   * - issue transfer at edge T to descriptor transfer, operation without a fence
+     - T + 4
+     - T + 6
+   * - acknowledgment transfer at edge T of the oldest operation of its queue, to its completion transfer
+     - T + 8
+     - T + 9
+   * - ``credit_in`` sampled at edge T to the same value sampled on ``credit_out``
+     - T + 3
+     - exactly T + 3
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two operations to one queue
+     - appended in issue order; with a strict class their completions leave in that order
+   * - operations to different queues
+     - descriptors in issue order; completions in any order
+   * - acknowledgments of one queue out of order
+     - the tags retire in issue order once the oldest is acknowledged; relaxed completions leave at acknowledgment
+   * - issue and acknowledgment in one cycle, any tags
+     - independent
+   * - acknowledgment for a free tag, a tag not yet given out, a tag already acknowledged, a held fenced operation, or a bank at or above ``BANKS``
+     - dropped, counted in ``ACK_DROPS``, no completion
+   * - two acknowledgments for one tag, in the same or in different cycles
+     - the first counts, the repeat is dropped and counted
+   * - a repeat acknowledgment that arrives after its tag was retired and given to a new operation
+     - cannot be told from the new operation's acknowledgment, and completes it
+   * - which tag an operation gets
+     - free; any tag that is not outstanding
+   * - a fenced operation to an empty queue
+     - released at once; its descriptor leaves about two cycles later than an unfenced one
+   * - ``desc_ready`` or ``cpl_ready`` low
+     - the word is held; the block stops taking issues or acknowledgments when its buffers fill, and loses or repeats no word
+
+Resets
+------
+
+Each reset acts on its own clock domain. While ``rst_n`` is low, and until the
+core has left reset, ``issue_ready``, ``ack_ready``, ``desc_valid`` and
+``cpl_valid`` are low.
+
+A core reset alone empties every queue, frees every tag and drops every
+outstanding operation without a completion. The ring node keeps running and
+its registers keep their values. ``credit_out`` keeps passing ``credit_in``
+with its three-cycle delay through both resets.
+
+After a core reset the block holds issue: ``issue_ready`` stays low until a
+write of 1 to ``CTRL.RESUME`` reaches the core, so that acknowledgments of
+operations dropped by the reset can drain first. Acknowledgments are taken
+during the hold, and every one of them is dropped (its tag is free or only
+reserved) and counted. ``STATUS.HOLD`` shows the hold. The hold also follows
+power-up, because both resets are applied then.
+
+A ring reset alone returns the ring registers to their defaults and sends
+the idle byte on ``ring_out``. The core keeps running with its configuration,
+then takes the default configuration (every class strict) within 16
+``ring_clk`` cycles after ``ring_rst_n`` rises.
+
+Register ring
+-------------
+
+The ring carries frames of six bytes, one byte a ``ring_clk`` cycle, with the
+idle byte 0x00 between frames. A byte with bit 7 set, outside a frame, starts
+one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - contents
+   * - 0
+     - header: bit 7 = 1, bit 6 = write, bits 5:0 = node number
+   * - 1
+     - register address (byte address, a multiple of 4)
+   * - 2 to 5
+     - data, most significant byte first
+
+The node passes every byte from ``ring_in`` to ``ring_out`` one ``ring_clk``
+cycle later. A frame whose node number is this node's (0 in this design)
+acts on the node: a write stores the data and passes the frame unchanged; a
+read passes the header and address and replaces the four data bytes with the
+register's value. Other frames pass unchanged. A write to a read-only or
+unused address changes nothing, and a read of an unused address gives zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset value
+     - contents
+   * - 0x00
+     - ``ID``
+     - read
+     - 0x4354_0001
+     - block identifier
+   * - 0x04
+     - ``CTRL``
+     - write
+     - 0
+     - bit 0 ``RESUME``: writing 1 ends the issue hold after a core reset; reads as 0
+   * - 0x08
+     - ``CLASS_MODE``
+     - read, write
+     - 0x0000_000F
+     - bit c set: class c is strict; clear: relaxed
+   * - 0x0C
+     - ``STATUS``
+     - read
+     - 0
+     - bit 0 ``HOLD``: issue is held after a core reset
+   * - 0x10
+     - ``ACK_DROPS``
+     - read
+     - 0
+     - acknowledgments dropped since the core reset, saturating at 0xFFFF_FFFF
+   * - 0x14
+     - ``ISSUE_COUNT``
+     - read
+     - 0
+     - operations taken since the core reset, wrapping
+   * - 0x18
+     - ``CPL_COUNT``
+     - read
+     - 0
+     - completions sent since the core reset, wrapping
+   * - 0x1C
+     - ``SCRATCH``
+     - read, write
+     - 0
+     - free for software
+
+A write to ``CTRL`` or ``CLASS_MODE`` reaches the core within 16 ``ring_clk``
+cycles of the frame's last byte. The read-only registers are copies taken
+from the core at least every 16 ``ring_clk`` cycles, so a read shows the core
+as it was at most that long ago. A core reset returns the core's counters to
+zero; the ring node's copies follow with the next copy.
+
+Test mode
+---------
+
+``scan_en`` and ``scan_mode`` are low in functional operation. With
+``scan_mode`` high the reset synchronizers are bypassed and each domain's
+reset comes from its pin. With ``scan_en`` high the flops form 16 chains from
+``scan_in[i]`` to ``scan_out[i]``: chains 0 to 14 hold ``clk`` flops and chain
+15 the ``ring_clk`` flops. The scan flops have only an inverted output, so a
+chain inverts at each flop; the chain lengths and inversions are in the
+layout's scan report. In the RTL ``scan_out`` is zero.

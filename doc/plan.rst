@@ -1,0 +1,504 @@
+Plan
+====
+
+frondelite-ct tracks the remote operations of one port of a two-port 400 Gb/s
+HPC network adapter. The transmit scheduler issues puts, gets and atomics at up
+to one a cycle. Each operation gets a 12-bit tag, joins one of 512 queues (128
+destinations by four ordering classes) in issue order and leaves as a tagged
+descriptor for the packet builder. Acknowledgments come back from the receive
+pipeline in any order. Each queue's oldest-pending pointer walks forward over
+acknowledged tags, frees them, releases fences and, for strict classes, sends
+completions in issue order. The block is one flat level in ASAP7 at 850 MHz,
+with about 50,000 standard cells and 22 SRAM macros.
+
+What the ports and registers show is specified in the interface document
+(``doc/interface.rst``). This document gives the structure behind it, the
+sizes and margins, the floorplan and the clocking.
+
+Names and sizes
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - top module
+     - ``frondelite_ct``
+   * - core clock
+     - ``clk``, 1.176 ns
+   * - ring clock
+     - ``ring_clk``, 10 ns, asynchronous to ``clk``
+   * - modes
+     - ``func``, and ``shift`` with both clocks at 10 ns
+   * - banks
+     - ``BANKS`` = 8 (accepted 6 to 9), 256 tags each
+   * - tag
+     - ``{bank[3:0], slot[7:0]}``
+   * - queue
+     - ``{destination[6:0], class[1:0]}``, 512 queues
+   * - walker of a queue
+     - destination bit 0
+
+The bank count sets the size. Each bank holds two SRAMs and 512 vector flops,
+so the count was chosen from the first synthesis as the one that comes
+nearest 50,000 cells (see Sizing below).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - place
+     - contents
+   * - issue
+     - ``ct_issue``
+     - west
+     - input register, skid buffer, fence check and four fence slots, reserved-tag queues, bank choice, descriptor launch, issue hold
+   * - descriptor port
+     - ``ct_desc_port``
+     - east
+     - descriptor buffer and output register
+   * - ack
+     - ``ct_ack``
+     - east
+     - input register, skid buffer, range check, ack credits per bank
+   * - bank
+     - ``ct_bank`` (x ``BANKS``)
+     - north row
+     - record SRAM 256x64, link SRAM 256x32, free and done vectors, find-and-clear, port arbiters, ack checks, held list, retire queues
+   * - walk
+     - ``ct_walk``
+     - mid-length
+     - append pipeline, tail table, two walkers with their head tables, pending vector, completion order buffers
+   * - completion
+     - ``ct_cpl``
+     - west
+     - merge, FIFO in two 32x46 macros, bypass, output register
+   * - ring
+     - ``ct_ring``
+     - south, mid-length
+     - ring node, registers, request and acknowledge crossings into ``clk``
+   * - credit
+     - ``ct_credit``
+     - south side
+     - three 48-bit registers, east, middle and west
+   * - station
+     - ``ct_station``
+     - mid-length, west
+     - pipeline registers of the long buses
+
+Wrappers: ``ct_sram_256x64`` (``fakeram_256x64``), ``ct_sram_256x32``
+(``fakeram7_256x32``), ``ct_regfile_128x64`` (``fakeregfile_128x64``),
+``ct_regfile_32x46`` (``fakeregfile_32x46``), ``ct_clock_gate``
+(``ICGx1_ASAP7_75t_R``), ``ct_sync`` (two-flop synchronizer) and
+``ct_reset_sync``. No other module instantiates a macro, a clock gate or a
+synchronizer.
+
+Word formats inside the block
+-----------------------------
+
+Record word (record SRAM, one per tag).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - cookie
+   * - 33:32
+     - operation
+   * - 40:34
+     - destination
+   * - 42:41
+     - class
+   * - 43
+     - fence
+   * - 44
+     - strict
+   * - 48:45
+     - status (zero at allocation, written back for a strict acknowledgment with a non-zero status)
+   * - 63:49
+     - zero
+
+Link word (link SRAM, one per tag). It describes its own tag and, once a
+successor is appended, points to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 11:0
+     - next tag
+   * - 12
+     - link valid
+   * - 13
+     - fence of this tag
+   * - 14
+     - strict flag of this tag
+   * - 31:15
+     - zero
+
+Tail half (tail table) and head half (head table), each 32 bits, two queues to
+a 64-bit word, written with the table's bit mask. The word address is
+``{destination[6:1], class[1]}`` and ``class[0]`` picks the half. The tail
+table is two macros, picked by destination bit 0; each walker's head table
+holds the queues of its own destination parity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - half
+     - bits 11:0
+     - bits 23:12
+     - bit 24
+     - bit 25
+     - bits 31:26
+   * - tail
+     - tail tag
+     - issue count
+     - tail fence
+     - tail strict
+     - zero
+   * - head
+     - head tag
+     - retire count
+     - parked
+     - zero
+     - zero
+
+A queue holds issue count minus retire count operations, modulo 4096. The
+pending bit of a queue is set while it holds any operation. A parked head is
+the oldest operation of its queue, not yet acknowledged; its link is not kept
+in the head half, because the acknowledgment's report brings it.
+
+Operation
+---------
+
+Issue
+~~~~~
+
+The input register takes a word only at an edge where ``issue_valid`` and
+``issue_ready`` are both high. Behind it a two-entry skid buffer catches the
+word taken in the cycle in which the unit stops, so ``issue_ready`` can be a
+flop: it is high only when the input register and the buffer can hold every
+word that may arrive.
+
+In the bank-choice stage the unit takes the oldest waiting word when all of
+these hold: the word's queue has no held fence, a fence slot is free if the
+word is fenced, the next bank in round-robin order has a reserved tag, the
+walk unit has room for the append, the descriptor port has room, no released
+fence descriptor is waiting, and the block is not in the issue hold. The
+stage then launches, in one registered cycle, the descriptor (or, for a fenced
+word, fills a fence slot), the allocation (tag and record word) to the bank,
+and the append request (queue, tag, fence, strict) to the walk unit. The
+strict flag is the ``CLASS_MODE`` bit of the word's class at that cycle.
+
+Each bank reserves its lowest free tag by one-cycle find-and-clear and sends
+it to the issue unit, which keeps up to two reserved tags a bank. The bank
+counts its offered tags and offers another only while fewer than two are
+offered and not yet written, so no bank is chosen faster than its reservation
+returns, and its record write buffer cannot overflow.
+
+A fenced word takes its tag and is appended like any other, but its
+descriptor waits in one of four fence slots. When the walk unit reports that
+the fenced tag has become the head of its queue, the slot's descriptor is
+launched ahead of any new issue, and an unhold for the tag goes to its bank.
+While a fenced tag is held, its bank drops any acknowledgment for it; only a
+repeat of an older acknowledgment can name it, because its descriptor has not
+left.
+
+Acknowledgment
+~~~~~~~~~~~~~~
+
+The ack unit drops an acknowledgment whose bank is ``BANKS`` or more. It sends
+the others on the ack bus only while the bank has a credit (four a bank);
+``ack_ready`` falls when the skid buffer fills behind a bank without credit.
+
+The bank reads the record and the link word of the slot, and in the
+following stage checks the slot: free, reserved (offered, allocation not yet
+arrived), already done, or held. Any of these drops the acknowledgment and
+counts it. Because a bank checks and sets the done bit in one stage and
+handles its acknowledgments one at a time, a repeat is always seen as done
+(hazard 11 cannot arise, as the check and the set are one edge). Otherwise it
+sets the done bit and sends a report to the walk unit: queue, tag, strict
+flag, status, link word, cookie and operation. For a strict tag with a
+non-zero status it also writes the record back with that status, so a later
+retirement by the chase reads the right status.
+
+The report's link read takes the newest word for its slot from the bank's
+link write buffer, like a chase read.
+
+Walk
+~~~~
+
+The append pipeline takes one append a cycle. It reads the queue's tail half
+and pending bit; the tail half and pending state of the newest append to the
+same queue still in flight are forwarded into that read (hazard 8), and a
+pending bit cleared in the same cycle by a walker is read as cleared
+(hazard 2). If the queue is empty the new tag becomes its head and the walker
+is told, which releases the tag's fence if it has one. Otherwise the pipeline
+writes the old tail's link word. In both cases it writes the new tag's initial
+word, the new tail half and the pending bit. The pipeline waits where a bank
+lacks room for its link writes (four a bank, counted in the walk unit).
+
+Each walker handles the reports and the chase of its queues. It takes one
+report a cycle and reads the queue's head half (a small bypass of the head
+writes still in flight stands in front of the table). A report retires its
+tag only if, after the chase results of that cycle are applied, the tag is
+the parked head of its queue; otherwise the tag lies further down the list and
+the chase will find its done bit, so the report is dropped. A relaxed report
+gives its completion on arrival in any case.
+
+A head hit sends the completion of a strict tag at once from the report, and
+starts a chase step at the link word's next tag. A chase step on a tag reads
+its link word (one cycle) and its done bit (one cycle later). The next step's
+address is driven straight from the link word, so a single queue retires one
+tag a cycle. A step beyond a tag whose done bit is not known yet is
+speculative; it is taken only when no report or held step waits, so a park
+costs no slot that a report needs. A tag found not done parks the queue
+there: the head half is written, and if the tag is fenced the fence is
+released, exactly once, since a tag becomes the head only once (hazard 7). A
+tag found done is retired: the walker frees it in its bank, and for a strict
+tag the bank first reads its record for the completion word (hazard 6). A
+report that arrives in the cycle in which the chase finds its tag not done
+counts as that done bit (hazard 5).
+
+Completions leave each walker in retirement order through a 16-entry order
+buffer; an entry that waits for a bank's record read holds back the later
+ones.
+
+A tag whose link word is not valid is the tail. It is retired and the queue
+emptied only when no append to the same queue is between its tail read and
+its link write reaching the bank (hazard 1), and no link write to that tag
+has entered the bank's buffer after the link word was read (hazard 9). A
+report's link word may be old, so a tail found by a report is always read
+again by a chase step. Otherwise the walker reads the link again; the tag is
+not freed meanwhile.
+
+At each bank's link port walker 0 has priority, and walker 1 holds its step
+for a cycle (hazard 10). Link writes wait in a four-entry buffer behind chase
+reads, and every read of the link SRAM takes the newest buffered word for its
+address (hazard 3). A write issued by the walk unit enters the buffer at the
+edge at which a chase read of the same cycle reads the SRAM, and the
+forwarding covers it, so no write is ever in transit past a read
+(hazard 4 has no window). When the buffer is full, the write takes the port
+and the bank refuses the chase step, which the walker repeats the next cycle.
+
+Completion
+~~~~~~~~~~
+
+The two walkers' completions cross to the west through a station and merge
+into the completion FIFO (32 entries in two 32x46 macros), which is bypassed
+when empty. ``cpl_ready`` drives the output register's load enable directly.
+Each walker holds 12 completion credits, so the FIFO never overflows; when
+the walker has none it stops retiring and taking reports, the banks' reports
+back up, the ack credits run out and ``ack_ready`` falls.
+
+Hazards
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - hazard
+     - how the pipelines handle it
+   * - 1, a tail freed while an append to its queue is in flight
+     - the walker waits and reads the link again
+   * - 2, a pending bit cleared and read in one cycle
+     - read as cleared
+   * - 3, link writes behind chase reads
+     - four-entry buffer a bank, every link read forwards from it
+   * - 4, a chase of a link write in transit
+     - no window, the buffer takes the write at the read's edge
+   * - 5, a report racing a chase of its queue
+     - the report counts as the done bit of a step found not done in its cycle
+   * - 6, record read and free of a retired strict tag
+     - one retire entry, read then free, in order
+   * - 7, fence released once
+     - released when its tag becomes the head, which happens once
+   * - 8, appends to one queue back to back
+     - tail half and pending state forwarded by queue
+   * - 9, a tail link read before an append's write was buffered
+     - recent link writes to the tag force a new read
+   * - 10, two walkers into one bank
+     - walker 0 first, walker 1 repeats
+   * - 11, a repeated acknowledgment in the check window
+     - no window: check and done set are one edge
+
+Internal interfaces
+-------------------
+
+All are in ``clk`` and registered at the sending side unless marked. Pulses
+are one cycle. Credits start full after reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from, to
+     - signals
+     - notes
+   * - issue, station, descriptor port
+     - ``desc_valid``, ``desc_data[83:0]``
+     - launched at T+1, station T+2, output register T+3
+   * - descriptor port, station, issue
+     - ``desc_credit``
+     - 8 credits, one per buffer entry
+   * - issue, station, banks
+     - ``alloc_valid``, ``alloc_tag[11:0]``, ``alloc_record[63:0]``
+     - the bank whose number is the tag's bank writes it
+   * - issue, station, banks
+     - ``unhold_valid``, ``unhold_tag[11:0]``
+     - a released fenced tag
+   * - issue, station, walk
+     - ``append_valid``, ``append_queue[8:0]``, ``append_tag[11:0]``, ``append_fence``, ``append_strict``
+     - in issue order
+   * - walk, issue
+     - ``append_credit``
+     - 8 credits
+   * - walk, issue
+     - ``release_valid``, ``release_tag[11:0]``
+     - a fenced tag became the head
+   * - bank, issue
+     - ``reserve_valid``, ``reserve_slot[7:0]``
+     - at most two offered a bank
+   * - ack, station, banks
+     - ``ackbus_valid``, ``ackbus_tag[11:0]``, ``ackbus_status[3:0]``
+     - from the input register at T, station T+1, SRAM read T+2
+   * - bank, ack
+     - ``ack_credit``
+     - 4 a bank
+   * - bank, walk
+     - ``report_valid``, ``report_data``
+     - report at T+3; 2 credits a bank
+   * - walk, bank
+     - ``report_credit``
+     -
+   * - walk, bank
+     - ``step_valid[w]``, ``step_tag[w][11:0]``
+     - not registered: driven from the link read of the previous step
+   * - bank, walk
+     - ``step_grant[w]``, ``link_data[14:0]``
+     - grant registered at the read edge; link data is the SRAM output after forwarding
+   * - bank, walk
+     - ``step_done[w]``
+     - a cycle after the link data
+   * - walk, bank
+     - ``link_write_valid[2]``, ``link_write_tag[2][11:0]``, ``link_write_data[2][14:0]``
+     - initial word and old tail's link; 4 credits a bank
+   * - bank, walk
+     - ``link_credit``
+     - one for each write done
+   * - walk, bank
+     - ``retire_valid[w]``, ``retire_tag[w][11:0]``, ``retire_read[w]``
+     - 4 credits a bank and walker
+   * - bank, walk
+     - ``retire_credit[w]``, ``record_valid``, ``record_walker``, ``record_data[37:0]``
+     - record read for a strict retirement: cookie, operation, status
+   * - walk, station, completion
+     - ``cpl_valid[w]``, ``cpl_data[w][58:0]``
+     - launched at T+5, station T+6, output register T+7
+   * - completion, station, walk
+     - ``cpl_credit[w]``
+     - 12 a walker
+   * - ring, issue
+     - ``class_strict[3:0]``, ``resume``
+     - after the crossing
+   * - core, ring
+     - ``hold``, drop, issue and completion pulses
+     - counted on the core side of the crossing
+
+Resets
+------
+
+Each domain has a reset synchronizer of two flops. Both assertion and release
+pass through it, so the reset that the logic sees changes only at a clock
+edge and is timed as an ordinary single-cycle path in its domain. The logic
+uses it synchronously, because the kit's scan flops have no asynchronous
+reset. A core reset therefore acts from the third ``clk`` edge after
+``rst_n`` falls and ends at the third edge after it rises, and ``rst_n`` must
+be low for at least four ``clk`` cycles. In ``scan_mode`` each synchronized
+reset is replaced by its pin.
+
+A core reset alone empties every queue (pending bits cleared), frees every tag
+(free vectors set, done vectors cleared), drops in-flight operations without
+completions and sets the issue hold. The ring node keeps running and keeps
+its registers. The credit feedthrough has no reset.
+
+A ring reset alone returns the ring registers to their defaults. The
+crossing's request and acknowledge are level signals with a four-phase
+handshake, so a reset on either side leaves the other side's state valid: after a
+ring reset the ring sends its defaults, and the core takes them.
+
+Every clock gate's enable is ORed with its domain's reset inside the wrapper,
+so gated registers take their reset value. The gate's test enable is
+``scan_en``.
+
+Clocks and crossings
+--------------------
+
+``clk`` enters at the middle of the south edge and ``ring_clk`` next to it.
+``ring_clk`` drives only the ring node. The ring node exchanges a
+configuration word (class modes and the resume request) with the core, and
+the core returns a status word (hold, drop count, issue and completion
+counts). Each transfer is a request and acknowledge handshake through
+``ct_sync``; the held data word is loaded only while the synchronized request
+(or acknowledge) says it is stable.
+
+Test
+----
+
+Full scan uses ``SDFHx1_ASAP7_75t_R`` (output QN only, so chains invert).
+Chains 0 to 14 hold ``clk`` flops and chain 15 the ``ring_clk`` flops. They
+are stitched by location after the first global placement. The synchronizer
+flops are left off the chains. Clock gates are ``ICGx1_ASAP7_75t_R`` behind
+``ct_clock_gate``, resized by the layout flow to their load, with ``SE`` on
+``scan_en``.
+
+Floorplan
+---------
+
+The outline is a 4:1 rectangle, long axis east-west, sized for 47% starting
+utilization at the first synthesis and frozen at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - content
+   * - north macro row, 42 um tall, flush with the north edge
+     - west to east: completion FIFO pair (stacked), banks 0 to 3, the four queue-table macros, banks 4 to 7
+   * - bank tile
+     - ``fakeram_256x64`` mirrored so its pins face east, a logic channel, ``fakeram7_256x32`` with its pins facing west
+   * - queue tables
+     - two facing pairs around a channel at mid-length, the walk unit south of them
+   * - logic band
+     - issue and completion at the west end, ack and descriptor port at the east end, stations at mid-length, the ring node and clock entry at mid-south, credit stages along the south side
+
+Macro pins are on M4 on one edge, so macros are placed only in orientations
+that keep that edge vertical and facing their logic. Pins are on the lower
+half of the west and east edges on M4 and M6, and around the middle of the
+south edge on M5 and M7. The north edge has none.
+
+Sizing
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - macros
+     - 8 x (702.24 + 351.12) + 4 x 280.90 + 2 x 102.14 = 9,755 um2
+   * - standard cells, planned
+     - about 7,200 um2 (10,000 flops at 0.36 um2 and 40,000 gates at 0.09 um2)
+   * - core for 47%
+     - (9,755 + 7,200) / 0.47 = 36,000 um2, about 380 x 95 um
+
+The figures measured at the first synthesis and the frozen outline are in
+the run records.
