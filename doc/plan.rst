@@ -77,7 +77,7 @@ Units
    * - completion
      - ``ct_cpl``
      - west
-     - merge, FIFO in two 32x46 macros, bypass, output register
+     - two completion queues in 32x46 macros, bypass, merge, output register
    * - ring
      - ``ct_ring``
      - south, mid-length
@@ -293,12 +293,17 @@ and the bank refuses the chase step, which the walker repeats the next cycle.
 Completion
 ~~~~~~~~~~
 
-The two walkers' completions cross to the west through a station and merge
-into the completion FIFO (32 entries in two 32x46 macros), which is bypassed
-when empty. ``cpl_ready`` drives the output register's load enable directly.
-Each walker holds 12 completion credits, so the FIFO never overflows; when
-the walker has none it stops retiring and taking reports, the banks' reports
-back up, the ack credits run out and ``ack_ready`` falls.
+The two walkers' completions cross to the west through a station each. Both
+walkers can send a completion in every cycle while ``cpl_ready`` is low, and
+one 92-bit row a cycle cannot take two 59-bit words, so each 32x46 macro is
+one walker's completion queue: it holds bits 45:0 of the word and flops beside
+it hold bits 58:46 (12 entries a walker). The output register takes the two
+queue heads in turn, and a word goes straight into it when its walker has
+nothing stored. ``cpl_ready`` drives the output register's load enable
+directly. Each walker holds 12 completion credits, one for each entry of its
+queue, and gets one back when its word leaves on ``cpl_data``; when it has
+none it stops retiring and taking reports, the banks' reports back up, the ack
+credits run out and ``ack_ready`` falls.
 
 Hazards
 ~~~~~~~

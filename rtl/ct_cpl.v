@@ -1,0 +1,144 @@
+module ct_cpl (
+  input              clk,
+  input              reset,
+  input              scan_en,
+  input      [1:0]   in_valid,
+  input      [117:0] in_data,
+  output reg [1:0]   cpl_credit,
+  output reg         cpl_valid,
+  output     [63:0]  cpl_data,
+  input              cpl_ready,
+  output reg         cpl_pulse
+);
+
+  // twelve rows a walker cover its twelve credits
+  localparam DEPTH = 12;
+
+  wire         output_load = ~cpl_valid | cpl_ready;
+  wire [1:0]   offer;
+  wire [117:0] offer_words;
+  reg          priority_walker;
+  reg          output_walker;
+  reg  [58:0]  output_word;
+
+  wire [1:0] grant;
+  assign grant[0] = output_load & offer[0] & (~offer[1] | ~priority_walker);
+  assign grant[1] = output_load & offer[1] & (~offer[0] | priority_walker);
+
+  // one queue a walker, so that both streams can be written in the same cycle
+  genvar walker;
+  generate
+    for (walker = 0; walker < 2; walker = walker + 1) begin : g_queue
+      wire [58:0] arriving = in_data[walker*59 +: 59];
+      wire [45:0] head_lower;
+      reg  [12:0] head_upper;
+      reg         head_valid;
+      reg  [3:0]  head_row;
+      reg  [3:0]  write_pointer;
+      reg  [3:0]  read_pointer;
+      reg  [3:0]  count;
+      reg  [12:0] upper [0:DEPTH-1];
+
+      wire stored = head_valid | (count != 4'd0);
+      wire bypass = grant[walker] & ~head_valid;
+      wire head_leaves = grant[walker] & head_valid;
+      wire push = in_valid[walker] & ~bypass;
+      wire fetch = (count != 4'd0) & (~head_valid | head_leaves);
+      wire hold_read = head_valid & ~head_leaves;
+
+      wire [3:0] write_pointer_next = (write_pointer == DEPTH - 1) ? 4'd0 : write_pointer + 4'd1;
+      wire [3:0] read_pointer_next = (read_pointer == DEPTH - 1) ? 4'd0 : read_pointer + 4'd1;
+
+      assign offer[walker] = head_valid | (~stored & in_valid[walker]);
+      assign offer_words[walker*59 +: 59] = head_valid ? {head_upper, head_lower} : arriving;
+
+      always @(posedge clk) begin
+        if (reset) begin
+          head_valid <= 1'b0;
+          write_pointer <= 4'd0;
+          read_pointer <= 4'd0;
+          count <= 4'd0;
+        end else begin
+          head_valid <= fetch | hold_read;
+          if (push)
+            write_pointer <= write_pointer_next;
+          if (fetch)
+            read_pointer <= read_pointer_next;
+          count <= count + {3'd0, push} - {3'd0, fetch};
+        end
+      end
+
+      wire head_clk;
+
+      ct_clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (fetch),
+        .test_enable (scan_en),
+        .reset       (reset),
+        .gated_clk   (head_clk)
+      );
+
+      always @(posedge head_clk) begin
+        head_row <= read_pointer;
+        head_upper <= upper[read_pointer];
+      end
+
+      // the free row is written on every arrival, and kept only when pushed
+      integer row;
+      always @(posedge clk) begin
+        for (row = 0; row < DEPTH; row = row + 1) begin
+          if (in_valid[walker] & (write_pointer == row[3:0]))
+            upper[row] <= arriving[58:46];
+        end
+      end
+
+      // the head row is read again while it waits, as the kit's view drops read data without a read
+      ct_regfile_32x46 u_fifo (
+        .clk          (clk),
+        .read_enable  (fetch | hold_read),
+        .read_addr    ({1'b0, fetch ? read_pointer : head_row}),
+        .read_data    (head_lower),
+        .write_enable (in_valid[walker]),
+        .write_addr   ({1'b0, write_pointer}),
+        .write_data   (arriving[45:0]),
+        .write_mask   ({46{1'b1}})
+      );
+    end
+  endgenerate
+
+  // output register
+  wire output_clk;
+
+  ct_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load & (|offer)),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (output_clk)
+  );
+
+  always @(posedge output_clk) begin
+    output_word <= grant[1] ? offer_words[117:59] : offer_words[58:0];
+    output_walker <= grant[1];
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      cpl_valid <= 1'b0;
+      priority_walker <= 1'b0;
+      cpl_credit <= 2'b00;
+      cpl_pulse <= 1'b0;
+    end else begin
+      if (output_load)
+        cpl_valid <= |offer;
+      if (|grant)
+        priority_walker <= grant[0];
+      cpl_credit[0] <= cpl_valid & cpl_ready & ~output_walker;
+      cpl_credit[1] <= cpl_valid & cpl_ready & output_walker;
+      cpl_pulse <= cpl_valid & cpl_ready;
+    end
+  end
+
+  assign cpl_data = {5'd0, output_word};
+
+endmodule
