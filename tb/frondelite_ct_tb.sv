@@ -1,0 +1,1848 @@
+module frondelite_ct_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ct_reference::*;
+
+  localparam int WHEEL = 1024;
+  localparam int STOP_AFTER = 20;
+
+  localparam bit [7:0] ID = 8'h00;
+  localparam bit [7:0] CTRL = 8'h04;
+  localparam bit [7:0] CLASS_MODE = 8'h08;
+  localparam bit [7:0] STATUS = 8'h0C;
+  localparam bit [7:0] ACK_DROPS = 8'h10;
+  localparam bit [7:0] ISSUE_COUNT = 8'h14;
+  localparam bit [7:0] CPL_COUNT = 8'h18;
+  localparam bit [7:0] SCRATCH = 8'h1C;
+  localparam bit [31:0] ID_VALUE = 32'h4354_0001;
+
+  localparam int SOURCE_OFF = 0;
+  localparam int SOURCE_ALL = 1;
+  localparam int SOURCE_CLASS = 2;
+  localparam int SOURCE_QUEUE = 3;
+  localparam int SOURCE_ROTATE = 4;
+  localparam int SOURCE_SPAN = 5;
+
+  logic clk = 0;
+  logic ring_clk = 0;
+  logic rst_n = 0;
+  logic ring_rst_n = 0;
+  logic issue_valid = 0;
+  logic [71:0] issue_data = '0;
+  wire issue_ready;
+  wire desc_valid;
+  wire [83:0] desc_data;
+  logic desc_ready = 1;
+  logic ack_valid = 0;
+  logic [15:0] ack_data = '0;
+  wire ack_ready;
+  wire cpl_valid;
+  wire [63:0] cpl_data;
+  logic cpl_ready = 1;
+  logic [47:0] credit_in = '0;
+  wire [47:0] credit_out;
+  logic [7:0] ring_in = '0;
+  wire [7:0] ring_out;
+  logic scan_en = 0;
+  logic scan_mode = 0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  frondelite_ct dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .issue_valid(issue_valid),
+    .issue_data (issue_data),
+    .issue_ready(issue_ready),
+    .desc_valid (desc_valid),
+    .desc_data  (desc_data),
+    .desc_ready (desc_ready),
+    .ack_valid  (ack_valid),
+    .ack_data   (ack_data),
+    .ack_ready  (ack_ready),
+    .cpl_valid  (cpl_valid),
+    .cpl_data   (cpl_data),
+    .cpl_ready  (cpl_ready),
+    .credit_in  (credit_in),
+    .credit_out (credit_out),
+    .ring_in    (ring_in),
+    .ring_out   (ring_out),
+    .scan_en    (scan_en),
+    .scan_mode  (scan_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // clocks
+
+  real period_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // ring_clk starts offset so that its edges rarely meet those of clk
+  initial begin
+    #0.3;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  // bench state
+
+  ct_model model;
+  ct_random rng_word;
+  ct_random rng_ack;
+  ct_random rng_port;
+  ct_random rng_ring;
+  ct_random rng_test;
+
+  int unsigned seed = 0;
+  int hazard_case = 0;
+  string test_name;
+  longint cycle = 0;
+  longint ring_cycle = 0;
+  longint cycle_limit = 64'd200000;
+  event edge_done;
+  event ring_edge_done;
+
+  // issue side
+  logic [71:0] issue_directed[$];
+  bit issue_from_directed = 0;
+  bit issue_fired = 0;
+  longint directed_issues_taken = 0;
+  int source_mode = 0;
+  int source_dest = 0;
+  int source_class = 0;
+  int source_span = 1;
+  int source_top = 128;
+  int source_fence_pct = 0;
+  int issue_gap_pct = 0;
+  int rotate_next = 0;
+  int unsigned word_count = 0;
+  bit manual_cookie[bit [31:0]];
+
+  // acknowledgment side
+  logic [15:0] ack_wheel[WHEEL][$];
+  logic [15:0] ack_pool[$];
+  logic [15:0] ack_directed[$];
+  bit ack_from_directed = 0;
+  bit ack_fired = 0;
+  longint directed_acks_sent = 0;
+  bit auto_ack = 0;
+  bit ack_everything = 0;
+  bit ack_in_order = 0;
+  bit ack_paused = 0;
+  int ack_delay_min = 10;
+  int ack_delay_max = 100;
+  int ack_junk_pct = 0;
+
+  // completion and descriptor side
+  bit desc_fired = 0;
+  bit cpl_fired = 0;
+  int desc_ready_pct = 100;
+  int cpl_ready_pct = 100;
+  bit desc_waiting = 0;
+  logic [83:0] desc_waiting_word = '0;
+  bit cpl_waiting = 0;
+  logic [63:0] cpl_waiting_word = '0;
+
+  // counts at the ports
+  longint issue_total = 0;
+  longint desc_total = 0;
+  longint ack_total = 0;
+  longint cpl_total = 0;
+  longint ack_idle_total = 0;
+  longint issue_stall_total = 0;
+  longint ack_stall_total = 0;
+
+  // resets as the ports see them
+  int core_low = 0;
+  longint core_high = 0;
+  bit core_reset_seen = 0;
+  bit reset_outputs_reported = 0;
+  bit unknown_reported = 0;
+  bit hold_expected = 0;
+  int ring_low = 0;
+  longint ring_high = 0;
+  bit ring_reset_seen = 0;
+
+  // credit feedthrough
+  logic [47:0] credit_1 = '0;
+  logic [47:0] credit_2 = '0;
+  logic [47:0] credit_3 = '0;
+  int credit_samples = 0;
+
+  // register ring
+  typedef struct packed {
+    logic [7:0] value;
+    logic [7:0] expected;
+    logic capture;
+    logic last;
+    logic resume;
+    logic [31:0] frame;
+  } ring_byte_t;
+
+  ring_byte_t ring_tx[$];
+  ring_byte_t ring_now = '0;
+  ring_byte_t ring_prev = '0;
+  logic [31:0] ring_rx = '0;
+  bit [31:0] ring_reply[int];
+  int ring_frames_sent = 0;
+  int ring_frames_done = 0;
+  longint ring_last_edge = 0;
+  bit [3:0] reg_class_mode = 4'hF;
+  bit [31:0] reg_scratch = '0;
+
+  function automatic void fail(string what);
+    model.fail(what);
+  endfunction
+
+  // port monitor
+
+  function automatic void check_outputs();
+    bit quiet;
+    quiet = core_reset_seen && core_low == 0 && core_high > 3;
+
+    if (core_low >= 4 && !reset_outputs_reported &&
+        (issue_ready !== 1'b0 || ack_ready !== 1'b0 || desc_valid !== 1'b0 || cpl_valid !== 1'b0)) begin
+      reset_outputs_reported = 1;
+      fail($sformatf("during the core reset issue_ready %b, ack_ready %b, desc_valid %b, cpl_valid %b, all must be low",
+                     issue_ready, ack_ready, desc_valid, cpl_valid));
+    end
+
+    if (quiet) begin
+      if (!unknown_reported && ($isunknown({issue_ready, ack_ready, desc_valid, cpl_valid}) ||
+                                (desc_valid === 1'b1 && $isunknown(desc_data)) ||
+                                (cpl_valid === 1'b1 && $isunknown(cpl_data)))) begin
+        unknown_reported = 1;
+        fail("unknown value on a handshake output or on valid data after the core reset");
+      end
+      if (desc_waiting && (desc_valid !== 1'b1 || desc_data !== desc_waiting_word))
+        fail($sformatf("descriptor %021h offered while desc_ready was low was withdrawn or changed", desc_waiting_word));
+      if (cpl_waiting && (cpl_valid !== 1'b1 || cpl_data !== cpl_waiting_word))
+        fail($sformatf("completion %016h offered while cpl_ready was low was withdrawn or changed", cpl_waiting_word));
+      if (hold_expected && issue_ready === 1'b1)
+        fail("issue_ready high during the issue hold, before CTRL.RESUME was written");
+    end
+
+    desc_waiting = quiet && desc_valid === 1'b1 && !desc_ready;
+    desc_waiting_word = desc_data;
+    cpl_waiting = quiet && cpl_valid === 1'b1 && !cpl_ready;
+    cpl_waiting_word = cpl_data;
+  endfunction
+
+  function automatic void check_credit();
+    if (credit_samples >= 3 && credit_out !== credit_3)
+      fail($sformatf("credit_out %012h, credit_in three cycles earlier was %012h", credit_out, credit_3));
+    credit_3 = credit_2;
+    credit_2 = credit_1;
+    credit_1 = credit_in;
+    credit_samples++;
+  endfunction
+
+  function automatic bit [3:0] ack_status();
+    if (rng_ack.chance(50))
+      return 4'd0;
+    return 4'(rng_ack.range(1, 15));
+  endfunction
+
+  function automatic void schedule_ack(ct_op op, int delay);
+    op.ack_planned = 1;
+    ack_wheel[int'((cycle + longint'(delay)) % longint'(WHEEL))].push_back({ack_status(), op.tag});
+  endfunction
+
+  function automatic void take_descriptor();
+    ct_op op;
+    op = model.descriptor(desc_data, cycle);
+    desc_total++;
+    if (op != null && auto_ack && !op.ack_planned && (ack_everything || !manual_cookie.exists(op.cookie)))
+      schedule_ack(op, rng_ack.range(ack_delay_min, ack_delay_max));
+  endfunction
+
+  function automatic void take_ack();
+    int kind;
+    kind = model.ack(ack_data, cycle);
+    ack_total++;
+    if (ack_from_directed)
+      directed_acks_sent++;
+    if (kind == ACK_UNCLEAR)
+      fail($sformatf("bench sent acknowledgment %04h while its tag may belong to an operation without a descriptor",
+                     ack_data));
+  endfunction
+
+  function automatic void start_hold();
+    hold_expected = 1;
+    model.mode_unknown(reg_class_mode, cycle);
+    for (int i = 0; i < WHEEL; i++)
+      while (ack_wheel[i].size() > 0)
+        ack_pool.push_back(ack_wheel[i].pop_front());
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+    model.now = cycle;
+
+    if (!rst_n) begin
+      core_low++;
+      core_high = 0;
+    end else begin
+      core_low = 0;
+      core_high++;
+    end
+
+    // outputs are judged only once the first core reset has acted
+    issue_fired = core_reset_seen && issue_valid && issue_ready === 1'b1;
+    ack_fired = core_reset_seen && ack_valid && ack_ready === 1'b1;
+    desc_fired = core_reset_seen && desc_valid === 1'b1 && desc_ready;
+    cpl_fired = core_reset_seen && cpl_valid === 1'b1 && cpl_ready;
+
+    check_outputs();
+    check_credit();
+
+    if (issue_fired) begin
+      void'(model.issue(issue_data, cycle));
+      issue_total++;
+      if (issue_from_directed)
+        directed_issues_taken++;
+    end
+    if (desc_fired)
+      take_descriptor();
+    if (cpl_fired) begin
+      void'(model.completion(cpl_data, cycle));
+      cpl_total++;
+    end
+    if (ack_fired)
+      take_ack();
+
+    if (issue_valid && !issue_fired)
+      issue_stall_total++;
+    if (ack_valid && !ack_fired)
+      ack_stall_total++;
+    if (!ack_valid)
+      ack_idle_total++;
+
+    if (core_low == 3) begin
+      model.core_reset(cycle);
+      core_reset_seen = 1;
+      reset_outputs_reported = 0;
+      start_hold();
+    end
+
+    if (cycle >= cycle_limit) begin
+      fail($sformatf("watchdog: %s still running after %0d cycles", test_name, cycle));
+      end_run();
+    end
+    if (model.errors >= STOP_AFTER)
+      end_run();
+    ->edge_done;
+  end
+
+  // port drivers
+
+  function automatic logic [71:0] make_word(int destination, int class_id, bit fence, int operation);
+    bit [31:0] cookie;
+    bit [27:0] payload;
+    word_count++;
+    cookie = word_count * 32'h9E37_79B1;
+    payload = 28'(rng_word.next());
+    return {payload, cookie, fence, 2'(class_id), 7'(destination), 2'(operation)};
+  endfunction
+
+  function automatic logic [71:0] source_word();
+    int destination;
+    int class_id;
+    destination = source_dest;
+    class_id = source_class;
+    case (source_mode)
+      SOURCE_ALL: begin
+        destination = rng_word.below(source_top);
+        class_id = rng_word.below(4);
+      end
+      SOURCE_CLASS:
+        destination = rng_word.below(128);
+      SOURCE_ROTATE: begin
+        destination = source_dest + rotate_next;
+        rotate_next = (rotate_next + 1) % source_span;
+      end
+      SOURCE_SPAN: begin
+        destination = source_dest + rng_word.below(source_span);
+        class_id = rng_word.below(4);
+      end
+      default: ;
+    endcase
+    return make_word(destination, class_id, source_fence_pct > 0 && rng_word.chance(source_fence_pct),
+                     rng_word.below(3));
+  endfunction
+
+  function automatic void drive_issue();
+    if (issue_valid && !issue_fired)
+      return;
+    issue_from_directed = 0;
+    if (issue_directed.size() > 0) begin
+      issue_data = issue_directed.pop_front();
+      issue_valid = 1;
+      issue_from_directed = 1;
+    end else if (source_mode != SOURCE_OFF && !(issue_gap_pct > 0 && rng_word.chance(issue_gap_pct))) begin
+      issue_data = source_word();
+      issue_valid = 1;
+    end else begin
+      issue_valid = 0;
+    end
+  endfunction
+
+  function automatic void drive_ack();
+    int index;
+    int slot;
+    slot = int'(cycle % longint'(WHEEL));
+    while (ack_wheel[slot].size() > 0)
+      ack_pool.push_back(ack_wheel[slot].pop_front());
+
+    if (ack_valid && !ack_fired)
+      return;
+    ack_from_directed = 0;
+    if (ack_directed.size() > 0) begin
+      ack_data = ack_directed.pop_front();
+      ack_valid = 1;
+      ack_from_directed = 1;
+    end else if (ack_junk_pct > 0 && rng_ack.chance(ack_junk_pct)) begin
+      ack_data = {ack_status(), 4'(rng_ack.range(BANKS, 15)), 8'(rng_ack.next())};
+      ack_valid = 1;
+    end else if (!ack_paused && ack_pool.size() > 0) begin
+      if (ack_in_order) begin
+        ack_data = ack_pool.pop_front();
+      end else begin
+        index = rng_ack.below(ack_pool.size());
+        ack_data = ack_pool[index];
+        ack_pool[index] = ack_pool[ack_pool.size() - 1];
+        void'(ack_pool.pop_back());
+      end
+      ack_valid = 1;
+    end else begin
+      ack_valid = 0;
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    bit [31:0] low;
+    bit [31:0] high;
+    drive_issue();
+    drive_ack();
+    desc_ready = desc_ready_pct >= 100 || (desc_ready_pct > 0 && rng_port.chance(desc_ready_pct));
+    cpl_ready = cpl_ready_pct >= 100 || (cpl_ready_pct > 0 && rng_port.chance(cpl_ready_pct));
+    low = rng_port.next();
+    high = rng_port.next();
+    credit_in = {high[15:0], low};
+  end
+
+  // register ring
+
+  always @(negedge ring_clk) begin
+    ring_now = ring_tx.size() > 0 ? ring_tx.pop_front() : '0;
+    ring_in = ring_now.value;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+    if (!ring_rst_n) begin
+      ring_low++;
+      ring_high = 0;
+      if (ring_low == 4)
+        ring_reset_seen = 1;
+    end else begin
+      ring_low = 0;
+      ring_high++;
+    end
+
+    if (ring_reset_seen) begin
+      if (ring_prev.capture) begin
+        ring_rx = {ring_rx[23:0], ring_out};
+        if (ring_prev.last)
+          ring_reply[ring_prev.frame] = ring_rx;
+      end else if (ring_out !== ring_prev.expected) begin
+        fail($sformatf("ring_out %02h, expected %02h (ring cycle %0d, frame %0d)", ring_out, ring_prev.expected,
+                       ring_cycle, ring_prev.frame));
+      end
+    end
+    if (ring_prev.last)
+      ring_frames_done++;
+    if (ring_now.last) begin
+      ring_last_edge = ring_cycle;
+      if (ring_now.resume)
+        hold_expected = 0;
+    end
+    ring_prev = ring_now;
+    ->ring_edge_done;
+  end
+
+  // bench steps
+
+  task automatic tick(int count = 1);
+    repeat (count) @(edge_done);
+  endtask
+
+  task automatic ring_tick(int count = 1);
+    repeat (count) @(ring_edge_done);
+  endtask
+
+  task automatic wait_ring_until(longint at);
+    while (ring_cycle < at)
+      @(ring_edge_done);
+  endtask
+
+  task automatic ring_frame(bit write, int node, bit [7:0] address, bit [31:0] data, output bit [31:0] reply);
+    ring_byte_t entry;
+    int frame;
+    bit own_read;
+    own_read = !write && node == 0;
+    ring_frames_sent++;
+    frame = ring_frames_sent;
+
+    entry = '0;
+    entry.frame = frame;
+    entry.value = {1'b1, write, 6'(node)};
+    entry.expected = entry.value;
+    ring_tx.push_back(entry);
+    entry.value = address;
+    entry.expected = address;
+    ring_tx.push_back(entry);
+    for (int i = 3; i >= 0; i--) begin
+      entry.value = data[8 * i +: 8];
+      entry.expected = entry.value;
+      entry.capture = own_read;
+      entry.last = i == 0;
+      entry.resume = write && node == 0 && address == CTRL && data[0] && i == 0;
+      ring_tx.push_back(entry);
+    end
+    ring_tx.push_back('0);
+
+    while (ring_frames_done < frame)
+      @(ring_edge_done);
+    reply = own_read ? ring_reply[frame] : data;
+    if (own_read)
+      ring_reply.delete(frame);
+  endtask
+
+  // bytes sent while the node is in reset, which must come out as idle
+  function automatic void ring_ignored(int count);
+    ring_byte_t entry;
+    for (int i = 0; i < count; i++) begin
+      entry = '0;
+      entry.value = i == 0 ? 8'hC0 : 8'(rng_ring.next());
+      ring_tx.push_back(entry);
+    end
+  endfunction
+
+  task automatic ring_write(bit [7:0] address, bit [31:0] data);
+    bit [31:0] unused;
+    ring_frame(1, 0, address, data, unused);
+    if (address == SCRATCH)
+      reg_scratch = data;
+  endtask
+
+  task automatic ring_read(bit [7:0] address, output bit [31:0] value);
+    ring_frame(0, 0, address, rng_ring.next(), value);
+  endtask
+
+  task automatic ring_check(bit [7:0] address, bit [31:0] expected, string name);
+    bit [31:0] value;
+    ring_read(address, value);
+    if (value !== expected)
+      fail($sformatf("register %s (%02h) reads %08h, expected %08h", name, address, value, expected));
+  endtask
+
+  task automatic set_class_mode(bit [3:0] mode);
+    model.mode_change(mode, cycle);
+    ring_write(CLASS_MODE, {28'h0, mode});
+    reg_class_mode = mode;
+    wait_ring_until(ring_last_edge + 16);
+    model.mode_settled(cycle);
+  endtask
+
+  task automatic resume();
+    longint last;
+    int grace = 0;
+    ring_write(CTRL, 32'h1);
+    last = ring_last_edge;
+    while (issue_ready !== 1'b1) begin
+      tick();
+      if (ring_cycle > last + 16)
+        grace++;
+      if (grace > 4) begin
+        fail("issue_ready still low 16 ring_clk cycles after the write of CTRL.RESUME");
+        break;
+      end
+    end
+    wait_ring_until(last + 16);
+    model.mode_settled(cycle);
+  endtask
+
+  task automatic startup(bit ring_first, bit bypass = 0);
+    if (rst_n || ring_rst_n) begin
+      fork
+        @(negedge clk) rst_n = 0;
+        @(negedge ring_clk) ring_rst_n = 0;
+      join
+    end
+    ring_tick(6);
+
+    // switched only while both resets are low on both sides of the synchronizers
+    scan_mode = bypass;
+    ring_tick(2);
+
+    if (ring_first) begin
+      @(negedge ring_clk) ring_rst_n = 1;
+      ring_tick(3);
+      @(negedge clk) rst_n = 1;
+    end else begin
+      @(negedge clk) rst_n = 1;
+      tick(20);
+      @(negedge ring_clk) ring_rst_n = 1;
+    end
+    reg_class_mode = 4'hF;
+    reg_scratch = 0;
+    model.mode_unknown(4'hF, cycle);
+    ring_tick(4);
+
+    ring_check(ID, ID_VALUE, "ID");
+    ring_tick(16);
+    ring_check(STATUS, 32'h1, "STATUS after power-up");
+    resume();
+    ring_tick(16);
+    ring_check(STATUS, 32'h0, "STATUS after CTRL.RESUME");
+  endtask
+
+  task automatic core_reset_pulse(int length, logic [15:0] first_ack);
+    @(negedge clk) rst_n = 0;
+    repeat (length - 1)
+      @(negedge clk);
+    // offered while the reset is still low, so it stands in the first cycle after it
+    ack_directed.push_back(first_ack);
+    @(negedge clk) rst_n = 1;
+  endtask
+
+  task automatic check_counters();
+    ring_tick(17);
+    ring_check(ISSUE_COUNT, model.issues, "ISSUE_COUNT");
+    ring_check(CPL_COUNT, model.completions, "CPL_COUNT");
+    ring_check(ACK_DROPS, model.drops, "ACK_DROPS");
+  endtask
+
+  task automatic traffic(int source, int delay_min, int delay_max, bit in_order);
+    auto_ack = 1;
+    ack_delay_min = delay_min;
+    ack_delay_max = delay_max;
+    ack_in_order = in_order;
+    source_mode = source;
+  endtask
+
+  function automatic bit ack_queues_empty();
+    for (int i = 0; i < WHEEL; i++)
+      if (ack_wheel[i].size() > 0)
+        return 0;
+    return ack_pool.size() == 0 && ack_directed.size() == 0 && !ack_valid;
+  endfunction
+
+  // stop issuing, acknowledge everything and wait for every completion
+  task automatic drain(int limit = 4000);
+    ct_op op;
+    int waited = 0;
+    source_mode = SOURCE_OFF;
+    issue_gap_pct = 0;
+    ack_junk_pct = 0;
+    ack_paused = 0;
+    ack_everything = 1;
+    auto_ack = 1;
+    ack_delay_min = 0;
+    ack_delay_max = 16;
+    desc_ready_pct = 100;
+    cpl_ready_pct = 100;
+    foreach (model.by_cookie[cookie]) begin
+      op = model.by_cookie[cookie];
+      if (op.described && !op.acked && !op.ack_planned)
+        schedule_ack(op, rng_ack.range(0, 16));
+    end
+    while (!(model.idle() && issue_directed.size() == 0 && !issue_valid && ack_queues_empty())) begin
+      tick();
+      if (++waited > limit) begin
+        fail($sformatf("drain: %0d operations outstanding and %0d without completion after %0d cycles",
+                       model.outstanding, model.uncompleted, limit));
+        model.show_pending(8);
+        break;
+      end
+    end
+    ack_everything = 0;
+    auto_ack = 0;
+  endtask
+
+  task automatic measure(int window, output int issue_rate, output int ack_rate);
+    longint issues;
+    longint acks;
+    longint idle;
+    longint issue_stalls;
+    longint ack_stalls;
+    issues = issue_total;
+    acks = ack_total;
+    idle = ack_idle_total;
+    issue_stalls = issue_stall_total;
+    ack_stalls = ack_stall_total;
+    tick(window);
+    issue_rate = int'((issue_total - issues) * 100 / longint'(window));
+    ack_rate = int'((ack_total - acks) * 100 / longint'(window));
+    if (ack_idle_total != idle)
+      $display("note: the bench had no acknowledgment to give in %0d cycles of the window", ack_idle_total - idle);
+    if (issue_stall_total != issue_stalls || ack_stall_total != ack_stalls)
+      $display("note: in a window of %0d cycles issue_ready was low in %0d and ack_ready in %0d with a word offered",
+               window, issue_stall_total - issue_stalls, ack_stall_total - ack_stalls);
+  endtask
+
+  // directed operations
+
+  function automatic bit [31:0] issue_op(int destination, int class_id, bit fence = 0);
+    logic [71:0] word;
+    word = make_word(destination, class_id, fence, rng_word.below(3));
+    manual_cookie[word[43:12]] = 1;
+    issue_directed.push_back(word);
+    return word[43:12];
+  endfunction
+
+  function automatic ct_op op_of(bit [31:0] cookie);
+    ct_op op;
+    op = model.find(cookie);
+    if (op == null)
+      fail($sformatf("bench: operation %08h was never taken", cookie));
+    return op;
+  endfunction
+
+  function automatic void ack_op(bit [31:0] cookie, int status = -1);
+    ct_op op;
+    op = op_of(cookie);
+    if (op == null)
+      return;
+    if (!op.described) begin
+      fail($sformatf("bench: acknowledgment for %s before its descriptor", op.name()));
+      return;
+    end
+    op.ack_planned = 1;
+    ack_directed.push_back({status < 0 ? ack_status() : 4'(status), op.tag});
+  endfunction
+
+  task automatic wait_taken(bit [31:0] cookie, int limit = 200);
+    int waited = 0;
+    while (model.find(cookie) == null) begin
+      tick();
+      if (++waited > limit) begin
+        fail($sformatf("operation %08h not taken within %0d cycles", cookie, limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_described(bit [31:0] cookie, int limit = 200);
+    ct_op op;
+    int waited = 0;
+    wait_taken(cookie, limit);
+    op = model.find(cookie);
+    while (op != null && !op.described) begin
+      tick();
+      if (++waited > limit) begin
+        fail($sformatf("no descriptor for %s within %0d cycles", op.name(), limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_completed(bit [31:0] cookie, int limit = 500);
+    ct_op op;
+    int waited = 0;
+    op = op_of(cookie);
+    while (op != null && !op.completed) begin
+      tick();
+      if (++waited > limit) begin
+        fail($sformatf("no completion for %s within %0d cycles of the wait", op.name(), limit));
+        model.show_pending(4);
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_directed_acks();
+    int waited = 0;
+    while (ack_directed.size() > 0 || (ack_valid && ack_from_directed && !ack_fired)) begin
+      tick();
+      if (++waited > 20000) begin
+        fail("directed acknowledgments not taken");
+        break;
+      end
+    end
+    tick();
+  endtask
+
+  function automatic void expect_held(bit [31:0] cookie, string why);
+    ct_op op;
+    op = model.find(cookie);
+    if (op != null && op.described)
+      fail($sformatf("descriptor of %s left, %s", op.name(), why));
+  endfunction
+
+  function automatic void expect_completed(bit [31:0] cookie, bit completed, string why);
+    ct_op op;
+    op = op_of(cookie);
+    if (op != null && op.completed != completed)
+      fail($sformatf("%s %s, %s", op.name(), completed ? "has no completion" : "completed", why));
+  endfunction
+
+  task automatic expect_issue_stalled(int cycles, string why);
+    int high = 0;
+    for (int i = 0; i < cycles; i++) begin
+      tick();
+      if (issue_ready === 1'b1)
+        high++;
+    end
+    if (high > 0)
+      fail($sformatf("issue_ready high in %0d of %0d cycles while %s", high, cycles, why));
+  endtask
+
+  function automatic int latency(longint from_edge, longint to_edge);
+    return int'(to_edge - from_edge);
+  endfunction
+
+  // runs
+
+  task automatic test_workload();
+    int issue_rate;
+    int ack_rate;
+    startup(0);
+    set_class_mode(4'b0101);
+
+    // hold acknowledgments back first so that the bench always has one to give
+    ack_paused = 1;
+    traffic(SOURCE_ALL, 20, 300, 0);
+    tick(500);
+    ack_paused = 0;
+    tick(1000);
+    measure(4000, issue_rate, ack_rate);
+    tick(500);
+
+    drain();
+    check_counters();
+    $display("FIGURE issue_rate_pct %0d", issue_rate);
+    $display("FIGURE ack_rate_pct %0d", ack_rate);
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  task automatic test_one_class();
+    int random_issue;
+    int random_ack;
+    int order_issue;
+    int order_ack;
+    startup(1);
+    source_class = 2;
+
+    ack_paused = 1;
+    traffic(SOURCE_CLASS, 20, 300, 0);
+    tick(500);
+    ack_paused = 0;
+    tick(300);
+    measure(2000, random_issue, random_ack);
+
+    ack_in_order = 1;
+    ack_delay_min = 150;
+    ack_delay_max = 150;
+    tick(800);
+    measure(2000, order_issue, order_ack);
+
+    drain();
+    check_counters();
+    $display("FIGURE one_class_random_issue_rate_pct %0d", random_issue);
+    $display("FIGURE one_class_random_ack_rate_pct %0d", random_ack);
+    $display("FIGURE one_class_in_order_issue_rate_pct %0d", order_issue);
+    $display("FIGURE one_class_in_order_ack_rate_pct %0d", order_ack);
+    $display("FIGURE one_class_issue_rate_pct %0d", random_issue < order_issue ? random_issue : order_issue);
+    $display("FIGURE one_class_ack_rate_pct %0d", random_ack < order_ack ? random_ack : order_ack);
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  task automatic fill_every_tag(int destination, int class_id);
+    bit seen[4096] = '{default: 0};
+    int distinct = 0;
+    int banks_seen[16] = '{default: 0};
+    longint described;
+    int waited = 0;
+    ct_op op;
+
+    auto_ack = 0;
+    described = desc_total;
+    source_dest = destination;
+    source_class = class_id;
+    source_mode = SOURCE_QUEUE;
+    while (desc_total - described < 2048) begin
+      tick();
+      if (++waited > 6000) begin
+        fail($sformatf("only %0d of 2048 tags given out", desc_total - described));
+        break;
+      end
+    end
+    source_mode = SOURCE_OFF;
+
+    // the word now offered must wait because no tag is left
+    expect_issue_stalled(200, "every tag is outstanding");
+    if (desc_total - described != 2048)
+      fail($sformatf("%0d descriptors with 2048 operations outstanding and no acknowledgment",
+                     desc_total - described));
+    foreach (model.by_cookie[cookie]) begin
+      op = model.by_cookie[cookie];
+      if (op.described && !op.retired && !seen[op.tag]) begin
+        seen[op.tag] = 1;
+        distinct++;
+        banks_seen[op.tag[11:8]]++;
+      end
+    end
+    if (distinct != 2048)
+      fail($sformatf("2048 operations outstanding hold %0d distinct tags", distinct));
+    for (int bank = 0; bank < BANKS; bank++)
+      if (banks_seen[bank] != 256)
+        fail($sformatf("bank %0d holds %0d of the outstanding tags, expected 256", bank, banks_seen[bank]));
+  endtask
+
+  task automatic test_one_queue();
+    int order_issue;
+    int order_ack;
+    int random_issue;
+    int random_ack;
+    int quick_issue;
+    int quick_ack;
+    startup(0);
+    source_dest = 77;
+    source_class = 1;
+
+    ack_paused = 1;
+    traffic(SOURCE_QUEUE, 60, 60, 1);
+    tick(300);
+    ack_paused = 0;
+    tick(300);
+    measure(2000, order_issue, order_ack);
+
+    ack_in_order = 0;
+    ack_delay_min = 20;
+    ack_delay_max = 300;
+    tick(600);
+    measure(2000, random_issue, random_ack);
+    drain();
+
+    // back to back, acknowledged as soon as the descriptor is seen
+    traffic(SOURCE_QUEUE, 0, 0, 1);
+    tick(200);
+    measure(1500, quick_issue, quick_ack);
+    drain();
+
+    fill_every_tag(77, 1);
+    drain(8000);
+    check_counters();
+
+    $display("FIGURE one_queue_in_order_issue_rate_pct %0d", order_issue);
+    $display("FIGURE one_queue_in_order_ack_rate_pct %0d", order_ack);
+    $display("FIGURE one_queue_random_issue_rate_pct %0d", random_issue);
+    $display("FIGURE one_queue_random_ack_rate_pct %0d", random_ack);
+    $display("FIGURE one_queue_immediate_issue_rate_pct %0d", quick_issue);
+    $display("FIGURE one_queue_issue_rate_pct %0d", random_issue < order_issue ? random_issue : order_issue);
+    $display("FIGURE one_queue_ack_rate_pct %0d", random_ack < order_ack ? random_ack : order_ack);
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  task automatic fence_classes(int destination, int class_id, bit strict);
+    bit [31:0] first;
+    bit [31:0] second;
+    bit [31:0] third;
+    bit [31:0] fenced;
+    bit [31:0] after;
+    string why;
+    why = strict ? "strict, the oldest is not acknowledged" : "relaxed, acknowledged";
+
+    first = issue_op(destination, class_id);
+    second = issue_op(destination, class_id);
+    third = issue_op(destination, class_id);
+    fenced = issue_op(destination, class_id, 1);
+    after = issue_op(destination, class_id);
+    wait_described(third);
+    ack_op(third);
+    ack_op(second);
+    tick(40);
+    expect_completed(second, !strict, why);
+    expect_completed(third, !strict, why);
+    expect_held(fenced, "the oldest operation of its queue is not acknowledged");
+    expect_held(after, "it follows a held fence of its queue");
+
+    ack_op(first);
+    wait_described(fenced, 60);
+    wait_described(after, 60);
+    ack_op(after);
+    ack_op(fenced);
+    wait_completed(after);
+    wait_completed(fenced);
+  endtask
+
+  task automatic test_fences();
+    bit [31:0] plain;
+    bit [31:0] fenced;
+    bit [31:0] first;
+    bit [31:0] second;
+    bit [31:0] next;
+    bit [31:0] other[6];
+    bit [31:0] earlier[4];
+    bit [31:0] held_fence[4];
+    bit [31:0] fifth;
+    ct_op op;
+    int plain_latency = 0;
+    int fence_latency = 0;
+
+    startup(0);
+    auto_ack = 0;
+
+    // fenced operation to an empty queue
+    for (int i = 0; i < 4; i++) begin
+      plain = issue_op(10 + i, i);
+      wait_described(plain, 50);
+      fenced = issue_op(20 + i, i, 1);
+      wait_described(fenced, 50);
+      op = op_of(plain);
+      if (latency(op.issue_edge, op.desc_edge) > plain_latency)
+        plain_latency = latency(op.issue_edge, op.desc_edge);
+      op = op_of(fenced);
+      if (latency(op.issue_edge, op.desc_edge) > fence_latency)
+        fence_latency = latency(op.issue_edge, op.desc_edge);
+      ack_op(plain);
+      ack_op(fenced);
+      wait_completed(plain);
+      wait_completed(fenced);
+    end
+    $display("FIGURE fence_empty_latency_cycles %0d", fence_latency);
+    if (fence_latency > plain_latency + 2)
+      $display("note: a fenced operation to an empty queue left %0d cycles after its issue, an unfenced one %0d",
+               fence_latency, plain_latency);
+
+    // fence behind pending operations, acknowledged in reverse
+    first = issue_op(30, 0);
+    second = issue_op(30, 0);
+    fenced = issue_op(30, 0, 1);
+    wait_described(second);
+    tick(100);
+    expect_held(fenced, "two earlier operations of its queue are outstanding");
+    ack_op(second);
+    tick(40);
+    expect_held(fenced, "the oldest operation of its queue is not acknowledged");
+    ack_op(first);
+    wait_described(fenced, 60);
+    ack_op(fenced);
+    wait_completed(fenced);
+
+    // a held fence stops its own queue while the others go on
+    first = issue_op(40, 1);
+    fenced = issue_op(40, 1, 1);
+    wait_described(first);
+    for (int i = 0; i < 6; i++)
+      other[i] = issue_op(41 + i, i % 4);
+    for (int i = 0; i < 6; i++)
+      wait_described(other[i]);
+    for (int i = 0; i < 6; i++)
+      ack_op(other[i]);
+    for (int i = 0; i < 6; i++)
+      wait_completed(other[i]);
+    expect_held(fenced, "the oldest operation of its queue is not acknowledged");
+
+    next = issue_op(40, 1);
+    wait_taken(next);
+    tick(16);
+    expect_issue_stalled(150, "the next operation waits behind a held fence of its queue");
+    expect_held(next, "it follows a held fence of its queue");
+    other[0] = issue_op(42, 2);
+    other[1] = issue_op(43, 3);
+    other[2] = issue_op(44, 0);
+    tick(60);
+    expect_held(next, "it follows a held fence of its queue");
+    expect_held(other[0], "it follows an operation waiting behind a held fence");
+    ack_op(first);
+    wait_described(fenced, 60);
+    wait_described(next, 60);
+    for (int i = 0; i < 3; i++)
+      wait_described(other[i], 60);
+    ack_op(fenced);
+    ack_op(next);
+    for (int i = 0; i < 3; i++)
+      ack_op(other[i]);
+    for (int i = 0; i < 3; i++)
+      wait_completed(other[i]);
+    wait_completed(next);
+
+    // a second fence to a queue that already holds one
+    first = issue_op(50, 2);
+    fenced = issue_op(50, 2, 1);
+    second = issue_op(50, 2, 1);
+    wait_described(first);
+    tick(16);
+    expect_issue_stalled(100, "a second fence waits behind a held fence of its queue");
+    expect_held(fenced, "the oldest operation of its queue is not acknowledged");
+    expect_held(second, "it follows a held fence of its queue");
+    ack_op(first);
+    wait_described(fenced, 60);
+    tick(60);
+    expect_held(second, "the earlier fenced operation is not acknowledged");
+    ack_op(fenced);
+    wait_described(second, 60);
+    ack_op(second);
+    wait_completed(second);
+
+    // four held fences fill the slots and a fifth waits
+    for (int i = 0; i < 4; i++) begin
+      earlier[i] = issue_op(60 + i, 3);
+      held_fence[i] = issue_op(60 + i, 3, 1);
+    end
+    fifth = issue_op(70, 3, 1);
+    for (int i = 0; i < 4; i++)
+      wait_described(earlier[i]);
+    tick(150);
+    expect_held(fifth, "four fenced operations are held");
+    ack_op(earlier[2]);
+    wait_described(held_fence[2], 60);
+    wait_described(fifth, 60);
+    for (int i = 0; i < 4; i++)
+      if (i != 2)
+        expect_held(held_fence[i], "the oldest operation of its queue is not acknowledged");
+    for (int i = 0; i < 4; i++)
+      if (i != 2)
+        ack_op(earlier[i]);
+    for (int i = 0; i < 4; i++)
+      wait_described(held_fence[i], 60);
+    for (int i = 0; i < 4; i++)
+      ack_op(held_fence[i]);
+    ack_op(fifth);
+    wait_completed(fifth);
+
+    // fences with relaxed and strict classes
+    set_class_mode(4'b1101);
+    fence_classes(80, 1, 0);
+    fence_classes(81, 0, 1);
+    set_class_mode(4'hF);
+
+    drain();
+    check_counters();
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  task automatic test_modes();
+    bit [31:0] head[4];
+    bit [31:0] later[4];
+    bit [31:0] last[4];
+    bit [31:0] old_head[2];
+    bit [31:0] old_later[2];
+    bit [31:0] new_later[2];
+    bit [31:0] fresh_head[2];
+    bit [31:0] fresh_later[2];
+    bit relaxed;
+
+    startup(1);
+    auto_ack = 0;
+    set_class_mode(4'b1010);
+
+    // later operations acknowledged while the oldest waits
+    for (int c = 0; c < 4; c++) begin
+      head[c] = issue_op(90, c);
+      later[c] = issue_op(90, c);
+      last[c] = issue_op(90, c);
+    end
+    for (int c = 0; c < 4; c++)
+      wait_described(last[c]);
+    for (int c = 0; c < 4; c++) begin
+      ack_op(last[c]);
+      ack_op(later[c]);
+    end
+    tick(40);
+    for (int c = 0; c < 4; c++) begin
+      relaxed = !reg_class_mode[c];
+      expect_completed(later[c], relaxed, relaxed ? "relaxed, acknowledged" : "strict, the oldest is not acknowledged");
+      expect_completed(last[c], relaxed, relaxed ? "relaxed, acknowledged" : "strict, the oldest is not acknowledged");
+    end
+    for (int c = 0; c < 4; c++)
+      ack_op(head[c]);
+    for (int c = 0; c < 4; c++)
+      wait_completed(last[c]);
+
+    // mixed traffic over sixteen queues
+    source_dest = 100;
+    source_span = 4;
+    traffic(SOURCE_SPAN, 5, 80, 0);
+    issue_gap_pct = 30;
+    tick(1500);
+
+    // class 0 turns strict and class 1 relaxed while traffic runs
+    for (int c = 0; c < 2; c++) begin
+      old_head[c] = issue_op(110 + c, c);
+      old_later[c] = issue_op(110 + c, c);
+    end
+    for (int c = 0; c < 2; c++)
+      wait_described(old_later[c]);
+    set_class_mode(4'b0101);
+    for (int c = 0; c < 2; c++) begin
+      new_later[c] = issue_op(110 + c, c);
+      fresh_head[c] = issue_op(112 + c, c);
+      fresh_later[c] = issue_op(112 + c, c);
+    end
+    for (int c = 0; c < 2; c++) begin
+      wait_described(new_later[c]);
+      wait_described(fresh_later[c]);
+    end
+    for (int c = 0; c < 2; c++) begin
+      ack_op(old_later[c]);
+      ack_op(new_later[c]);
+      ack_op(fresh_later[c]);
+    end
+    tick(40);
+    expect_completed(old_later[0], 1, "class 0 was relaxed when it was taken");
+    expect_completed(new_later[0], 0, "class 0 was strict when it was taken");
+    expect_completed(fresh_later[0], 0, "class 0 was strict when it was taken");
+    expect_completed(old_later[1], 0, "class 1 was strict when it was taken");
+    expect_completed(new_later[1], 1, "class 1 was relaxed when it was taken");
+    expect_completed(fresh_later[1], 1, "class 1 was relaxed when it was taken");
+    for (int c = 0; c < 2; c++) begin
+      ack_op(old_head[c]);
+      ack_op(fresh_head[c]);
+    end
+    for (int c = 0; c < 2; c++) begin
+      wait_completed(new_later[c]);
+      wait_completed(fresh_later[c]);
+    end
+    tick(1000);
+
+    drain();
+    check_counters();
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  task automatic test_errors();
+    bit [31:0] cookies[$];
+    bit [31:0] first;
+    bit [31:0] fenced;
+    bit [11:0] used_tags[$];
+    bit [11:0] tag;
+    ct_op op;
+    ct_op order[$];
+    int index;
+    int gap;
+    longint drops;
+    longint issue_stalls;
+    longint ack_stalls;
+
+    startup(0);
+    auto_ack = 0;
+
+    // tags never given out, and banks out of range
+    for (int i = 0; i < 48; i++)
+      ack_directed.push_back({ack_status(), 4'(rng_test.below(BANKS)), 8'(rng_test.next())});
+    for (int i = 0; i < 16; i++)
+      ack_directed.push_back({ack_status(), 4'(rng_test.range(BANKS, 15)), 8'(rng_test.next())});
+    wait_directed_acks();
+    if (model.drops != 64)
+      fail($sformatf("bench: %0d of 64 acknowledgments of unused tags counted as drops", model.drops));
+    check_counters();
+
+    // tags freed after use
+    traffic(SOURCE_ALL, 5, 60, 0);
+    tick(300);
+    drain();
+    foreach (model.by_cookie[cookie])
+      if (used_tags.size() < 64)
+        used_tags.push_back(model.by_cookie[cookie].tag);
+    foreach (used_tags[i])
+      ack_directed.push_back({ack_status(), used_tags[i]});
+    wait_directed_acks();
+    check_counters();
+
+    // every tag but one acknowledged while a held fenced operation holds one of them
+    first = issue_op(5, 2);
+    fenced = issue_op(5, 2, 1);
+    wait_described(first);
+    wait_taken(fenced);
+    tick(20);
+    op = op_of(first);
+    for (int t = 0; t < BANKS * 256; t++)
+      if (t != int'(op.tag))
+        ack_directed.push_back({ack_status(), 12'(t)});
+    for (int i = 0; i < 32; i++)
+      ack_directed.push_back({ack_status(), 4'(rng_test.range(BANKS, 15)), 8'(rng_test.next())});
+    drops = model.total_drops;
+    wait_directed_acks();
+    tick(30);
+    if (model.total_drops - drops != BANKS * 256 - 1 + 32)
+      fail($sformatf("bench: %0d of %0d sweep acknowledgments counted as drops", model.total_drops - drops,
+                     BANKS * 256 - 1 + 32));
+    expect_held(fenced, "the oldest operation of its queue is not acknowledged");
+    check_counters();
+    ack_op(first);
+    wait_described(fenced, 60);
+    ack_op(fenced);
+    wait_completed(fenced);
+
+    // repeated acknowledgments, back to back and a few cycles apart
+    for (int i = 0; i < 24; i++)
+      cookies.push_back(issue_op(6 + i % 3, i % 4));
+    foreach (cookies[i])
+      wait_described(cookies[i]);
+    foreach (cookies[i])
+      order.push_back(op_of(cookies[i]));
+    for (int i = order.size() - 1; i > 0; i--) begin
+      index = rng_test.below(i + 1);
+      op = order[i];
+      order[i] = order[index];
+      order[index] = op;
+    end
+    foreach (order[i]) begin
+      gap = rng_test.below(5);
+      ack_op(order[i].cookie);
+      if (gap == 0)
+        ack_directed.push_back({ack_status(), order[i].tag});
+      if (i >= 2)
+        ack_directed.push_back({ack_status(), order[i - 2].tag});
+    end
+    ack_directed.push_back({ack_status(), order[order.size() - 2].tag});
+    ack_directed.push_back({ack_status(), order[order.size() - 1].tag});
+    wait_directed_acks();
+    foreach (cookies[i])
+      wait_completed(cookies[i]);
+
+    // the same tags again, long after they retired
+    foreach (order[i])
+      ack_directed.push_back({ack_status(), order[i].tag});
+    wait_directed_acks();
+    check_counters();
+
+    // an acknowledged tag repeated before the older operation of its queue retires it
+    first = issue_op(9, 1);
+    fenced = issue_op(9, 1);
+    wait_described(fenced);
+    op = op_of(fenced);
+    ack_op(fenced);
+    tick(3);
+    ack_directed.push_back({ack_status(), op.tag});
+    tick(20);
+    ack_op(first);
+    wait_completed(fenced);
+    check_counters();
+
+    // backpressure on both outputs, with gaps and junk on the inputs
+    issue_stalls = issue_stall_total;
+    ack_stalls = ack_stall_total;
+    desc_ready_pct = 50;
+    cpl_ready_pct = 50;
+    issue_gap_pct = 20;
+    ack_junk_pct = 2;
+    traffic(SOURCE_ALL, 5, 150, 0);
+    for (int round = 0; round < 3; round++) begin
+      tick(400);
+      desc_ready_pct = 0;
+      tick(200);
+      desc_ready_pct = 50;
+      tick(400);
+      cpl_ready_pct = 0;
+      tick(200);
+      cpl_ready_pct = 50;
+    end
+    $display("note: issue waited %0d cycles and acknowledgments %0d cycles under backpressure",
+             issue_stall_total - issue_stalls, ack_stall_total - ack_stalls);
+    drain(6000);
+    check_counters();
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] scratch;
+    bit [31:0] value;
+    bit [31:0] head;
+    bit [31:0] later;
+    logic [15:0] stale;
+    ct_op op;
+    longint issues;
+    longint released;
+    int waited = 0;
+
+    // destinations from 112 up are kept for the directed checks
+    source_top = 112;
+
+    // core released first at power-up
+    startup(0);
+    set_class_mode(4'b0110);
+    scratch = rng_test.next();
+    ring_write(SCRATCH, scratch);
+
+    // core reset alone in mid-traffic
+    traffic(SOURCE_ALL, 10, 120, 0);
+    tick(800);
+    stale = 16'h0;
+    foreach (model.by_cookie[cookie])
+      if (model.by_cookie[cookie].described && !model.by_cookie[cookie].retired)
+        stale = {4'h3, model.by_cookie[cookie].tag};
+    fork
+      begin
+        ring_check(SCRATCH, scratch, "SCRATCH during the core reset");
+        ring_check(CLASS_MODE, 32'h6, "CLASS_MODE during the core reset");
+      end
+      begin
+        tick(30);
+        core_reset_pulse(4 + rng_test.below(5), stale);
+      end
+    join
+
+    // acknowledgments of dropped operations during the issue hold
+    while (!ack_queues_empty()) begin
+      tick();
+      if (++waited > 2000) begin
+        fail("acknowledgments not taken during the issue hold");
+        break;
+      end
+    end
+    tick(20);
+    ring_tick(17);
+    ring_check(STATUS, 32'h1, "STATUS during the issue hold");
+    ring_check(SCRATCH, scratch, "SCRATCH after the core reset");
+    ring_check(CLASS_MODE, 32'h6, "CLASS_MODE after the core reset");
+    ring_check(ISSUE_COUNT, 0, "ISSUE_COUNT during the issue hold");
+    ring_check(CPL_COUNT, 0, "CPL_COUNT during the issue hold");
+    ring_check(ACK_DROPS, model.drops, "ACK_DROPS during the issue hold");
+    if (model.drops == 0)
+      fail("bench: no acknowledgment of a dropped operation was sent during the hold");
+    resume();
+    tick(800);
+
+    // ring reset alone in mid-traffic, with class 0 relaxed until the defaults reach the core
+    auto_ack = 1;
+    head = issue_op(120, 0);
+    later = issue_op(120, 0);
+    wait_described(later);
+    tick(10);
+    issues = issue_total;
+    @(negedge ring_clk) ring_rst_n = 0;
+    ring_tick(2);
+    ack_op(later);
+    ring_tick(2);
+    ring_ignored(6);
+    ring_tick(8);
+    @(negedge ring_clk) ring_rst_n = 1;
+    model.mode_change(4'hF, cycle);
+    reg_class_mode = 4'hF;
+    reg_scratch = 0;
+    released = ring_cycle + 1;
+    if (issue_total == issues)
+      fail("no operation was taken during the ring reset");
+    expect_completed(later, 1, "class 0 stays relaxed during the ring reset");
+
+    // a frame in the first ring_clk cycle in which the node is out of reset
+    ring_tick(2);
+    ring_check(CLASS_MODE, 32'hF, "CLASS_MODE right after the ring reset");
+    ring_check(SCRATCH, 32'h0, "SCRATCH after the ring reset");
+    ring_check(ID, ID_VALUE, "ID after the ring reset");
+    wait_ring_until(released + 16);
+    model.mode_settled(cycle);
+    ack_op(head);
+    wait_completed(head);
+
+    // every class strict again
+    head = issue_op(121, 0);
+    later = issue_op(121, 0);
+    wait_described(later);
+    ack_op(later);
+    tick(40);
+    expect_completed(later, 0, "class 0 is strict after the ring reset");
+    ack_op(head);
+    wait_completed(later);
+    tick(400);
+    drain();
+    check_counters();
+
+    // both resets again, ring released first
+    startup(1);
+    traffic(SOURCE_ALL, 10, 120, 0);
+    tick(500);
+    drain();
+    check_counters();
+
+    // reset synchronizers bypassed in scan_mode, each reset straight from its pin
+    startup(0, 1);
+    traffic(SOURCE_ALL, 10, 120, 0);
+    tick(300);
+    drain();
+    check_counters();
+    startup(1, 0);
+    traffic(SOURCE_ALL, 10, 120, 0);
+    tick(200);
+    drain();
+    check_counters();
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  task automatic test_ring();
+    bit [31:0] written[8];
+    bit [31:0] value;
+    bit [31:0] data;
+    bit [7:0] address;
+    bit [3:0] mode;
+    int node;
+    bit [31:0] cookies[$];
+    ct_op op;
+    int issue_max = 0;
+    int low_bank;
+    int high_bank;
+    int low_max = 0;
+    int high_max = 0;
+    int each = 0;
+
+    startup(1);
+    auto_ack = 0;
+
+    // every register written, then read
+    for (int i = 0; i < 8; i++) begin
+      written[i] = rng_ring.next();
+      if (i == 2)
+        written[i] = 32'(rng_ring.below(16));
+      if (i == 1)
+        written[i][0] = 0;
+      if (i == 2) begin
+        set_class_mode(written[i][3:0]);
+      end else begin
+        ring_write(8'(4 * i), written[i]);
+      end
+    end
+    ring_tick(17);
+    ring_check(ID, ID_VALUE, "ID after a write");
+    ring_check(CTRL, 32'h0, "CTRL");
+    ring_check(CLASS_MODE, written[2], "CLASS_MODE");
+    ring_check(STATUS, 32'h0, "STATUS after a write");
+    ring_check(ACK_DROPS, model.drops, "ACK_DROPS after a write");
+    ring_check(ISSUE_COUNT, model.issues, "ISSUE_COUNT after a write");
+    ring_check(CPL_COUNT, model.completions, "CPL_COUNT after a write");
+    ring_check(SCRATCH, written[7], "SCRATCH");
+    for (int i = 0; i < 6; i++) begin
+      address = 8'(4 * rng_ring.range(8, 63));
+      ring_write(address, rng_ring.next());
+      ring_check(address, 32'h0, "unused address");
+    end
+
+    // frames for other nodes pass unchanged and change nothing
+    for (int i = 0; i < 16; i++) begin
+      node = rng_ring.range(1, 63);
+      address = i < 8 ? (i % 2 != 0 ? SCRATCH : CLASS_MODE) : 8'(4 * rng_ring.below(64));
+      data = rng_ring.next();
+      ring_frame(i % 3 != 0, node, address, data, value);
+    end
+    ring_check(SCRATCH, written[7], "SCRATCH after frames for other nodes");
+    ring_check(CLASS_MODE, written[2], "CLASS_MODE after frames for other nodes");
+    set_class_mode(4'hF);
+
+    // latency from issue to descriptor, one operation at a time
+    for (int i = 0; i < 24; i++) begin
+      cookies.push_back(issue_op(i, i % 4));
+      wait_described(cookies[i], 50);
+      tick(4);
+      op = op_of(cookies[i]);
+      if (latency(op.issue_edge, op.desc_edge) > 6)
+        fail($sformatf("descriptor of %s left %0d cycles after its issue, bound 6", op.name(),
+                       latency(op.issue_edge, op.desc_edge)));
+      if (latency(op.issue_edge, op.desc_edge) > issue_max)
+        issue_max = latency(op.issue_edge, op.desc_edge);
+    end
+
+    // latency from acknowledgment of the oldest operation to its completion, per bank
+    low_bank = 15;
+    high_bank = 0;
+    foreach (cookies[i]) begin
+      op = op_of(cookies[i]);
+      if (int'(op.tag[11:8]) < low_bank)
+        low_bank = int'(op.tag[11:8]);
+      if (int'(op.tag[11:8]) > high_bank)
+        high_bank = int'(op.tag[11:8]);
+    end
+    foreach (cookies[i]) begin
+      ack_op(cookies[i]);
+      wait_completed(cookies[i], 50);
+      tick(4);
+      op = op_of(cookies[i]);
+      each = latency(op.ack_edge, op.cpl_edge);
+      if (each > 9)
+        fail($sformatf("completion of %s left %0d cycles after its acknowledgment, bound 9", op.name(), each));
+      if (int'(op.tag[11:8]) == low_bank && each > low_max)
+        low_max = each;
+      if (int'(op.tag[11:8]) == high_bank && each > high_max)
+        high_max = each;
+    end
+
+    drain();
+    check_counters();
+    $display("FIGURE issue_latency_cycles %0d", issue_max);
+    $display("FIGURE ack_latency_low_bank_cycles %0d", low_max);
+    $display("FIGURE ack_latency_high_bank_cycles %0d", high_max);
+    $display("note: lowest bank seen %0d, highest %0d", low_bank, high_bank);
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // hazard cases
+
+  task automatic hazard_pairs();
+    bit [31:0] first;
+    bit [31:0] second;
+    for (int i = 0; i < 24; i++) begin
+      first = issue_op((i * 5) % 128, i % 4);
+      second = issue_op((i * 5) % 128, i % 4);
+      wait_described(second);
+      ack_op(second);
+      tick(i % 9);
+      ack_op(first);
+      wait_completed(first);
+      wait_completed(second);
+    end
+  endtask
+
+  task automatic hazard_ack_meets_issue();
+    bit [31:0] only;
+    bit [31:0] next;
+    int destination;
+    int class_id;
+    int misses = 0;
+    ct_op first;
+    ct_op second;
+    for (int round = 0; round < 4; round++) begin
+      class_id = round < 2 ? 1 : 0;
+      for (int offset = -8; offset <= 8; offset++) begin
+        destination = 16 + 2 * (offset + 8) + round % 2;
+        only = issue_op(destination, class_id);
+        wait_described(only);
+        tick(10);
+        if (offset >= 0) begin
+          ack_op(only);
+          tick(offset);
+          next = issue_op(destination, class_id);
+        end else begin
+          next = issue_op(destination, class_id);
+          tick(-offset);
+          ack_op(only);
+        end
+        wait_described(next);
+        ack_op(next);
+        wait_completed(only);
+        wait_completed(next);
+        first = op_of(only);
+        second = op_of(next);
+        if (first != null && second != null && second.issue_edge - first.ack_edge != longint'(offset))
+          misses++;
+      end
+    end
+    if (misses > 0)
+      $display("note: %0d of 68 issue and acknowledgment pairs missed their planned offset", misses);
+  endtask
+
+  task automatic hazard_long_queue();
+    bit [31:0] head[2];
+    head[0] = issue_op(0, 1);
+    head[1] = issue_op(1, 1);
+    wait_described(head[1]);
+    source_dest = 0;
+    source_span = 8;
+    source_class = 1;
+    rotate_next = 2;
+    traffic(SOURCE_ROTATE, 5, 40, 0);
+    tick(1200);
+    ack_op(head[0]);
+    tick(300);
+    ack_op(head[1]);
+    tick(300);
+    drain();
+  endtask
+
+  task automatic hazard_one_bank();
+    ct_op op;
+    ct_op first;
+    ct_op bank_ops[$];
+    ct_op rest[$];
+    bit [31:0] cookies[$];
+    bit [31:0] newcomer;
+    int count[16] = '{default: 0};
+    int bank;
+    int index;
+
+    // every tag outstanding, eight queues in rotation so that each queue keeps to a bank
+    for (int i = 0; i < 2048; i++)
+      cookies.push_back(issue_op(i % 8, 3));
+    newcomer = issue_op(100, 3);
+    wait_described(cookies[2047], 4000);
+    tick(50);
+    expect_held(newcomer, "every tag is outstanding");
+
+    // the one free tag goes to the waiting operation
+    first = op_of(cookies[7]);
+    ack_op(cookies[7]);
+    wait_described(newcomer, 200);
+    op = op_of(newcomer);
+    if (op != null && first != null && op.tag != first.tag)
+      fail($sformatf("%s got tag %03h, the only tag not outstanding was %03h", op.name(), op.tag, first.tag));
+
+    // a repeat of the old acknowledgment cannot be told from the newcomer's and completes it
+    if (op != null && first != null) begin
+      op.ack_planned = 1;
+      ack_directed.push_back({4'h9, first.tag});
+      wait_completed(newcomer);
+    end
+
+    // one bank acknowledged in reverse order of issue
+    foreach (cookies[i]) begin
+      op = op_of(cookies[i]);
+      if (op != null && !op.acked)
+        count[op.tag[11:8]]++;
+    end
+    bank = 0;
+    for (int b = 1; b < BANKS; b++)
+      if (count[b] > count[bank])
+        bank = b;
+    for (int i = cookies.size() - 1; i >= 0; i--) begin
+      op = op_of(cookies[i]);
+      if (op == null || op.acked || op.ack_planned)
+        continue;
+      if (int'(op.tag[11:8]) == bank)
+        bank_ops.push_back(op);
+      else
+        rest.push_back(op);
+    end
+    foreach (bank_ops[i])
+      ack_op(bank_ops[i].cookie, int'(ack_status()));
+    wait_directed_acks();
+
+    // sixty-four with non-zero statuses in random order, then the rest
+    for (int i = rest.size() - 1; i > 0; i--) begin
+      index = rng_test.below(i + 1);
+      op = rest[i];
+      rest[i] = rest[index];
+      rest[index] = op;
+    end
+    for (int i = 0; i < 64 && i < rest.size(); i++)
+      ack_op(rest[i].cookie, rng_test.range(1, 15));
+    wait_directed_acks();
+    tick(50);
+    drain(8000);
+  endtask
+
+  task automatic hazard_repeats();
+    bit [31:0] first;
+    bit [31:0] only;
+    ct_op op;
+    for (int gap = 1; gap <= 12; gap++) begin
+      only = issue_op(30 + gap, gap % 4);
+      wait_described(only);
+      tick(4);
+      op = op_of(only);
+      ack_op(only);
+      tick(gap - 1);
+      ack_directed.push_back({ack_status(), op.tag});
+      wait_directed_acks();
+      wait_completed(only);
+
+      first = issue_op(50 + gap, gap % 4);
+      only = issue_op(50 + gap, gap % 4);
+      wait_described(only);
+      tick(4);
+      op = op_of(only);
+      ack_op(only);
+      tick(gap - 1);
+      ack_directed.push_back({ack_status(), op.tag});
+      tick(gap);
+      ack_op(first);
+      wait_directed_acks();
+      wait_completed(first);
+      wait_completed(only);
+    end
+  endtask
+
+  task automatic test_hazards();
+    startup(0);
+    auto_ack = 0;
+    set_class_mode(4'b1010);
+    if (hazard_case == 0 || hazard_case == 1)
+      hazard_pairs();
+    if (hazard_case == 0 || hazard_case == 2)
+      hazard_ack_meets_issue();
+    if (hazard_case == 0 || hazard_case == 3)
+      hazard_long_queue();
+    if (hazard_case == 0 || hazard_case == 4)
+      hazard_one_bank();
+    if (hazard_case == 0 || hazard_case == 5)
+      hazard_repeats();
+    if (hazard_case < 0 || hazard_case > 5)
+      fail($sformatf("no hazard case %0d", hazard_case));
+    drain();
+    check_counters();
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // end of run
+
+  task automatic end_run();
+    if (model.errors == 0) begin
+      $display("%s: %0d cycles, %0d operations, %0d completions, %0d acknowledgments taken, %0d dropped", test_name,
+               cycle, model.total_issues, model.total_completions, model.total_taken_acks, model.total_drops);
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL %s: %0d checks failed", test_name, model.errors);
+      $fatal(1, "frondelite_ct_tb failed");
+    end
+  endtask
+
+  initial begin
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    hazard_case = 0;
+    void'($value$plusargs("case=%d", hazard_case));
+
+    model = new();
+    rng_word = new(64'(seed) * 8 + 1);
+    rng_ack = new(64'(seed) * 8 + 2);
+    rng_port = new(64'(seed) * 8 + 3);
+    rng_ring = new(64'(seed) * 8 + 4);
+    rng_test = new(64'(seed) * 8 + 5);
+    $display("test %s, seed %0d", test_name, seed);
+
+    if (test_name == "workload") begin
+      cycle_limit = 20000;
+      test_workload();
+    end else if (test_name == "one_class") begin
+      cycle_limit = 20000;
+      test_one_class();
+    end else if (test_name == "one_queue") begin
+      cycle_limit = 30000;
+      test_one_queue();
+    end else if (test_name == "fences") begin
+      cycle_limit = 20000;
+      test_fences();
+    end else if (test_name == "modes") begin
+      cycle_limit = 20000;
+      test_modes();
+    end else if (test_name == "errors") begin
+      cycle_limit = 30000;
+      test_errors();
+    end else if (test_name == "resets") begin
+      cycle_limit = 30000;
+      test_resets();
+    end else if (test_name == "ring") begin
+      cycle_limit = 20000;
+      test_ring();
+    end else if (test_name == "hazards") begin
+      cycle_limit = 40000;
+      test_hazards();
+    end else begin
+      fail($sformatf("no run named %s", test_name));
+    end
+    end_run();
+  end
+
+endmodule
