@@ -1,0 +1,1 @@
+set global_placement_options {-random_seed 1}
