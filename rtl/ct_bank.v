@@ -45,6 +45,7 @@ module ct_bank #(
 
   integer index;
   genvar  group;
+  genvar  slot;
   genvar  walker;
 
   // requests for this bank
@@ -59,11 +60,63 @@ module ct_bank #(
   wire [255:0] free;
   wire [255:0] done;
   wire [48:0]  record_word;
-  wire         alloc_written;
   wire         result_free;
+  wire         result_report;
   wire [7:0]   step_slot;
   reg          retire_stage_valid;
   reg  [7:0]   retire_stage_slot;
+  reg  [7:0]   result_slot;
+
+  // Slots of outstanding reports are kept as one-hot halves, so the search
+  // mask is a single gate on flops and the find-and-clear stays short.
+  reg  [1:0]  outstanding;
+  reg         outstanding_write;
+  reg         outstanding_read;
+  reg  [31:0] outstanding_high;
+  reg  [31:0] outstanding_low;
+  wire [31:0] outstanding_live = outstanding_high & {{16{outstanding[1]}}, {16{outstanding[0]}}};
+  wire        outstanding_clk;
+
+  always @(posedge clk)
+    if (reset) begin
+      outstanding <= 2'd0;
+      outstanding_write <= 1'b0;
+      outstanding_read <= 1'b0;
+    end else begin
+      outstanding <= (outstanding | (result_report ? 2'd1 << outstanding_write : 2'd0)) &
+                     ~(report_credit ? 2'd1 << outstanding_read : 2'd0);
+      outstanding_write <= outstanding_write ^ result_report;
+      outstanding_read <= outstanding_read ^ report_credit;
+    end
+
+  ct_clock_gate u_outstanding_gate (
+    .clk         (clk),
+    .enable      (result_report),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (outstanding_clk)
+  );
+
+  always @(posedge outstanding_clk)
+    if (outstanding_write) begin
+      outstanding_high[31:16] <= 16'd1 << result_slot[7:4];
+      outstanding_low[31:16] <= 16'd1 << result_slot[3:0];
+    end else begin
+      outstanding_high[15:0] <= 16'd1 << result_slot[7:4];
+      outstanding_low[15:0] <= 16'd1 << result_slot[3:0];
+    end
+
+  // A slot whose report is still outstanding is left out of the search,
+  // because a late report would otherwise meet the next operation on it.
+  wire [255:0] report_mask;
+  wire [255:0] searchable = free & ~report_mask;
+
+  generate
+    for (slot = 0; slot < 256; slot = slot + 1) begin : g_mask
+      assign report_mask[slot] = (outstanding_live[slot / 16] & outstanding_low[slot % 16]) |
+                                 (outstanding_live[16 + slot / 16] & outstanding_low[16 + slot % 16]);
+    end
+  endgenerate
 
   // lowest free slot
   function [31:0] lowest_of;
@@ -85,8 +138,8 @@ module ct_bank #(
 
   generate
     for (group = 0; group < 8; group = group + 1) begin : g_find
-      assign group_any[group] = |free[group*32 +: 32];
-      assign lowest_free[group*32 +: 32] = group_first[group] ? lowest_of(free[group*32 +: 32]) : 32'd0;
+      assign group_any[group] = |searchable[group*32 +: 32];
+      assign lowest_free[group*32 +: 32] = group_first[group] ? lowest_of(searchable[group*32 +: 32]) : 32'd0;
     end
   endgenerate
 
@@ -98,60 +151,63 @@ module ct_bank #(
       reserve_index = reserve_index | ({8{lowest_free[index]}} & index[7:0]);
   end
 
-  // reservation
-  reg  [1:0] offered_count;
-  wire       reserve_fire = ~offered_count[1] & (|group_any);
+  // reserved slots, entry 0 oldest
+  reg  [1:0]  reserved_fill;
+  reg  [1:0]  allocated_fill;
+  reg  [15:0] reserved_slots;
+  reg  [15:0] reserved_next;
+  wire        reserve_fire = ~reserved_fill[1] & (|group_any);
+
+  // A reservation ends when the initial link word of its slot enters the
+  // link write buffer. Allocations and initial words both keep offer order.
+  wire initial_hit = link_write_valid[0] & (link_write_tag[11:8] == BANK) & ~link_write_data[12] &
+                     (link_write_tag[7:0] == reserved_slots[7:0]) & (allocated_fill != 2'd0);
+  wire [1:0] reserved_kept = reserved_fill - {1'b0, initial_hit};
+
+  always @* begin
+    reserved_next = initial_hit ? {8'd0, reserved_slots[15:8]} : reserved_slots;
+    if (reserve_fire && reserved_kept == 2'd0)
+      reserved_next[7:0] = reserve_index;
+    if (reserve_fire && reserved_kept == 2'd1)
+      reserved_next[15:8] = reserve_index;
+  end
 
   always @(posedge clk)
     if (reset) begin
-      offered_count <= 2'd0;
+      reserved_fill <= 2'd0;
+      allocated_fill <= 2'd0;
       reserve_valid <= 1'b0;
     end else begin
-      offered_count <= offered_count + {1'b0, reserve_fire} - {1'b0, alloc_written};
+      reserved_fill <= reserved_kept + {1'b0, reserve_fire};
+      allocated_fill <= allocated_fill + {1'b0, alloc_hit} - {1'b0, initial_hit};
       reserve_valid <= reserve_fire;
     end
 
   always @(posedge clk)
     reserve_slot <= reserve_index;
 
-  // offered slots, entry 0 oldest
-  reg  [1:0]  offered_fill;
-  reg  [15:0] offered_slots;
-  reg  [15:0] offered_next;
-  wire        offered_pop = alloc_hit & (offered_fill != 2'd0);
-  wire [1:0]  offered_kept = offered_fill - {1'b0, offered_pop};
+  wire reserved_clk;
 
-  always @* begin
-    offered_next = offered_pop ? {8'd0, offered_slots[15:8]} : offered_slots;
-    if (reserve_fire && offered_kept == 2'd0)
-      offered_next[7:0] = reserve_index;
-    if (reserve_fire && offered_kept == 2'd1)
-      offered_next[15:8] = reserve_index;
-  end
-
-  always @(posedge clk)
-    if (reset)
-      offered_fill <= 2'd0;
-    else
-      offered_fill <= offered_kept + {1'b0, reserve_fire};
-
-  wire offered_clk;
-
-  ct_clock_gate u_offered_gate (
+  ct_clock_gate u_reserved_gate (
     .clk         (clk),
-    .enable      (~offered_count[1] | alloc_hit),
+    .enable      (~reserved_fill[1] | initial_hit),
     .test_enable (scan_en),
     .reset       (reset),
-    .gated_clk   (offered_clk)
+    .gated_clk   (reserved_clk)
   );
 
-  always @(posedge offered_clk)
-    offered_slots <= offered_next;
+  always @(posedge reserved_clk)
+    reserved_slots <= reserved_next;
 
-  // offer order
+  // allocation and initial word order
   always @(posedge clk)
     if (!reset && alloc_hit)
-      assert (offered_fill != 2'd0 && offered_slots[7:0] == alloc_tag[7:0]);
+      assert (allocated_fill < reserved_fill &&
+              reserved_slots[allocated_fill[0]*8 +: 8] == alloc_tag[7:0]);
+
+  always @(posedge clk)
+    if (!reset && link_write_valid[0] && link_write_tag[11:8] == BANK && !link_write_data[12])
+      assert (initial_hit);
 
   // held list
   reg  [3:0]  held_valid;
@@ -196,9 +252,12 @@ module ct_bank #(
   wire        ack_link_grant;
   wire        head_complete = head_valid & (head_record_done | ack_record_grant) & (head_link_done | ack_link_grant);
 
-  // Drop the ack if its slot is allocated after the record read, because
-  // the record in hand is then an old one.
-  wire        head_stale_now = head_stale | (head_record_done & alloc_hit & (alloc_tag[7:0] == head_slot));
+  // An ack that finds its slot reserved after one of its reads is dropped
+  // even if the reservation ends before the check, because the words in hand
+  // may be those of the previous operation.
+  wire        head_reserved = (reserved_fill != 2'd0 && reserved_slots[7:0] == head_slot) ||
+                              (reserved_fill[1] && reserved_slots[15:8] == head_slot);
+  wire        head_stale_now = head_stale | ((head_record_done | head_link_done) & head_reserved);
 
   wire        ack_pop = ~queue_empty & head_complete;
   wire        ack_push = ack_hit & ~(queue_empty & head_complete);
@@ -249,21 +308,19 @@ module ct_bank #(
 
   // result stage
   reg        result_valid;
-  reg [7:0]  result_slot;
   reg [3:0]  result_status;
   reg        result_drop;
   reg        record_live;
   reg        link_live;
   reg [44:0] record_saved;
   reg [12:0] link_saved;
-  reg [1:0]  report_credits;
 
   wire [44:0] result_record = record_live ? record_word[44:0] : record_saved;
   wire [12:0] result_link = link_live ? link_data[12:0] : link_saved;
 
-  wire credit_ready = (report_credits != 2'd0);
+  wire credit_ready = ~&outstanding;
   wire result_fire = result_valid & (result_drop | credit_ready);
-  wire result_report = result_valid & ~result_drop & credit_ready;
+  assign result_report = result_valid & ~result_drop & credit_ready;
   wire writeback_valid = result_report & result_record[44] & (result_status != 4'd0);
 
   assign result_free = ~result_valid | result_fire;
@@ -272,8 +329,6 @@ module ct_bank #(
   // changes of that edge folded in, and the result stage starts from the
   // registered outcome. A slot that passes cannot change while its report
   // waits for a credit.
-  wire head_offered = (offered_fill != 2'd0 && offered_slots[7:0] == head_slot) ||
-                      (offered_fill[1] && offered_slots[15:8] == head_slot);
   reg  head_held;
 
   always @* begin
@@ -283,14 +338,11 @@ module ct_bank #(
         head_held = 1'b1;
   end
 
-  wire head_alloc = alloc_hit & (alloc_tag[7:0] == head_slot);
   wire head_freed = retire_stage_valid & (retire_stage_slot == head_slot);
   wire head_reported = result_report & (result_slot == head_slot);
   wire head_unhold = unhold_hit & (unhold_tag[7:0] == head_slot);
-  wire head_drop = head_stale_now |
-                   ((free[head_slot] | head_offered) & ~head_alloc) | head_freed |
-                   done[head_slot] | head_reported |
-                   (head_held & ~head_unhold) | (head_alloc & held_insert);
+  wire head_drop = head_stale_now | head_reserved | free[head_slot] | head_freed |
+                   done[head_slot] | head_reported | (head_held & ~head_unhold);
 
   always @(posedge clk)
     if (reset) begin
@@ -300,7 +352,6 @@ module ct_bank #(
       report_valid <= 1'b0;
       ack_credit <= 1'b0;
       drop_pulse <= 1'b0;
-      report_credits <= 2'd2;
     end else begin
       result_valid <= head_complete | (result_valid & ~result_fire);
       record_live <= ack_record_grant;
@@ -308,7 +359,6 @@ module ct_bank #(
       report_valid <= result_report;
       ack_credit <= result_fire;
       drop_pulse <= result_valid & result_drop;
-      report_credits <= report_credits - {1'b0, result_report} + {1'b0, report_credit};
     end
 
   always @(posedge clk)
@@ -511,7 +561,6 @@ module ct_bank #(
     .alloc_valid     (alloc_hit),
     .alloc_slot      (alloc_tag[7:0]),
     .alloc_word      (alloc_record[48:0]),
-    .alloc_written   (alloc_written),
     .writeback_valid (writeback_valid),
     .writeback_slot  (result_slot),
     .writeback_word  ({result_status, result_record}),

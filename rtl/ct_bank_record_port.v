@@ -6,7 +6,6 @@ module ct_bank_record_port (
   input         alloc_valid,
   input  [7:0]  alloc_slot,
   input  [48:0] alloc_word,
-  output        alloc_written,
 
   input         writeback_valid,
   input  [7:0]  writeback_slot,
@@ -27,12 +26,11 @@ module ct_bank_record_port (
 
   // write buffer, entry 0 oldest
   reg  [1:0]   buffer_fill;
-  reg  [2:0]   buffer_allocs;
   reg  [23:0]  buffer_slots;
   reg  [146:0] buffer_words;
 
-  // Writes go first and the buffer is empty at every read. Reads still get
-  // the port, because the offer count holds allocations back and every
+  // Writes go first, so the buffer is empty at every read. Reads still get
+  // the port, because a bank holds at most two reserved slots and every
   // write-back needs a read. After a read at most two allocations and two
   // write-backs enter while a word leaves at each later edge, hence three
   // entries.
@@ -41,7 +39,6 @@ module ct_bank_record_port (
 
   assign ack_grant = ~write_now & ack_request & (~retire_request | last_retire);
   assign retire_grant = ~write_now & retire_request & (~ack_request | ~last_retire);
-  assign alloc_written = write_now & buffer_allocs[0];
 
   wire read_now = ack_grant | retire_grant;
   wire [7:0] read_slot = ack_grant ? ack_slot : retire_slot;
@@ -58,22 +55,18 @@ module ct_bank_record_port (
   wire [2:0] alloc_place = alloc_valid ? (3'd1 << kept) : 3'd0;
   wire [2:0] writeback_place = writeback_valid ? (3'd1 << second) : 3'd0;
 
-  reg [2:0]   next_allocs;
   reg [23:0]  next_slots;
   reg [146:0] next_words;
 
   always @* begin
-    next_allocs = write_now ? {1'b0, buffer_allocs[2:1]} : buffer_allocs;
     next_slots = write_now ? {8'd0, buffer_slots[23:8]} : buffer_slots;
     next_words = write_now ? {49'd0, buffer_words[146:49]} : buffer_words;
     for (index = 0; index < 3; index = index + 1) begin
       if (alloc_place[index]) begin
-        next_allocs[index] = 1'b1;
         next_slots[index*8 +: 8] = alloc_slot;
         next_words[index*49 +: 49] = alloc_word;
       end
       if (writeback_place[index]) begin
-        next_allocs[index] = 1'b0;
         next_slots[index*8 +: 8] = writeback_slot;
         next_words[index*49 +: 49] = writeback_word;
       end
@@ -102,37 +95,14 @@ module ct_bank_record_port (
   );
 
   always @(posedge buffer_clk) begin
-    buffer_allocs <= next_allocs;
     buffer_slots <= next_slots;
     buffer_words <= next_words;
   end
 
-  // Only an allocation entering at the read's edge can be newer than the
-  // SRAM. A write-back enters at its report's edge, before the walk unit can
-  // ask for the slot.
-  wire       forward_match = read_now & alloc_valid & (alloc_slot == read_slot);
-  reg        forward_hit;
-  reg [48:0] forward_word;
-  wire       forward_clk;
-
-  always @(posedge clk)
-    if (reset)
-      forward_hit <= 1'b0;
-    else
-      forward_hit <= forward_match;
-
-  ct_clock_gate u_forward_gate (
-    .clk         (clk),
-    .enable      (forward_match),
-    .test_enable (scan_en),
-    .reset       (reset),
-    .gated_clk   (forward_clk)
-  );
-
-  always @(posedge forward_clk)
-    forward_word <= alloc_word;
-
   // record SRAM
+  // A read needs no forwarding of an allocation entering at its edge,
+  // because that slot is still reserved. The ack that made the read is then
+  // dropped, and a retirement never names a reserved slot.
   wire [63:0] read_data;
 
   ct_sram_256x64 u_record_sram (
@@ -144,6 +114,6 @@ module ct_bank_record_port (
     .read_data  (read_data)
   );
 
-  assign record_word = forward_hit ? forward_word : read_data[48:0];
+  assign record_word = read_data[48:0];
 
 endmodule

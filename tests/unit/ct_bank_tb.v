@@ -4,7 +4,8 @@ module ct_bank_tb;
   localparam FREE = 0;
   localparam OFFERED = 1;
   localparam ALLOCATED = 2;
-  localparam DONE = 3;
+  localparam LIVE = 3;
+  localparam DONE = 4;
 
   reg clk = 1'b0;
   always #5 clk = ~clk;
@@ -130,6 +131,24 @@ module ct_bank_tb;
   reg [7:0]  offers [0:3];
   integer    offer_count;
   integer    offers_seen;
+  integer    reserved_count;
+  integer    initial_now;
+  reg        offer_expected;
+  reg        offer_known;
+
+  // initial link words owed for allocations, in allocation order
+  reg [7:0]  initial_slot [0:7];
+  integer    initial_due [0:7];
+  integer    initial_head;
+  integer    initial_tail;
+
+  // reports whose credit has not come back, oldest first
+  reg [7:0]  outstanding_slot [0:3];
+  integer    outstanding_head;
+  integer    outstanding_tail;
+  reg [255:0] report_mask;
+  reg [255:0] searchable_before;
+  integer    reserved_acks;
 
   // expected ack results in order
   reg [72:0] result_word [0:15];
@@ -183,6 +202,13 @@ module ct_bank_tb;
       end
       held_count = 0;
       offer_count = 0;
+      reserved_count = 0;
+      initial_now = 0;
+      offer_known = 1'b0;
+      initial_head = 0;
+      initial_tail = 0;
+      outstanding_head = 0;
+      outstanding_tail = 0;
       result_head = 0;
       result_tail = 0;
       read_head[0] = 0;
@@ -202,6 +228,7 @@ module ct_bank_tb;
       expect_done = 2'd0;
       driven_step = 2'd0;
       free_before = {256{1'b1}};
+      searchable_before = {256{1'b1}};
     end
   endtask
 
@@ -220,6 +247,7 @@ module ct_bank_tb;
       retire_read = 2'd0;
       driven_step = 2'd0;
       link_pushes_now = 0;
+      initial_now = 0;
       roll = random_word(0);
       if (report_owed > 0 && !hold_credits && roll[0]) begin
         report_credit = 1'b1;
@@ -249,6 +277,15 @@ module ct_bank_tb;
     end
   endfunction
 
+  task return_credit;
+    begin
+      if (report_owed == 0)
+        fail("no report credit owed");
+      report_credit = 1'b1;
+      report_owed = report_owed - 1;
+    end
+  endtask
+
   // allocate the oldest offered slot
   task send_alloc;
     input [63:0] record;
@@ -269,6 +306,34 @@ module ct_bank_tb;
       held[slot] = record[43];
       if (record[43])
         held_count = held_count + 1;
+    end
+  endtask
+
+  // the initial link word ends the reservation
+  task send_initial;
+    input [7:0] slot;
+    reg [63:0] record;
+    begin
+      if (state[slot] != ALLOCATED)
+        fail("initial link word for a slot that is not allocated");
+      record = record_model[slot];
+      send_link(0, slot, {record[44], record[43], 13'd0});
+      state[slot] = LIVE;
+      reserved_count = reserved_count - 1;
+      initial_now = 1;
+    end
+  endtask
+
+  // allocation and its initial link word three cycles later
+  task allocate;
+    input  [63:0] record;
+    output [7:0]  slot;
+    begin
+      next_cycle;
+      send_alloc(record, slot);
+      wait_cycles(2);
+      next_cycle;
+      send_initial(slot);
     end
   endtask
 
@@ -326,7 +391,9 @@ module ct_bank_tb;
       ackbus_status = status;
       record = record_model[slot];
       result_slot[result_tail % 16] = slot;
-      result_report[result_tail % 16] = (state[slot] == ALLOCATED) && !held[slot];
+      result_report[result_tail % 16] = (state[slot] == LIVE) && !held[slot];
+      if (state[slot] == OFFERED || state[slot] == ALLOCATED)
+        reserved_acks = reserved_acks + 1;
       result_word[result_tail % 16] = {record[33:32], record[31:0], link_model[slot][12:0], status, record[44],
                                        BANK, slot, record[40:34], record[42:41]};
       result_mask[result_tail % 16] = {34'h3_ffff_ffff, {13{link_known[slot]}}, 26'h3ff_ffff};
@@ -382,16 +449,19 @@ module ct_bank_tb;
 
   always @(negedge clk)
     if (checking) begin
+      if (offer_known && reserve_valid !== offer_expected)
+        fail(reserve_valid ? "offer while none was possible" : "offer missing");
       if (reserve_valid) begin
-        if (reserve_slot !== lowest_set(free_before))
-          fail("reservation is not the lowest free slot");
+        if (reserve_slot !== lowest_set(searchable_before))
+          fail("reservation is not the lowest searchable slot");
         if (state[reserve_slot] != FREE || in_flight[reserve_slot] < 0)
           fail("reserved slot is not free in the model");
         state[reserve_slot] = OFFERED;
         retiring[reserve_slot] = 1'b0;
         done_seen[reserve_slot] = 1'b0;
-        if (offer_count >= 2)
-          fail("more than two offers outstanding");
+        if (reserved_count >= 2)
+          fail("more than two slots reserved");
+        reserved_count = reserved_count + 1;
         offers[offer_count] = reserve_slot;
         offer_count = offer_count + 1;
         offers_seen = offers_seen + 1;
@@ -416,6 +486,8 @@ module ct_bank_tb;
             done_seen[slot_index] = 1'b1;
             reported[slot_index] = 1'b1;
             report_owed = report_owed + 1;
+            outstanding_slot[outstanding_tail % 4] = slot_index;
+            outstanding_tail = outstanding_tail + 1;
             reports_seen = reports_seen + 1;
           end else begin
             drops_seen = drops_seen + 1;
@@ -480,7 +552,23 @@ module ct_bank_tb;
         end
       end
 
+      // the bank sees a returned credit one edge later
+      report_mask = 256'd0;
+      for (entry = outstanding_head; entry < outstanding_tail; entry = entry + 1)
+        report_mask[outstanding_slot[entry % 4]] = 1'b1;
+      if (outstanding_tail - outstanding_head > 2)
+        fail("more than two reports outstanding");
+      if (report_credit) begin
+        if (outstanding_head == outstanding_tail)
+          fail("credit without an outstanding report");
+        else
+          outstanding_head = outstanding_head + 1;
+      end
+
       free_before = dut.free;
+      searchable_before = dut.free & ~report_mask;
+      offer_expected = (reserved_count + initial_now < 2) && (searchable_before != 256'd0);
+      offer_known = 1'b1;
     end
 
   always @(posedge clk)
@@ -494,9 +582,20 @@ module ct_bank_tb;
   integer    random_cycles;
 
 
+  task send_due_initial;
+    begin
+      if (initial_head != initial_tail && initial_due[initial_head % 8] <= cycle &&
+          in_flight[initial_slot[initial_head % 8]] == 0 && !link_write_valid[0] &&
+          link_pushes - link_writes_seen < 4) begin
+        send_initial(initial_slot[initial_head % 8]);
+        initial_head = initial_head + 1;
+      end
+    end
+  endtask
+
   task random_cycle;
     begin
-      // allocation, with the initial link word on channel 0
+      // allocation, its initial link word three to six cycles later
       roll = random_word(0) % 100;
       record[31:0] = random_word(0);
       record[63:32] = random_word(0);
@@ -505,8 +604,9 @@ module ct_bank_tb;
         record = make_record(record[31:0], record[33:32], record[40:34], record[42:41],
                              record[44] && record[63:60] < 4'd2 && held_count < 4, record[45]);
         send_alloc(record, slot);
-        if (link_pushes - link_writes_seen < 4)
-          send_link(0, slot, {1'b0, record[43], 1'b0, 12'd0});
+        initial_slot[initial_tail % 8] = slot;
+        initial_due[initial_tail % 8] = cycle + 3 + pick[1:0];
+        initial_tail = initial_tail + 1;
       end else if (roll >= 95) begin
         alloc_valid = 1'b1;
         alloc_tag = {BANK + 4'd1, pick};
@@ -516,15 +616,19 @@ module ct_bank_tb;
       // unhold
       roll = random_word(0) % 100;
       pick = random_word(0) % 32;
-      if (held[pick] && in_flight[pick] == 0 && !(alloc_valid && alloc_tag == {BANK, pick}) && roll < 20)
+      if (held[pick] && state[pick] == LIVE && in_flight[pick] == 0 && roll < 20)
         send_unhold(pick);
 
-      // link writes from both channels
+      // link writes from both channels, never to a reserved slot, and with
+      // the link valid bit on channel 0, which carries initial words only
       for (walker = 0; walker < 2; walker = walker + 1) begin
         roll = random_word(0) % 100;
         pick = random_word(0) % 32;
         value = random_word(0);
+        if (walker == 0)
+          value[12] = 1'b1;
         if (!link_write_valid[walker] && roll < 25 && in_flight[pick] == 0 &&
+            state[pick] != OFFERED && state[pick] != ALLOCATED &&
             !(walker == 1 && link_write_valid[0] && link_write_tag[7:0] == pick)) begin
           if (link_pushes - link_writes_seen < 4)
             send_link(walker, pick, value[14:0]);
@@ -543,15 +647,17 @@ module ct_bank_tb;
           send_step(walker, (value[7:0] < 8'd192) ? BANK : BANK + 4'd2, value[31:8] % 32);
       end
 
-      // acks, mostly for slots that are out
+      // acks, mostly for slots that are out, some for reserved ones
       roll = random_word(0) % 100;
       pick = random_word(0) % 32;
       for (tries = 0; tries < 8; tries = tries + 1) begin
         value = random_word(0);
-        if (state[pick] != ALLOCATED && value[7:0] < 8'd180)
+        if (state[pick] != LIVE && value[7:0] < 8'd180)
           pick = value[31:8] % 32;
       end
       value = random_word(0);
+      if (value[31:27] == 5'd0 && initial_head != initial_tail)
+        pick = initial_slot[initial_head % 8];
       if (ack_credits > 0 && roll < 45) begin
         send_ack(pick, (value % 100 < 30) ? value[31:28] : 4'd0);
       end else if (roll >= 95) begin
@@ -569,16 +675,20 @@ module ct_bank_tb;
             !(walker == 1 && retire_valid[0] && retire_tag[7:0] == pick))
           send_retire(walker, pick, value % 100 < 60);
       end
+
+      send_due_initial;
     end
   endtask
 
   task drain;
     begin
       hold_credits = 1'b0;
-      for (tries = 0; tries < 200 && !(result_head == result_tail && report_owed == 0 &&
+      for (tries = 0; tries < 200 && !(result_head == result_tail && report_owed == 0 && initial_head == initial_tail &&
            link_pushes == link_writes_seen && read_head[0] == read_tail[0] && read_head[1] == read_tail[1] &&
-           retire_credits[0] == 4 && retire_credits[1] == 4 && ack_credits == 4); tries = tries + 1)
+           retire_credits[0] == 4 && retire_credits[1] == 4 && ack_credits == 4); tries = tries + 1) begin
         next_cycle;
+        send_due_initial;
+      end
       wait_cycles(4);
       if (result_head != result_tail)
         fail("acks left without a result");
@@ -586,11 +696,15 @@ module ct_bank_tb;
         fail("credits not returned");
       if (link_pushes != link_writes_seen)
         fail("link writes not performed");
+      if (initial_head != initial_tail)
+        fail("initial link words not sent");
+      if (outstanding_head != outstanding_tail)
+        fail("reports still outstanding");
       for (index = 0; index < 256; index = index + 1) begin
         if (dut.free[index] !== (state[index] == FREE))
           fail("free vector differs from the model");
         if ((state[index] == DONE && dut.done[index] !== 1'b1) ||
-            ((state[index] == ALLOCATED || state[index] == OFFERED) && dut.done[index] !== 1'b0))
+            (state[index] != DONE && state[index] != FREE && dut.done[index] !== 1'b0))
           fail("done vector differs from the model");
       end
     end
@@ -604,6 +718,7 @@ module ct_bank_tb;
   reg [7:0] racing;
   reg [7:0] joined;
   reg [7:0] unheld;
+  reg [7:0] straddled;
   integer   mark;
 
   initial begin
@@ -613,6 +728,7 @@ module ct_bank_tb;
     reports_seen = 0;
     drops_seen = 0;
     records_seen = 0;
+    reserved_acks = 0;
     offers_seen = 0;
     hold_credits = 1'b0;
     checking = 1'b0;
@@ -644,14 +760,20 @@ module ct_bank_tb;
     if (offer_count != 2 || offers[0] != 8'd0 || offers[1] != 8'd1)
       fail("offers after reset are not slots 0 and 1");
 
-    // strict allocation and a fenced relaxed one, then offers 2 and 3
+    // strict allocation and a fenced relaxed one, offers 2 and 3 only after
+    // their initial link words
     next_cycle;
     send_alloc(make_record(32'hA5A5_0001, 2'd2, 7'h11, 2'd1, 1'b0, 1'b1), first);
-    send_link(0, first, 15'h0000);
     next_cycle;
     send_alloc(make_record(32'h0BAD_F00D, 2'd1, 7'h22, 2'd2, 1'b1, 1'b0), fenced);
-    send_link(0, fenced, 15'h2000);
-    wait_cycles(6);
+    wait_cycles(4);
+    if (offer_count != 0)
+      fail("slot offered before an initial link word");
+    next_cycle;
+    send_initial(first);
+    next_cycle;
+    send_initial(fenced);
+    wait_cycles(4);
     if (offer_count != 2 || offers[0] != 8'd2 || offers[1] != 8'd3)
       fail("offers 2 and 3 missing");
 
@@ -666,9 +788,7 @@ module ct_bank_tb;
     wait_cycles(2);
 
     // back-to-back acks to one slot
-    next_cycle;
-    send_alloc(make_record(32'h1234_5678, 2'd0, 7'h33, 2'd3, 1'b0, 1'b0), second);
-    send_link(0, second, 15'h0000);
+    allocate(make_record(32'h1234_5678, 2'd0, 7'h33, 2'd3, 1'b0, 1'b0), second);
     next_cycle;
     send_ack(second, 4'd0);
     next_cycle;
@@ -696,6 +816,24 @@ module ct_bank_tb;
     if (drops_seen != 5 || reports_seen != 3)
       fail("directed ack results");
 
+    // acks from the allocation up to the initial link word are dropped
+    mark = drops_seen;
+    next_cycle;
+    send_alloc(make_record(32'h6666_BBBB, 2'd2, 7'h66, 2'd2, 1'b0, 1'b1), joined);
+    send_ack(joined, 4'd4);
+    next_cycle;
+    send_ack(joined, 4'd4);
+    next_cycle;
+    send_ack(joined, 4'd4);
+    wait_cycles(4);
+    next_cycle;
+    send_initial(joined);
+    next_cycle;
+    send_ack(joined, 4'd4);
+    wait_cycles(4);
+    if (drops_seen != mark + 3 || state[joined] != DONE)
+      fail("acks around the initial link word");
+
     // both walkers step into the bank, walker 1 repeats
     next_cycle;
     send_step(0, BANK, first);
@@ -714,7 +852,7 @@ module ct_bank_tb;
     send_link(1, second, 15'h1066);
     next_cycle;
     send_step(0, BANK, first);
-    send_link(0, 8'd40, 15'h0040);
+    send_link(0, 8'd40, 15'h1040);
     send_link(1, 8'd41, 15'h0041);
     next_cycle;
     send_step(0, BANK, second);
@@ -731,9 +869,7 @@ module ct_bank_tb;
     wait_cycles(4);
 
     // a buffered write forwarded to an ack's link read
-    next_cycle;
-    send_alloc(make_record(32'h7777_0003, 2'd3, 7'h44, 2'd0, 1'b0, 1'b1), third);
-    send_link(0, third, 15'h0000);
+    allocate(make_record(32'h7777_0003, 2'd3, 7'h44, 2'd0, 1'b0, 1'b1), third);
     wait_cycles(4);
     next_cycle;
     send_link(1, third, 15'h1234);
@@ -749,25 +885,45 @@ module ct_bank_tb;
     next_cycle;
     send_step(0, BANK, first);
     send_alloc(make_record(32'h5555_AAAA, 2'd1, 7'h55, 2'd1, 1'b0, 1'b0), racing);
-    send_link(0, racing, 15'h0000);
     next_cycle;
     send_step(0, BANK, first);
     wait_cycles(4);
     next_cycle;
+    send_initial(racing);
+    next_cycle;
     send_ack(racing, 4'd2);
     wait_cycles(4);
 
-    // ack arriving with its slot's allocation reads the new record
+    // The record is read before the initial link word and the link after it,
+    // with the check after the reservation ended. The ack is still dropped.
+    mark = drops_seen;
     next_cycle;
-    send_alloc(make_record(32'h6666_BBBB, 2'd2, 7'h66, 2'd2, 1'b0, 1'b1), joined);
-    send_link(0, joined, 15'h0000);
-    send_ack(joined, 4'd4);
+    send_alloc(make_record(32'h3333_CCCC, 2'd0, 7'h31, 2'd1, 1'b0, 1'b1), straddled);
+    wait_cycles(2);
+    next_cycle;
+    send_ack(straddled, 4'd0);
+    send_step(0, BANK, first);
+    next_cycle;
+    send_step(0, BANK, first);
+    send_initial(straddled);
+    next_cycle;
+    send_step(0, BANK, first);
+    wait_cycles(4);
+    if (drops_seen != mark + 1)
+      fail("ack read during the reservation not dropped");
+    next_cycle;
+    send_ack(straddled, 4'd0);
     wait_cycles(4);
 
-    // a fenced allocation and an unhold in the cycle of the ack
+    // a fenced allocation in the cycle of the ack, then an unhold in the
+    // cycle of the ack
     next_cycle;
     send_alloc(make_record(32'h0FE0_0001, 2'd0, 7'h67, 2'd1, 1'b1, 1'b0), unheld);
-    send_link(0, unheld, 15'h2000);
+    send_ack(unheld, 4'd0);
+    wait_cycles(2);
+    next_cycle;
+    send_initial(unheld);
+    next_cycle;
     send_ack(unheld, 4'd0);
     wait_cycles(4);
     next_cycle;
@@ -777,17 +933,11 @@ module ct_bank_tb;
 
     // reports wait for a credit
     drain;
-    next_cycle;
-    send_alloc(make_record(32'h0000_00C1, 2'd0, 7'h01, 2'd0, 1'b0, 1'b0), first);
-    send_link(0, first, 15'h0000);
-    wait_cycles(4);
-    next_cycle;
-    send_alloc(make_record(32'h0000_00C2, 2'd0, 7'h02, 2'd0, 1'b0, 1'b0), second);
-    send_link(0, second, 15'h0000);
-    wait_cycles(4);
-    next_cycle;
-    send_alloc(make_record(32'h0000_00C3, 2'd0, 7'h03, 2'd0, 1'b0, 1'b1), third);
-    send_link(0, third, 15'h0000);
+    allocate(make_record(32'h0000_00C1, 2'd0, 7'h01, 2'd0, 1'b0, 1'b0), first);
+    wait_cycles(2);
+    allocate(make_record(32'h0000_00C2, 2'd0, 7'h02, 2'd0, 1'b0, 1'b0), second);
+    wait_cycles(2);
+    allocate(make_record(32'h0000_00C3, 2'd0, 7'h03, 2'd0, 1'b0, 1'b1), third);
     wait_cycles(4);
     hold_credits = 1'b1;
     mark = reports_seen;
@@ -815,15 +965,47 @@ module ct_bank_tb;
     wait_cycles(6);
     if (records_seen != 3)
       fail("record reads missing");
-    for (mark = 0; mark < 2; mark = mark + 1) begin
-      next_cycle;
-      send_alloc(make_record(random_word(0), 2'd0, 7'h03, 2'd0, 1'b0, 1'b0), slot);
-      send_link(0, slot, 15'h0000);
-      wait_cycles(3);
-    end
+    for (mark = 0; mark < 2; mark = mark + 1)
+      allocate(make_record(random_word(0), 2'd0, 7'h03, 2'd0, 1'b0, 1'b0), slot);
     wait_cycles(4);
     if (offers[0] != 8'd0 || offers[1] != 8'd1)
       fail("freed slots not offered lowest first");
+    drain;
+
+    // Slots whose reports wait for their credits are retired. Neither is
+    // offered again until its own credit is back.
+    hold_credits = 1'b1;
+    allocate(make_record(32'h0000_00D1, 2'd1, 7'h05, 2'd1, 1'b0, 1'b0), first);
+    allocate(make_record(32'h0000_00D2, 2'd1, 7'h06, 2'd1, 1'b0, 1'b1), second);
+    next_cycle;
+    send_ack(first, 4'd0);
+    next_cycle;
+    send_ack(second, 4'd0);
+    wait_cycles(4);
+    next_cycle;
+    send_retire(0, first, 1'b0);
+    send_retire(1, second, 1'b1);
+    wait_cycles(4);
+    if (dut.free[first] !== 1'b1 || dut.free[second] !== 1'b1)
+      fail("retired slots not free");
+    for (mark = 0; mark < 2; mark = mark + 1)
+      allocate(make_record(random_word(0), 2'd0, 7'h07, 2'd0, 1'b0, 1'b0), slot);
+    wait_cycles(4);
+    if (offer_count != 2 || offers[0] == first || offers[0] == second || offers[1] == first || offers[1] == second)
+      fail("slot offered while its report is outstanding");
+    next_cycle;
+    return_credit;
+    allocate(make_record(random_word(0), 2'd0, 7'h07, 2'd0, 1'b0, 1'b0), slot);
+    wait_cycles(4);
+    if (offers[1] != first)
+      fail("slot not offered after its credit");
+    next_cycle;
+    return_credit;
+    allocate(make_record(random_word(0), 2'd0, 7'h07, 2'd0, 1'b0, 1'b0), slot);
+    wait_cycles(4);
+    if (offers[0] != first || offers[1] != second)
+      fail("second slot not offered after its credit");
+    hold_credits = 1'b0;
     drain;
     $display("directed cases done, %0d reports, %0d drops, %0d records", reports_seen, drops_seen, records_seen);
 
@@ -857,7 +1039,8 @@ module ct_bank_tb;
     if (dut.free !== ~256'd3 || dut.done !== 256'd0)
       fail("vectors after reset");
 
-    $display("%0d reports, %0d drops, %0d records, %0d offers", reports_seen, drops_seen, records_seen, offers_seen);
+    $display("%0d reports, %0d drops, %0d records, %0d offers, %0d acks of reserved slots", reports_seen, drops_seen,
+             records_seen, offers_seen, reserved_acks);
     if (errors == 0)
       $display("ct_bank_tb PASS");
     else
