@@ -208,12 +208,14 @@ operation, so a change of ``CLASS_MODE`` affects later operations only.
 
 Descriptors leave in issue order, except fenced operations. A fenced
 operation gets its tag at issue, but its descriptor is held until every
-earlier operation of its queue has retired. While it is held, no later
-operation to the same queue is taken (``issue_ready`` stays low once such an
-operation is next in line), and a fenced operation to a queue that already
-holds one waits likewise. At most four fenced operations are held at once; a
-fifth waits at ``issue``. A released fenced descriptor leaves ahead of the
-operations taken after it, and ahead of any new issue in the same cycle.
+earlier operation of its queue has retired. While it is held, a later
+operation to the same queue, or a second fenced operation to it, is taken but
+waits at the head of the issue buffer and holds back every operation behind
+it. The issue buffer holds three words (the input register and two more), and
+``issue_ready`` falls when it is full. At most four fenced operations are held
+at once; a fifth waits at the head of the issue buffer in the same way. A
+released fenced descriptor is launched ahead of the operations still waiting
+in the issue buffer.
 
 Rates and latencies
 -------------------
@@ -267,16 +269,22 @@ Where requests meet
    * - which tag an operation gets
      - free; any tag that is not outstanding
    * - a fenced operation to an empty queue
-     - released at once; its descriptor leaves about two cycles later than an unfenced one
+     - released as soon as it is appended; its descriptor leaves six cycles later than an unfenced one (T + 10)
+   * - acknowledgment that names an operation whose descriptor has not been transferred yet
+     - dropped and counted for a held fenced operation; otherwise the sender must not send it, and the outcome is not defined
    * - ``desc_ready`` or ``cpl_ready`` low
      - the word is held; the block stops taking issues or acknowledgments when its buffers fill, and loses or repeats no word
 
 Resets
 ------
 
-Each reset acts on its own clock domain. While ``rst_n`` is low, and until the
-core has left reset, ``issue_ready``, ``ack_ready``, ``desc_valid`` and
-``cpl_valid`` are low.
+Each reset acts on its own clock domain through a two-flop synchronizer. The
+core is in reset from the third ``clk`` edge after ``rst_n`` falls to the third
+edge after it rises, and ``issue_ready``, ``ack_ready``, ``desc_valid`` and
+``cpl_valid`` are low from the first of these edges until the core has left
+reset. The ring node is in reset likewise from the third ``ring_clk`` edge
+after ``ring_rst_n`` falls to the third edge after it rises, and a frame may
+start in the next cycle.
 
 A core reset alone empties every queue, frees every tag and drops every
 outstanding operation without a completion. The ring node keeps running and
@@ -288,7 +296,10 @@ write of 1 to ``CTRL.RESUME`` reaches the core, so that acknowledgments of
 operations dropped by the reset can drain first. Acknowledgments are taken
 during the hold, and every one of them is dropped (its tag is free or only
 reserved) and counted. ``STATUS.HOLD`` shows the hold. The hold also follows
-power-up, because both resets are applied then.
+power-up, because both resets are applied then, and at power-up ``ring_rst_n``
+must be low no later than ``rst_n`` rises. A core reset returns every class
+to strict; the core takes ``CLASS_MODE`` again with the ``CTRL`` write that
+ends the hold.
 
 A ring reset alone returns the ring registers to their defaults and sends
 the idle byte on ``ring_out``. The core keeps running with its configuration,

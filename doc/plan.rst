@@ -200,10 +200,13 @@ and the append request (queue, tag, fence, strict) to the walk unit. The
 strict flag is the ``CLASS_MODE`` bit of the word's class at that cycle.
 
 Each bank reserves its lowest free tag by one-cycle find-and-clear and sends
-it to the issue unit, which keeps up to two reserved tags a bank. The bank
-counts its offered tags and offers another only while fewer than two are
-offered and not yet written, so no bank is chosen faster than its reservation
-returns, and its record write buffer cannot overflow.
+it to the issue unit, which keeps up to two reserved tags a bank. A slot
+stays reserved from its offer until its initial link word has entered the
+bank's link buffer, and the bank offers another tag only while fewer than two
+are reserved. No bank is therefore chosen faster than its reservation
+returns, and its record write buffer cannot overflow. Find-and-clear also
+skips a slot whose report still waits for the walker, so a late report can
+never meet a new operation on the same tag.
 
 A fenced word takes its tag and is appended like any other, but its
 descriptor waits in one of four fence slots. When the walk unit reports that
@@ -221,9 +224,11 @@ the others on the ack bus only while the bank has a credit (four a bank);
 ``ack_ready`` falls when the skid buffer fills behind a bank without credit.
 
 The bank reads the record and the link word of the slot, and in the
-following stage checks the slot: free, reserved (offered, allocation not yet
-arrived), already done, or held. Any of these drops the acknowledgment and
-counts it. Because a bank checks and sets the done bit in one stage and
+following stage checks the slot: free, offered but not yet allocated, already
+done, or held. Any of these drops the acknowledgment and counts it. An
+acknowledgment for a slot that is allocated but whose initial link word has
+not yet reached the link buffer waits in the bank until it has, so it never
+reads the previous operation's link word. Because a bank checks and sets the done bit in one stage and
 handles its acknowledgments one at a time, a repeat is always seen as done
 (hazard 11 cannot arise, as the check and the set are one edge). Otherwise it
 sets the done bit and sends a report to the walk unit: queue, tag, strict
@@ -493,17 +498,148 @@ south edge on M5 and M7. The north edge has none.
 Sizing
 ------
 
+The bank count is the sizing parameter. The first synthesis of the full RTL
+(gatesyn, slow corner, registers kept) gave these counts.
+
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-   * - macros
+   * - cells at ``BANKS`` = 8
+     - 84,119, of which 18,357 registers
+   * - one bank
+     - about 6,400 cells and 1,260 registers
+   * - cells at ``BANKS`` = 6, by subtraction
+     - about 71,300
+   * - standard-cell area at ``BANKS`` = 8
+     - 12,170 um2
+   * - macro area
      - 8 x (702.24 + 351.12) + 4 x 280.90 + 2 x 102.14 = 9,755 um2
-   * - standard cells, planned
-     - about 7,200 um2 (10,000 flops at 0.36 um2 and 40,000 gates at 0.09 um2)
-   * - core for 47%
-     - (9,755 + 7,200) / 0.47 = 36,000 um2, about 380 x 95 um
 
-The figures measured at the first synthesis and the frozen outline are in
-the run records.
+Six banks would come nearest the 50,000 cells of the first estimate, but
+they hold 12 bank macros instead of 16, and the block must carry 22 SRAM
+macros. ``BANKS`` therefore stays at 8, and the planned size becomes 100,000
+cells. The estimate of 10,000 flops at 0.36 um2 and 40,000 gates at 0.09 um2
+missed mostly on the registers: the bank vectors, the walkers' step and report
+stages, the buffers of every credit loop and the order buffers come to 18,357
+flops.
+
+Outline
+~~~~~~~
+
+At 47% starting utilization the core holds (12,170 + 9,755) / 0.47 = 46,650
+um2. With a 4:1 aspect this is 432 x 108 um (46,656 um2, rows of 0.270 um and
+sites of 0.054 um), and the die adds a 2.16 um margin on each side for the
+pins, 436.32 x 112.32 um. The north macro row takes 42 um of the 108 and about
+330 um of the 432, which leaves a logic band of 66 um under the row and a
+column of about 100 um of logic east of the last bank.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layers
+   * - west, lower half
+     - ``issue_*`` (74), ``cpl_*`` (66), ``credit_out`` (48)
+     - 188
+     - M4, M6
+   * - east, lower half
+     - ``desc_*`` (86), ``ack_*`` (18), ``credit_in`` (48)
+     - 152
+     - M4, M6
+   * - south, middle
+     - ring (16), clocks and resets (4), scan (34)
+     - 54
+     - M5, M7
+
+The lower half of an edge is 54 um, which holds over 1,000 M4 tracks and
+over 800 M6 tracks, so 188 pins need a pitch of under a third of a micron on
+either layer.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every data input and every output is registered at its pin, so a budget is
+spent on one short path from the pin to a flop or from a flop to the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - outside the block
+     - left inside (1,176 ps less the budget)
+   * - ``issue_*``
+     - 530 ps
+     - 646 ps
+   * - ``cpl_*``
+     - 650 ps
+     - 526 ps
+   * - ``desc_*``, ``ack_*``
+     - 470 ps
+     - 706 ps
+   * - ``credit_*``
+     - 410 ps
+     - 766 ps
+
+The two ready inputs are the longest of these paths: ``desc_ready`` and
+``cpl_ready`` each drive the load enable of an 84-bit or 64-bit output
+register and the pop of its buffer, with 706 ps and 526 ps to do it. The
+credit feedthrough's three registers split the 432 um crossing into two
+segments of about 215 um, about 150 ps each on M4 and M6 with repeaters.
+
+Chase loop
+~~~~~~~~~~
+
+A single queue retires a tag a cycle only if a link read can drive the next
+link read's address in one cycle, from any bank to any bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - SRAM clock to data (218 ps typical, 10% derate)
+     - 240
+   * - forwarding mux in the bank
+     - 40
+   * - bank to walk unit, up to 170 um with repeaters
+     - 130
+   * - bank select and step choice in the walker
+     - 110
+   * - walk unit to bank
+     - 130
+   * - bank decode and port arbitration
+     - 60
+   * - SRAM address setup
+     - 50
+   * - uncertainty, OCV and skew
+     - 110
+   * - total against 1,176
+     - 870
+
+Latencies
+~~~~~~~~~
+
+Edges are counted from the transfer at T, with no contention.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - registers
+     - transfer out
+   * - issue to descriptor
+     - input register T, bank choice T+1, mid station T+2, descriptor output register T+3
+     - T+4 (bound 6)
+   * - acknowledgment of the oldest operation to completion
+     - input register T, mid station T+1, SRAM read T+2, bank result T+3, head lookup T+4, completion launch T+5, west station T+6, output register T+7
+     - T+8 (bound 9)
+   * - credit feedthrough
+     - east T, middle T+1, west T+2
+     - sampled at T+3 (exactly 3)

@@ -1,0 +1,126 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reading it against the
+requirements and working concrete cases through it. A second round of cases
+came later from a reading of the plan alone. Each finding below was checked
+against the plan, and the plan and specification were changed where the case
+held. The last column names the testbench run (``+test=NAME`` of the
+top-level testbench), model or layout run that covers the case; its state is
+given in the run records and in ``signoff/pending``.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Two appends to one queue in consecutive cycles read the same old tail half, because the table read is registered. The second overwrites the first's link and the first tag leaks with its completion.
+     - serious
+     - The tail half and pending state of the newest append still in flight are forwarded by queue into the next read (hazard 8).
+     - pipeline model; ``one_queue`` (one issue a cycle to one queue, every completion checked, all tags back at the end)
+   * - R2
+     - A registered ``desc_ready`` or ``cpl_ready`` cannot tell at the transfer edge whether the word left, so the port repeats a word or runs at half rate. A stall of ``issue_ready`` raised from the input register comes a cycle late.
+     - serious
+     - The ready inputs drive the output registers' load enables directly; ``issue_ready`` and ``ack_ready`` are registered not-full flags of two-entry skid buffers.
+     - ``errors`` (ready toggled at random every cycle, no lost or repeated word); ``workload`` (100% rate with ready high); the ready paths timed at SS
+   * - R3
+     - A strict acknowledgment of the oldest entry needed a second record read at retirement, which made it 10 cycles against the bound of 9.
+     - serious
+     - The report carries the completion word, so the head retires without a second read.
+     - ``ring`` (latency figures for the lowest and highest bank); latency on the routed netlist
+   * - R4
+     - With walkers split by class, one class over 128 destinations sends every report to one walker, and each park spends a cancelled speculative step, so the rate settles near 50%.
+     - serious
+     - Walkers split by destination bit 0; no speculative step while a report waits.
+     - ``workload``, ``one_class``, ``one_queue`` with acknowledgments in order and at random, each reading 100
+   * - R5
+     - The head half needed 38 to 40 bits to keep a parked link, against 32.
+     - moderate
+     - No link in the head half; the acknowledgment's report carries the link word.
+     - field tables in the plan (each half 26 or 25 bits); pipeline model
+   * - R6
+     - A repeated acknowledgment inside the bank's check window, or one for a freed and reserved slot, passed the check and gave a second completion, and reservation did not clear the done bit.
+     - serious
+     - Drop on a reserved slot and on a done tag, with check and set in one stage (hazard 11); reservation clears free and done; a repeat after reallocation is documented as indistinguishable.
+     - ``errors`` (repeat in the window and after the tag was reserved, one completion and one count each)
+   * - R7
+     - Clock-gated bank vectors never loaded their synchronous reset, so a core reset left tags marked in use.
+     - serious
+     - The gate wrapper ORs the synchronized reset into the enable.
+     - four-state simulation after reset; ``resets`` (reset with tags in use, then 2,048 issues without acknowledgments give 2,048 distinct tags and a stall)
+   * - R8
+     - A burst of strict acknowledgments to one bank needed a read and a write-back each on the one-port record SRAM and overran its buffer.
+     - serious
+     - Four ack credits a bank; write-back only for a non-zero status.
+     - ``hazards`` (256 strict acknowledgments to one bank in reverse order, 64 with mixed statuses)
+   * - R9
+     - A tail could be freed on a link read made just before an append's link write reached the bank buffer, orphaning the new tag.
+     - serious
+     - Hazard 9: a tail is freed only if no link write to it can have been missed; a tail found by a report is always read again.
+     - pipeline model; ``hazards`` (ack of a queue's only entry against a new issue to it, offsets -8 to +8 cycles)
+   * - R10
+     - Both walkers could step into one bank's link port in the same cycle.
+     - serious
+     - Hazard 10: walker 0 first, walker 1 repeats its step.
+     - pipeline model; bank unit test; ``workload``
+   * - R11
+     - An ICGx1 reaches the 60 ps clock-pin slew limit at about ten flops, and a hand-built trunk leaves gated branches unbuffered.
+     - moderate
+     - Gated nets handed to the tree builder, gates sized to load.
+     - clock tree report after the tree (slew, skew, insertion)
+   * - R12
+     - The kit's macro views carry clock energy that sign-off adds to the stated macro power, about twice the stated current.
+     - moderate
+     - The power run reads run-time copies of the views without internal power.
+     - own view test; sign-off ``macro_power_mw`` and ``ir_drop_pct``
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A word offered while ``issue_ready`` is low was described as taken, so a sender that holds it would have it taken twice.
+     - serious
+     - The specification states that a transfer happens only at an edge where valid and ready are both high; the input register loads only then.
+     - ``errors`` (each word taken exactly once with ready toggling); edge unit test
+   * - S2
+     - An acknowledgment's link read could miss a link write waiting in the bank's buffer, so the report showed no successor and the successor was lost.
+     - serious
+     - Every link read, the acknowledgment's included, takes the newest buffered word for its address.
+     - bank unit test; ``hazards`` (ack of a queue's only entry against a new issue)
+   * - S3
+     - A long chase in one bank could overflow the two-entry link write buffer, since no stall covered it.
+     - serious
+     - The walk unit holds four link-write credits a bank and its append pipeline waits without them; a full buffer takes the port and refuses the chase step, which is repeated.
+     - bank unit test (full buffer refuses a step); ``hazards`` (one queue's tags in one bank while others append)
+   * - S4
+     - A repeated acknowledgment for a held fenced operation was accepted, so the fence was never released and issue stopped for good.
+     - serious
+     - Each bank keeps a held list of fenced tags whose descriptors have not left, and drops acknowledgments for them.
+     - ``errors`` (ack for a held fenced operation)
+   * - S5
+     - After a core reset, late acknowledgments of dropped operations could complete new operations that reuse their tags.
+     - serious
+     - After a core reset issue is held until the ring writes ``CTRL.RESUME``; acknowledgments arriving meanwhile find free or reserved tags and are dropped.
+     - ``resets``
+   * - S6
+     - An asynchronously asserted reset reaching synchronous logic around a clock edge could alter a descriptor in flight.
+     - serious
+     - Both assertion and release pass the two-flop synchronizer, and the reset is timed as an ordinary path in its domain.
+     - timing of the reset paths at sign-off; ``resets``
