@@ -78,6 +78,12 @@ type
     op : op_t;
   end;
 
+  bank_ack : record
+    valid : boolean;
+    tag : tag_t;
+    status : status_t;
+  end;
+
   retire : record
     valid : boolean;
     tag : tag_t;
@@ -128,6 +134,7 @@ var
   link_writes : array [link_index] of link_write;
   link_count : 0..LINK_WRITES;
   reports : array [report_index] of report;
+  waiting : array [bank_t] of bank_ack;
   retires : array [retire_index] of retire;
   release_busy : boolean;
   release_tag : tag_t;
@@ -179,6 +186,7 @@ function channels_empty() : boolean;
 begin
   return append_count = 0 & !release_busy & order_count = 0
        & link_count = 0
+       & (forall b : bank_t do !waiting[b].valid end)
        & (forall i : report_index do !reports[i].valid end)
        & (forall i : retire_index do !retires[i].valid end)
        & (forall q : queue_t do queues[q].mode != CHASING end);
@@ -290,6 +298,10 @@ begin
   for i : report_index do
     undefine reports[i];
     reports[i].valid := false;
+  end;
+  for b : bank_t do
+    undefine waiting[b];
+    waiting[b].valid := false;
   end;
   for i : retire_index do
     undefine retires[i];
@@ -470,15 +482,40 @@ begin
   bank[w.tag].state := OWNED;
 end;
 
--- receive pipeline, held back while the reports are out of credit
+-- receive pipeline, held back while the reports are out of credit or an
+-- earlier acknowledgment waits at the bank
 ruleset t : tag_t; s : status_t do
   rule "ack"
     (exists j : report_index do !reports[j].valid end)
+    & !waiting[bank_of(t)].valid
     & (STRAY_ACKS
-       | (bank[t].state = OWNED & ops[bank[t].op].descriptor & !ops[bank[t].op].acked))
+       | ((bank[t].state = ALLOCATED | bank[t].state = OWNED)
+          & ops[bank[t].op].descriptor & !ops[bank[t].op].acked))
   ==>
   begin
-    acknowledge(t, s);
+    if RESERVATION_RULE & bank[t].state = ALLOCATED then
+      waiting[bank_of(t)].valid := true;
+      waiting[bank_of(t)].tag := t;
+      waiting[bank_of(t)].status := s;
+    else
+      acknowledge(t, s);
+    end;
+  end;
+end;
+
+-- an acknowledgment of an allocated tag is checked once its initial link
+-- word is written
+ruleset b : bank_t do
+  rule "waiting ack"
+    waiting[b].valid & bank[waiting[b].tag].state = OWNED
+    & exists j : report_index do !reports[j].valid end
+  ==>
+  var w : bank_ack;
+  begin
+    w := waiting[b];
+    undefine waiting[b];
+    waiting[b].valid := false;
+    acknowledge(w.tag, w.status);
   end;
 end;
 

@@ -244,20 +244,26 @@ module ct_bank #(
   wire [7:0]  head_slot = queue_empty ? ackbus_tag[7:0] : ack_entries[7:0];
   wire [3:0]  head_status = queue_empty ? ackbus_status : ack_entries[11:8];
 
+  // An ack whose slot is offered at any time while it is the head is
+  // dropped, even if the slot is allocated before the check, because no
+  // descriptor for the slot can have left. An ack of an allocated slot waits
+  // without reads until the initial link word is in the link buffer, so it
+  // never reads the previous operation's link word.
+  wire        head_offered = (reserved_fill != 2'd0 && allocated_fill == 2'd0 && reserved_slots[7:0] == head_slot) ||
+                             (reserved_fill[1] && !allocated_fill[1] && reserved_slots[15:8] == head_slot);
+  wire        head_allocated = (allocated_fill != 2'd0 && reserved_slots[7:0] == head_slot) ||
+                               (allocated_fill[1] && reserved_slots[15:8] == head_slot);
+  wire        head_stale_now = head_stale | head_offered;
+  wire        head_wait = head_allocated & ~head_stale_now;
+
   // Reads start only when the result stage can take the ack. One set of
   // saved words then serves both stages.
-  wire        ack_record_request = head_valid & ~head_record_done & result_free;
-  wire        ack_link_request = head_valid & ~head_link_done & result_free;
+  wire        ack_record_request = head_valid & ~head_wait & ~head_record_done & result_free;
+  wire        ack_link_request = head_valid & ~head_wait & ~head_link_done & result_free;
   wire        ack_record_grant;
   wire        ack_link_grant;
-  wire        head_complete = head_valid & (head_record_done | ack_record_grant) & (head_link_done | ack_link_grant);
-
-  // An ack that finds its slot reserved after one of its reads is dropped
-  // even if the reservation ends before the check, because the words in hand
-  // may be those of the previous operation.
-  wire        head_reserved = (reserved_fill != 2'd0 && reserved_slots[7:0] == head_slot) ||
-                              (reserved_fill[1] && reserved_slots[15:8] == head_slot);
-  wire        head_stale_now = head_stale | ((head_record_done | head_link_done) & head_reserved);
+  wire        head_complete = head_valid & ~head_wait &
+                              (head_record_done | ack_record_grant) & (head_link_done | ack_link_grant);
 
   wire        ack_pop = ~queue_empty & head_complete;
   wire        ack_push = ack_hit & ~(queue_empty & head_complete);
@@ -290,6 +296,13 @@ module ct_bank #(
         head_stale <= head_stale_now;
       end
     end
+
+  // A head that saw its slot offered is stale and never waits, and a slot is
+  // offered for at least one cycle before its allocation. A waiting head has
+  // therefore made no read.
+  always @(posedge clk)
+    if (!reset && head_valid && head_wait)
+      assert (!head_record_done && !head_link_done);
 
   // The gate opens whenever the queue holds an ack, because the pop waits
   // for the link grant and with it for the walkers' late steps.
@@ -341,7 +354,7 @@ module ct_bank #(
   wire head_freed = retire_stage_valid & (retire_stage_slot == head_slot);
   wire head_reported = result_report & (result_slot == head_slot);
   wire head_unhold = unhold_hit & (unhold_tag[7:0] == head_slot);
-  wire head_drop = head_stale_now | head_reserved | free[head_slot] | head_freed |
+  wire head_drop = head_stale_now | free[head_slot] | head_freed |
                    done[head_slot] | head_reported | (head_held & ~head_unhold);
 
   always @(posedge clk)

@@ -101,8 +101,9 @@ module ct_bank_record_port (
 
   // record SRAM
   // A read needs no forwarding of an allocation entering at its edge,
-  // because that slot is still reserved. The ack that made the read is then
-  // dropped, and a retirement never names a reserved slot.
+  // because that slot is still offered in the read's cycle. The ack that
+  // made the read is then dropped, and a retirement never names a reserved
+  // slot.
   wire [63:0] read_data;
 
   ct_sram_256x64 u_record_sram (

@@ -148,12 +148,15 @@ module ct_bank_tb;
   integer    outstanding_tail;
   reg [255:0] report_mask;
   reg [255:0] searchable_before;
-  integer    reserved_acks;
+  integer    offered_acks;
+  integer    waiting_acks;
 
   // expected ack results in order
   reg [72:0] result_word [0:15];
   reg [72:0] result_mask [0:15];
   reg        result_report [0:15];
+  reg        result_waiting [0:15];
+  reg [3:0]  result_status [0:15];
   reg [7:0]  result_slot [0:15];
   integer    result_head;
   integer    result_tail;
@@ -222,6 +225,7 @@ module ct_bank_tb;
       retire_credits[0] = 4;
       retire_credits[1] = 4;
       report_owed = 0;
+      report_credit = 1'b0;
       expect_grant = 2'd0;
       expect_write = 1'b0;
       expect_link_known = 2'd0;
@@ -313,6 +317,7 @@ module ct_bank_tb;
   task send_initial;
     input [7:0] slot;
     reg [63:0] record;
+    integer position;
     begin
       if (state[slot] != ALLOCATED)
         fail("initial link word for a slot that is not allocated");
@@ -321,6 +326,11 @@ module ct_bank_tb;
       state[slot] = LIVE;
       reserved_count = reserved_count - 1;
       initial_now = 1;
+      for (position = result_head; position < result_tail; position = position + 1)
+        if (result_waiting[position % 16] && result_slot[position % 16] == slot) begin
+          result_waiting[position % 16] = 1'b0;
+          decide_result(position % 16);
+        end
     end
   endtask
 
@@ -377,11 +387,35 @@ module ct_bank_tb;
     end
   endtask
 
-  // the expected result follows from the slot's state when the ack is sent
+  // report or drop from the slot's state at the check
+  task decide_result;
+    input integer position;
+    reg [7:0]  slot;
+    reg [63:0] record;
+    reg [3:0]  status;
+    begin
+      slot = result_slot[position];
+      status = result_status[position];
+      record = record_model[slot];
+      result_report[position] = (state[slot] == LIVE) && !held[slot];
+      result_word[position] = {record[33:32], record[31:0], link_model[slot][12:0], status, record[44],
+                               BANK, slot, record[40:34], record[42:41]};
+      result_mask[position] = {34'h3_ffff_ffff, {13{link_known[slot]}}, 26'h3ff_ffff};
+      if (result_report[position]) begin
+        state[slot] = DONE;
+        if (record[44] && status != 4'd0)
+          record_model[slot][48:45] = status;
+      end
+    end
+  endtask
+
+  // An ack of an allocated slot is decided at its initial link word. One
+  // that meets its slot's allocation at the bypassed head still sees it
+  // offered.
   task send_ack;
     input [7:0] slot;
     input [3:0] status;
-    reg [63:0] record;
+    reg offered;
     begin
       if (ack_credits == 0)
         fail("ack sent without a credit");
@@ -389,18 +423,19 @@ module ct_bank_tb;
       ackbus_valid = 1'b1;
       ackbus_tag = {BANK, slot};
       ackbus_status = status;
-      record = record_model[slot];
+      offered = (state[slot] == OFFERED) || (state[slot] == ALLOCATED && alloc_valid && alloc_tag == {BANK, slot});
+      if (offered && state[slot] == ALLOCATED && result_head != result_tail)
+        fail("ack in the cycle of its allocation behind other acks");
       result_slot[result_tail % 16] = slot;
-      result_report[result_tail % 16] = (state[slot] == LIVE) && !held[slot];
-      if (state[slot] == OFFERED || state[slot] == ALLOCATED)
-        reserved_acks = reserved_acks + 1;
-      result_word[result_tail % 16] = {record[33:32], record[31:0], link_model[slot][12:0], status, record[44],
-                                       BANK, slot, record[40:34], record[42:41]};
-      result_mask[result_tail % 16] = {34'h3_ffff_ffff, {13{link_known[slot]}}, 26'h3ff_ffff};
-      if (result_report[result_tail % 16]) begin
-        state[slot] = DONE;
-        if (record[44] && status != 4'd0)
-          record_model[slot][48:45] = status;
+      result_status[result_tail % 16] = status;
+      result_waiting[result_tail % 16] = (state[slot] == ALLOCATED) && !offered;
+      if (offered) begin
+        offered_acks = offered_acks + 1;
+        result_report[result_tail % 16] = 1'b0;
+      end else if (result_waiting[result_tail % 16]) begin
+        waiting_acks = waiting_acks + 1;
+      end else begin
+        decide_result(result_tail % 16);
       end
       result_tail = result_tail + 1;
       in_flight[slot] = in_flight[slot] + 1;
@@ -475,7 +510,9 @@ module ct_bank_tb;
           fail("ack result without an ack");
         end else begin
           slot_index = result_slot[entry];
-          if (report_valid !== result_report[entry])
+          if (result_waiting[entry])
+            fail("ack result before its initial link word");
+          else if (report_valid !== result_report[entry])
             fail(report_valid ? "ack reported, expected a drop" : "ack dropped, expected a report");
           if (report_valid) begin
             difference = (report_data ^ result_word[entry]) & result_mask[entry];
@@ -584,8 +621,7 @@ module ct_bank_tb;
 
   task send_due_initial;
     begin
-      if (initial_head != initial_tail && initial_due[initial_head % 8] <= cycle &&
-          in_flight[initial_slot[initial_head % 8]] == 0 && !link_write_valid[0] &&
+      if (initial_head != initial_tail && initial_due[initial_head % 8] <= cycle && !link_write_valid[0] &&
           link_pushes - link_writes_seen < 4) begin
         send_initial(initial_slot[initial_head % 8]);
         initial_head = initial_head + 1;
@@ -595,7 +631,8 @@ module ct_bank_tb;
 
   task random_cycle;
     begin
-      // allocation, its initial link word three to six cycles later
+      // allocation, its initial link word three to six cycles later or
+      // about 20 cycles late
       roll = random_word(0) % 100;
       record[31:0] = random_word(0);
       record[63:32] = random_word(0);
@@ -605,7 +642,7 @@ module ct_bank_tb;
                              record[44] && record[63:60] < 4'd2 && held_count < 4, record[45]);
         send_alloc(record, slot);
         initial_slot[initial_tail % 8] = slot;
-        initial_due[initial_tail % 8] = cycle + 3 + pick[1:0];
+        initial_due[initial_tail % 8] = cycle + 3 + pick[1:0] + ((pick[4:2] == 3'd0) ? 20 : 0);
         initial_tail = initial_tail + 1;
       end else if (roll >= 95) begin
         alloc_valid = 1'b1;
@@ -658,7 +695,10 @@ module ct_bank_tb;
       value = random_word(0);
       if (value[31:27] == 5'd0 && initial_head != initial_tail)
         pick = initial_slot[initial_head % 8];
-      if (ack_credits > 0 && roll < 45) begin
+
+      // an ack that meets its allocation behind other acks has no fixed outcome
+      if (ack_credits > 0 && roll < 45 &&
+          !(alloc_valid && alloc_tag == {BANK, pick} && result_head != result_tail)) begin
         send_ack(pick, (value % 100 < 30) ? value[31:28] : 4'd0);
       end else if (roll >= 95) begin
         ackbus_valid = 1'b1;
@@ -719,7 +759,9 @@ module ct_bank_tb;
   reg [7:0] joined;
   reg [7:0] unheld;
   reg [7:0] straddled;
+  reg [7:0] delayed;
   integer   mark;
+  integer   drop_mark;
 
   initial begin
     errors = 0;
@@ -728,7 +770,8 @@ module ct_bank_tb;
     reports_seen = 0;
     drops_seen = 0;
     records_seen = 0;
-    reserved_acks = 0;
+    offered_acks = 0;
+    waiting_acks = 0;
     offers_seen = 0;
     hold_credits = 1'b0;
     checking = 1'b0;
@@ -816,8 +859,11 @@ module ct_bank_tb;
     if (drops_seen != 5 || reports_seen != 3)
       fail("directed ack results");
 
-    // acks from the allocation up to the initial link word are dropped
-    mark = drops_seen;
+    // An ack in the cycle of the allocation is dropped. The next two wait
+    // for the initial link word, then the first is reported and the second
+    // finds the slot done.
+    mark = reports_seen;
+    drop_mark = drops_seen;
     next_cycle;
     send_alloc(make_record(32'h6666_BBBB, 2'd2, 7'h66, 2'd2, 1'b0, 1'b1), joined);
     send_ack(joined, 4'd4);
@@ -826,13 +872,41 @@ module ct_bank_tb;
     next_cycle;
     send_ack(joined, 4'd4);
     wait_cycles(4);
+    if (reports_seen != mark || drops_seen != drop_mark + 1 || state[joined] != ALLOCATED)
+      fail("ack of an allocated slot not waiting");
     next_cycle;
     send_initial(joined);
+    wait_cycles(4);
     next_cycle;
     send_ack(joined, 4'd4);
     wait_cycles(4);
-    if (drops_seen != mark + 3 || state[joined] != DONE)
+    if (reports_seen != mark + 1 || drops_seen != drop_mark + 3 || state[joined] != DONE)
       fail("acks around the initial link word");
+
+    // The initial link word comes 20 cycles late. The ack and one behind it
+    // wait with their credits, while chase steps and link writes go on.
+    allocate(make_record(32'h2020_0001, 2'd1, 7'h20, 2'd0, 1'b0, 1'b0), second);
+    mark = reports_seen;
+    drop_mark = drops_seen;
+    next_cycle;
+    send_alloc(make_record(32'h2020_0002, 2'd3, 7'h21, 2'd3, 1'b0, 1'b1), delayed);
+    next_cycle;
+    send_ack(delayed, 4'd6);
+    next_cycle;
+    send_ack(second, 4'd0);
+    for (index = 0; index < 18; index = index + 1) begin
+      next_cycle;
+      send_step(index % 2, BANK, second);
+      if (index == 6)
+        send_link(1, 8'd42, 15'h0042);
+    end
+    if (reports_seen != mark || drops_seen != drop_mark || ack_credits != 2)
+      fail("acks not waiting for a late initial link word");
+    next_cycle;
+    send_initial(delayed);
+    wait_cycles(6);
+    if (reports_seen != mark + 2 || drops_seen != drop_mark || ack_credits != 4)
+      fail("acks after a late initial link word");
 
     // both walkers step into the bank, walker 1 repeats
     next_cycle;
@@ -894,9 +968,9 @@ module ct_bank_tb;
     send_ack(racing, 4'd2);
     wait_cycles(4);
 
-    // The record is read before the initial link word and the link after it,
-    // with the check after the reservation ended. The ack is still dropped.
-    mark = drops_seen;
+    // An ack of an allocated slot while walker 0 holds the link port. It
+    // makes no read before the initial link word and is reported after it.
+    mark = reports_seen;
     next_cycle;
     send_alloc(make_record(32'h3333_CCCC, 2'd0, 7'h31, 2'd1, 1'b0, 1'b1), straddled);
     wait_cycles(2);
@@ -909,8 +983,8 @@ module ct_bank_tb;
     next_cycle;
     send_step(0, BANK, first);
     wait_cycles(4);
-    if (drops_seen != mark + 1)
-      fail("ack read during the reservation not dropped");
+    if (reports_seen != mark + 1)
+      fail("ack waiting at the link port not reported");
     next_cycle;
     send_ack(straddled, 4'd0);
     wait_cycles(4);
@@ -1039,8 +1113,8 @@ module ct_bank_tb;
     if (dut.free !== ~256'd3 || dut.done !== 256'd0)
       fail("vectors after reset");
 
-    $display("%0d reports, %0d drops, %0d records, %0d offers, %0d acks of reserved slots", reports_seen, drops_seen,
-             records_seen, offers_seen, reserved_acks);
+    $display("%0d reports, %0d drops, %0d records, %0d offers, %0d acks of offered slots, %0d waiting acks",
+             reports_seen, drops_seen, records_seen, offers_seen, offered_acks, waiting_acks);
     if (errors == 0)
       $display("ct_bank_tb PASS");
     else

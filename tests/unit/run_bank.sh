@@ -34,7 +34,7 @@ for simulator in $simulators; do
       ;;
   esac
 
-  # the offer-order assertion in the bank only prints under Icarus
+  # Icarus prints a failed assertion and runs on, so its log is searched too
   if grep -q "^ct_bank_tb PASS" "$log" && ! grep -q "^ERROR:" "$log"; then
     echo "ct_bank_tb $simulator pass"
   else
