@@ -32,6 +32,8 @@ module ct_cpl (
       wire [58:0] arriving = in_data[walker*59 +: 59];
       wire [45:0] head_lower;
       reg  [12:0] head_upper;
+      reg  [45:0] direct_lower;
+      reg         head_direct;
       reg         head_valid;
       reg  [3:0]  head_row;
       reg  [3:0]  write_pointer;
@@ -42,15 +44,21 @@ module ct_cpl (
       wire stored = head_valid | (count != 4'd0);
       wire bypass = grant[walker] & ~head_valid;
       wire head_leaves = grant[walker] & head_valid;
-      wire push = in_valid[walker] & ~bypass;
-      wire fetch = (count != 4'd0) & (~head_valid | head_leaves);
-      wire hold_read = head_valid & ~head_leaves;
+      wire head_free = ~head_valid | head_leaves;
+      wire fetch = (count != 4'd0) & head_free;
+
+      // a word that finds the queue empty goes straight into the head, to avoid a bubble for the regfile read
+      wire load_direct = in_valid[walker] & ~bypass & (count == 4'd0) & head_free;
+      wire push = in_valid[walker] & ~bypass & ~load_direct;
+      wire hold_read = head_valid & ~head_leaves & ~head_direct;
 
       wire [3:0] write_pointer_next = (write_pointer == DEPTH - 1) ? 4'd0 : write_pointer + 4'd1;
       wire [3:0] read_pointer_next = (read_pointer == DEPTH - 1) ? 4'd0 : read_pointer + 4'd1;
 
       assign offer[walker] = head_valid | (~stored & in_valid[walker]);
-      assign offer_words[walker*59 +: 59] = head_valid ? {head_upper, head_lower} : arriving;
+      wire [45:0] head_word_lower = head_direct ? direct_lower : head_lower;
+
+      assign offer_words[walker*59 +: 59] = head_valid ? {head_upper, head_word_lower} : arriving;
 
       always @(posedge clk) begin
         if (reset) begin
@@ -59,7 +67,7 @@ module ct_cpl (
           read_pointer <= 4'd0;
           count <= 4'd0;
         end else begin
-          head_valid <= fetch | hold_read;
+          head_valid <= fetch | load_direct | (head_valid & ~head_leaves);
           if (push)
             write_pointer <= write_pointer_next;
           if (fetch)
@@ -72,15 +80,20 @@ module ct_cpl (
 
       ct_clock_gate u_head_gate (
         .clk         (clk),
-        .enable      (fetch),
+        .enable      (fetch | load_direct),
         .test_enable (scan_en),
         .reset       (reset),
         .gated_clk   (head_clk)
       );
 
       always @(posedge head_clk) begin
+        if (reset)
+          head_direct <= 1'b0;
+        else
+          head_direct <= load_direct;
         head_row <= read_pointer;
-        head_upper <= upper[read_pointer];
+        head_upper <= load_direct ? arriving[58:46] : upper[read_pointer];
+        direct_lower <= arriving[45:0];
       end
 
       // the free row is written on every arrival, and kept only when pushed
