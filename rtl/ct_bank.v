@@ -357,6 +357,8 @@ module ct_bank #(
   wire head_drop = head_stale_now | free[head_slot] | head_freed |
                    done[head_slot] | head_reported | (head_held & ~head_unhold);
 
+  // The ack credit returns as the ack leaves the queue, since the queue is what the credits count.
+  // Loop: ack unit send, station, queue head, credit flop, counter, so four credits cover three cycles and a lost grant.
   always @(posedge clk)
     if (reset) begin
       result_valid <= 1'b0;
@@ -370,7 +372,7 @@ module ct_bank #(
       record_live <= ack_record_grant;
       link_live <= ack_link_grant;
       report_valid <= result_report;
-      ack_credit <= result_fire;
+      ack_credit <= head_complete;
       drop_pulse <= result_valid & result_drop;
     end
 

@@ -35,11 +35,15 @@ module ct_bank_link_port #(
   assign write_hit[1] = link_write_valid[1] & (link_write_tag[23:20] == BANK);
 
   // write buffer, entry 0 oldest
-  reg  [2:0]  buffer_fill;
-  reg  [31:0] buffer_slots;
-  reg  [59:0] buffer_words;
-  wire [3:0]  buffer_valid = ~(4'b1111 << buffer_fill);
-  wire        buffer_full = buffer_fill[2];
+  // Loop: walk register, buffer entry, write, credit flop, counter is four cycles at an idle port, and two more
+  // entries cover the cycles in which steps and ack reads hold the port.
+  localparam DEPTH = 6;
+
+  reg  [2:0]         buffer_fill;
+  reg  [DEPTH*8-1:0]  buffer_slots;
+  reg  [DEPTH*15-1:0] buffer_words;
+  wire [DEPTH-1:0]   buffer_valid = ~({DEPTH{1'b1}} << buffer_fill);
+  wire               buffer_full = buffer_fill == DEPTH;
   wire        buffer_empty = (buffer_fill == 3'd0);
 
   // port priority
@@ -56,16 +60,16 @@ module ct_bank_link_port #(
   // buffer update
   wire [2:0] kept = buffer_fill - {2'd0, write_now};
   wire [2:0] second = kept + {2'd0, write_hit[0]};
-  wire [3:0] first_place = write_hit[0] ? (4'd1 << kept) : 4'd0;
-  wire [3:0] second_place = write_hit[1] ? (4'd1 << second) : 4'd0;
+  wire [DEPTH-1:0] first_place = write_hit[0] ? ({{(DEPTH-1){1'b0}}, 1'b1} << kept) : {DEPTH{1'b0}};
+  wire [DEPTH-1:0] second_place = write_hit[1] ? ({{(DEPTH-1){1'b0}}, 1'b1} << second) : {DEPTH{1'b0}};
 
-  reg [31:0] next_slots;
-  reg [59:0] next_words;
+  reg [DEPTH*8-1:0]  next_slots;
+  reg [DEPTH*15-1:0] next_words;
 
   always @* begin
-    next_slots = write_now ? {8'd0, buffer_slots[31:8]} : buffer_slots;
-    next_words = write_now ? {15'd0, buffer_words[59:15]} : buffer_words;
-    for (index = 0; index < 4; index = index + 1) begin
+    next_slots = write_now ? {8'd0, buffer_slots[DEPTH*8-1:8]} : buffer_slots;
+    next_words = write_now ? {15'd0, buffer_words[DEPTH*15-1:15]} : buffer_words;
+    for (index = 0; index < DEPTH; index = index + 1) begin
       if (first_place[index]) begin
         next_slots[index*8 +: 8] = link_write_tag[7:0];
         next_words[index*15 +: 15] = link_write_data[14:0];
@@ -103,16 +107,16 @@ module ct_bank_link_port #(
   // newest buffered or incoming word, {match, word}
   function [15:0] newest_word;
     input [7:0]  slot;
-    input [3:0]  valid;
-    input [31:0] slots;
-    input [59:0] words;
+    input [DEPTH-1:0]    valid;
+    input [DEPTH*8-1:0]  slots;
+    input [DEPTH*15-1:0] words;
     input [1:0]  incoming;
     input [15:0] incoming_slots;
     input [29:0] incoming_words;
     integer entry;
     begin
       newest_word = {1'b0, words[14:0]};
-      for (entry = 0; entry < 4; entry = entry + 1)
+      for (entry = 0; entry < DEPTH; entry = entry + 1)
         if (valid[entry] && slots[entry*8 +: 8] == slot)
           newest_word = {1'b1, words[entry*15 +: 15]};
       if (incoming[0] && incoming_slots[7:0] == slot)

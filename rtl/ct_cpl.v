@@ -11,8 +11,9 @@ module ct_cpl (
   output reg         cpl_pulse
 );
 
-  // twelve rows a walker cover its twelve credits
-  localparam DEPTH = 12;
+  // Every row of the macro is used. The credit loop is five cycles, and the rest holds the backlog of one walker
+  // while the other has the output register.
+  localparam DEPTH = 32;
 
   wire         output_load = ~cpl_valid | cpl_ready;
   wire [1:0]   offer;
@@ -35,25 +36,25 @@ module ct_cpl (
       reg  [45:0] direct_lower;
       reg         head_direct;
       reg         head_valid;
-      reg  [3:0]  head_row;
-      reg  [3:0]  write_pointer;
-      reg  [3:0]  read_pointer;
-      reg  [3:0]  count;
+      reg  [4:0]  head_row;
+      reg  [4:0]  write_pointer;
+      reg  [4:0]  read_pointer;
+      reg  [5:0]  count;
       reg  [12:0] upper [0:DEPTH-1];
 
-      wire stored = head_valid | (count != 4'd0);
+      wire stored = head_valid | (count != 6'd0);
       wire bypass = grant[walker] & ~head_valid;
       wire head_leaves = grant[walker] & head_valid;
       wire head_free = ~head_valid | head_leaves;
-      wire fetch = (count != 4'd0) & head_free;
+      wire fetch = (count != 6'd0) & head_free;
 
       // a word that finds the queue empty goes straight into the head, to avoid a bubble for the regfile read
-      wire load_direct = in_valid[walker] & ~bypass & (count == 4'd0) & head_free;
+      wire load_direct = in_valid[walker] & ~bypass & (count == 6'd0) & head_free;
       wire push = in_valid[walker] & ~bypass & ~load_direct;
       wire hold_read = head_valid & ~head_leaves & ~head_direct;
 
-      wire [3:0] write_pointer_next = (write_pointer == DEPTH - 1) ? 4'd0 : write_pointer + 4'd1;
-      wire [3:0] read_pointer_next = (read_pointer == DEPTH - 1) ? 4'd0 : read_pointer + 4'd1;
+      wire [4:0] write_pointer_next = write_pointer + 5'd1;
+      wire [4:0] read_pointer_next = read_pointer + 5'd1;
 
       assign offer[walker] = head_valid | (~stored & in_valid[walker]);
       wire [45:0] head_word_lower = head_direct ? direct_lower : head_lower;
@@ -63,16 +64,16 @@ module ct_cpl (
       always @(posedge clk) begin
         if (reset) begin
           head_valid <= 1'b0;
-          write_pointer <= 4'd0;
-          read_pointer <= 4'd0;
-          count <= 4'd0;
+          write_pointer <= 5'd0;
+          read_pointer <= 5'd0;
+          count <= 6'd0;
         end else begin
           head_valid <= fetch | load_direct | (head_valid & ~head_leaves);
           if (push)
             write_pointer <= write_pointer_next;
           if (fetch)
             read_pointer <= read_pointer_next;
-          count <= count + {3'd0, push} - {3'd0, fetch};
+          count <= count + {5'd0, push} - {5'd0, fetch};
         end
       end
 
@@ -100,7 +101,7 @@ module ct_cpl (
       integer row;
       always @(posedge clk) begin
         for (row = 0; row < DEPTH; row = row + 1) begin
-          if (in_valid[walker] & (write_pointer == row[3:0]))
+          if (in_valid[walker] & (write_pointer == row[4:0]))
             upper[row] <= arriving[58:46];
         end
       end
@@ -109,10 +110,10 @@ module ct_cpl (
       ct_regfile_32x46 u_fifo (
         .clk          (clk),
         .read_enable  (fetch | hold_read),
-        .read_addr    ({1'b0, fetch ? read_pointer : head_row}),
+        .read_addr    (fetch ? read_pointer : head_row),
         .read_data    (head_lower),
         .write_enable (in_valid[walker]),
-        .write_addr   ({1'b0, write_pointer}),
+        .write_addr   (write_pointer),
         .write_data   (arriving[45:0]),
         .write_mask   ({46{1'b1}})
       );

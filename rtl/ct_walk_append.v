@@ -117,7 +117,7 @@ module ct_walk_append #(
   wire [11:0] new_count = a1_pending ? old_count + 12'd1 : 12'd1;
   wire [25:0] new_half = {a1_strict, a1_fence, new_count, a1_tag};
 
-  // link credits
+  // link credits, six a bank to match the bank's link write buffer
   wire [BANKS-1:0] credit_ok;
   wire             a1_go;
 
@@ -132,7 +132,7 @@ module ct_walk_append #(
 
     always @(posedge clk)
       if (reset)
-        credits <= 3'd4;
+        credits <= 3'd6;
       else
         credits <= credits - (a1_go ? need : 3'd0) + {2'd0, link_credit[bank]};
   end

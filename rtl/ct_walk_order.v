@@ -29,12 +29,12 @@ module ct_walk_order #(
 
   reg  [3:0]       head;
   reg  [4:0]       count;
-  reg  [3:0]       credits;
+  reg  [5:0]       credits;
   wire [15:0]      filled;
   wire [16*59-1:0] words;
 
-  // output and credits
-  wire       credit_ok = credits != 4'd0;
+  // output and credits, one for each row of this walker's completion queue
+  wire       credit_ok = credits != 6'd0;
   wire       pop = count != 5'd0 & filled[head] & credit_ok;
   wire       bypass = report_valid & count == 5'd0 & credit_ok;
   wire       out_load = pop | bypass;
@@ -46,12 +46,12 @@ module ct_walk_order #(
     if (reset) begin
       head <= 4'd0;
       count <= 5'd0;
-      credits <= 4'd12;
+      credits <= 6'd32;
       cpl_valid <= 1'b0;
     end else begin
       head <= head + {3'd0, pop};
       count <= count + {4'd0, report_stored} + {4'd0, retire_valid} - {4'd0, pop};
-      credits <= credits - {3'd0, out_load} + {3'd0, cpl_credit};
+      credits <= credits - {5'd0, out_load} + {5'd0, cpl_credit};
       cpl_valid <= out_load;
     end
 

@@ -73,10 +73,11 @@ module ct_walk_walker #(
   reg  [14:0] s2_link;
 
   // waiting steps, oldest in slot 0: {sent, retired, tag, queue}
-  localparam [2:0] WAITING_DEPTH = 3'd6;
+  // sixteen open chases let reports keep flowing while the completion port is busy and the chases wait for order room
+  localparam [4:0] WAITING_DEPTH = 5'd16;
 
   reg  [WAITING_DEPTH*33-1:0] waiting;
-  reg  [2:0]   waiting_count;
+  reg  [4:0]   waiting_count;
   wire [7:0]   waiting_queue = waiting[7:0];
   wire [11:0]  waiting_tag = waiting[19:8];
   wire [11:0]  waiting_retired = waiting[31:20];
@@ -87,7 +88,7 @@ module ct_walk_walker #(
   reg  [72:0] r1_report;
   reg         r1_stale;
   reg         r1_trusted;
-  reg  [2:0]  chases;
+  reg  [4:0]  chases;
   wire [4:0]  order_used;
 
   // retire queue, oldest in slot 0: {read, tag}
@@ -154,7 +155,7 @@ module ct_walk_walker #(
   wire [5:0] order_taken = {1'b0, order_used} + {5'd0, s1_valid} + {5'd0, s2_valid} + {5'd0, r1_valid};
   wire       order_room = order_taken <= 6'd14;
   // open chases are kept within the waiting queue's depth, because each holds at most one waiting step
-  wire       chase_room = chases + {2'd0, r1_valid} < WAITING_DEPTH;
+  wire       chase_room = chases + {4'd0, r1_valid} < WAITING_DEPTH;
   wire       retire_room = retiring_count <= 3'd1;
 
   // r0 takes a report and reads its head half
@@ -297,7 +298,7 @@ module ct_walk_walker #(
   // s0 step choice
   wire kill = s1_speculative & s2_park;
   wire s1_refused = s1_valid & !s1_grant;
-  wire waiting_nonempty = waiting_count != 3'd0;
+  wire waiting_nonempty = waiting_count != 5'd0;
   wire repeat_go = s1_refused & !kill;
   wire waiting_go = waiting_nonempty & !s1_refused & order_room & retire_room & |(waiting_at & bank_ok);
   wire speculative_go = s1_valid & s1_grant & !kill & s1_link[12] & !waiting_nonempty & order_room & retire_room & &bank_ok;
@@ -346,14 +347,14 @@ module ct_walk_walker #(
   wire [32:0] hit_entry = r1_jump ? {1'b0, head_half[23:12] + 12'd1, r1_next, r1_lane} : {1'b1, head_half[23:12], r1_tag, r1_lane};
   wire [32:0] first_entry = s2_push ? s2_entry : hit_entry;
   wire [WAITING_DEPTH*33-1:0] shifted = waiting_go ? {33'd0, waiting[WAITING_DEPTH*33-1:33]} : waiting;
-  wire [2:0]  kept = waiting_count - {2'd0, waiting_go};
+  wire [4:0]  kept = waiting_count - {4'd0, waiting_go};
   reg  [WAITING_DEPTH*33-1:0] waiting_next;
 
   always @* begin
     for (index = 0; index < WAITING_DEPTH; index = index + 1)
       if (index < kept)
         waiting_next[index*33 +: 33] = shifted[index*33 +: 33];
-      else if (index[2:0] == kept)
+      else if (index[4:0] == kept)
         waiting_next[index*33 +: 33] = first_entry;
       else
         waiting_next[index*33 +: 33] = hit_entry;
@@ -364,11 +365,11 @@ module ct_walk_walker #(
 
   always @(posedge clk)
     if (reset) begin
-      waiting_count <= 3'd0;
-      chases <= 3'd0;
+      waiting_count <= 5'd0;
+      chases <= 5'd0;
     end else begin
-      waiting_count <= kept + {2'd0, s2_push} + {2'd0, r1_hit};
-      chases <= chases + {2'd0, r1_hit} - {2'd0, s2_park | s2_empty};
+      waiting_count <= kept + {4'd0, s2_push} + {4'd0, r1_hit};
+      chases <= chases + {4'd0, r1_hit} - {4'd0, s2_park | s2_empty};
     end
 
   // parks take the head table's write port, and new heads queue behind them

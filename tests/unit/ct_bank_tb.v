@@ -171,7 +171,12 @@ module ct_bank_tb;
   integer    records_seen;
 
   // credits held by the model
+  localparam LINK_DEPTH = 6;
+
   integer ack_credits;
+  integer acks_sent;
+  integer ack_credits_back;
+  integer ack_results;
   integer link_pushes;
   integer link_pushes_now;
   integer link_writes_seen;
@@ -219,6 +224,9 @@ module ct_bank_tb;
       read_head[1] = 0;
       read_tail[1] = 0;
       ack_credits = 4;
+      acks_sent = 0;
+      ack_credits_back = 0;
+      ack_results = 0;
       link_pushes = 0;
       link_pushes_now = 0;
       link_writes_seen = 0;
@@ -420,6 +428,7 @@ module ct_bank_tb;
       if (ack_credits == 0)
         fail("ack sent without a credit");
       ack_credits = ack_credits - 1;
+      acks_sent = acks_sent + 1;
       ackbus_valid = 1'b1;
       ackbus_tag = {BANK, slot};
       ackbus_status = status;
@@ -533,10 +542,17 @@ module ct_bank_tb;
           result_head = result_head + 1;
         end
       end
-      if (ack_credit !== (report_valid | drop_pulse))
-        fail("ack credit without a result");
-      if (ack_credit)
+      // the credit comes back as the ack leaves the bank's queue, before its result
+      if (ack_credit === 1'b1) begin
         ack_credits = ack_credits + 1;
+        ack_credits_back = ack_credits_back + 1;
+      end
+      if (report_valid || drop_pulse)
+        ack_results = ack_results + 1;
+      if (ack_credits_back > acks_sent)
+        fail("ack credit without an ack");
+      if (ack_results > ack_credits_back)
+        fail("ack result before its credit");
 
       // link port
       if (link_credit)
@@ -556,11 +572,11 @@ module ct_bank_tb;
       expect_done[1] = step_grant[1] & done_seen[grant_slot[1]];
 
       fill = link_pushes - link_pushes_now - link_writes_seen;
-      if (fill < 0 || fill > 4)
+      if (fill < 0 || fill > LINK_DEPTH)
         fail("link buffer count out of range");
-      expect_write = (fill == 4);
-      expect_grant[0] = (fill != 4) && driven_step[0];
-      expect_grant[1] = (fill != 4) && !driven_step[0] && driven_step[1];
+      expect_write = (fill == LINK_DEPTH);
+      expect_grant[0] = (fill != LINK_DEPTH) && driven_step[0];
+      expect_grant[1] = (fill != LINK_DEPTH) && !driven_step[0] && driven_step[1];
       for (walker = 0; walker < 2; walker = walker + 1) begin
         grant_slot[walker] = driven_slot[walker];
         expect_link[walker] = link_model[driven_slot[walker]];
@@ -622,7 +638,7 @@ module ct_bank_tb;
   task send_due_initial;
     begin
       if (initial_head != initial_tail && initial_due[initial_head % 8] <= cycle && !link_write_valid[0] &&
-          link_pushes - link_writes_seen < 4) begin
+          link_pushes - link_writes_seen < LINK_DEPTH) begin
         send_initial(initial_slot[initial_head % 8]);
         initial_head = initial_head + 1;
       end
@@ -667,7 +683,7 @@ module ct_bank_tb;
         if (!link_write_valid[walker] && roll < 25 && in_flight[pick] == 0 &&
             state[pick] != OFFERED && state[pick] != ALLOCATED &&
             !(walker == 1 && link_write_valid[0] && link_write_tag[7:0] == pick)) begin
-          if (link_pushes - link_writes_seen < 4)
+          if (link_pushes - link_writes_seen < LINK_DEPTH)
             send_link(walker, pick, value[14:0]);
         end else if (!link_write_valid[walker] && roll >= 95) begin
           link_write_valid[walker] = 1'b1;
@@ -928,6 +944,10 @@ module ct_bank_tb;
     send_step(0, BANK, first);
     send_link(0, 8'd40, 15'h1040);
     send_link(1, 8'd41, 15'h0041);
+    next_cycle;
+    send_step(0, BANK, first);
+    send_link(0, 8'd43, 15'h1043);
+    send_link(1, 8'd44, 15'h0044);
     next_cycle;
     send_step(0, BANK, second);
     next_cycle;

@@ -358,13 +358,13 @@ module ct_walk_tb;
     reg     granted;
     begin
       for (bank = 0; bank < BANKS; bank = bank + 1) begin
-        full = buffer_count[bank] >= 4;
+        full = buffer_count[bank] >= 6;
         for (channel = 0; channel < 2; channel = channel + 1)
           if (link_write_valid[channel] && link_write_tag[channel*12 + 8 +: 4] == bank) begin
             buffer_tag[bank*8 + buffer_count[bank]] = link_write_tag[channel*12 +: 12];
             buffer_word[bank*8 + buffer_count[bank]] = link_write_data[channel*15 +: 15];
             buffer_count[bank] = buffer_count[bank] + 1;
-            if (buffer_count[bank] > 4)
+            if (buffer_count[bank] > 6)
               fail("link write without a credit", bank);
           end
         chance(refuse, refuse_percent);
@@ -843,7 +843,7 @@ module ct_walk_tb;
         fail("chases left open", 0);
       if (dut.g_walker[0].u_walker.order_used != 0 || dut.g_walker[1].u_walker.order_used != 0)
         fail("completions left in an order buffer", 0);
-      if (dut.g_walker[0].u_walker.u_order.credits != 12 || dut.g_walker[1].u_walker.u_order.credits != 12)
+      if (dut.g_walker[0].u_walker.u_order.credits != 32 || dut.g_walker[1].u_walker.u_order.credits != 32)
         fail("completion credits not returned", 0);
       for (bank = 0; bank < BANKS; bank = bank + 1)
         if (buffer_count[bank] != 0 || retire_count[bank*2] != 0 || retire_count[bank*2 + 1] != 0)
