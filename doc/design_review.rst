@@ -124,3 +124,40 @@ Second round
      - serious
      - Both assertion and release pass the two-flop synchronizer, and the reset is timed as an ordinary path in its domain.
      - timing of the reset paths at sign-off; ``resets``
+
+Changes after the review
+------------------------
+
+These changes to the plan came from the protocol models and from the
+testbench's rate runs. Each was worked through against the same cases as the
+rounds above before it went in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A report that waits long enough can outlive its tag: the chase retires and frees the tag, a new operation of the same queue takes it and becomes the parked head, and the late report retires that operation without an acknowledgment.
+     - serious
+     - Find-and-clear skips a slot while a report for it is outstanding (at most two a bank).
+     - message model, case 1 without the rule; ``hazards`` (late reports behind a stalled completion output); bank unit test
+   * - C2
+     - An acknowledgment reaching the bank between a tag's allocation and its initial link word reads the previous operation's link word.
+     - serious
+     - The slot stays reserved until the initial word is in the link buffer; an acknowledgment of an allocated slot waits for it, one of a slot only offered is dropped.
+     - message model, case 2 without the rule and a deadlock when the wait is a drop; bank unit test
+   * - C3
+     - One 92-bit completion row a cycle cannot take a word from each walker, so a single FIFO needs a skid of about twelve entries.
+     - moderate
+     - Each 32x46 macro is one walker's completion queue, 32 entries with 13 bits a row in flops beside it.
+     - edge unit test; ``errors`` (ready toggled); ``workload``
+   * - C4
+     - At full rate, four link credits a bank and twelve completion credits a walker ran out, and ``issue_ready`` and ``ack_ready`` fell in 4 and 13 cycles of 4,000 in the workload.
+     - moderate
+     - Six link credits a bank, 32 completion credits a walker, ack credits returned when the acknowledgment leaves the bank's queue, 16 open chases a walker.
+     - ``workload`` reading 100 on four seeds; ``one_class`` (in order still below 100, listed)

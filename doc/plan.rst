@@ -250,7 +250,7 @@ pending bit cleared in the same cycle by a walker is read as cleared
 is told, which releases the tag's fence if it has one. Otherwise the pipeline
 writes the old tail's link word. In both cases it writes the new tag's initial
 word, the new tail half and the pending bit. The pipeline waits where a bank
-lacks room for its link writes (four a bank, counted in the walk unit).
+lacks room for its link writes (six a bank, counted in the walk unit).
 
 Each walker handles the reports and the chase of its queues. It takes one
 report a cycle and reads the queue's head half (a small bypass of the head
@@ -287,7 +287,7 @@ again by a chase step. Otherwise the walker reads the link again; the tag is
 not freed meanwhile.
 
 At each bank's link port walker 0 has priority, and walker 1 holds its step
-for a cycle (hazard 10). Link writes wait in a four-entry buffer behind chase
+for a cycle (hazard 10). Link writes wait in a six-entry buffer behind chase
 reads, and every read of the link SRAM takes the newest buffered word for its
 address (hazard 3). A write issued by the walk unit enters the buffer at the
 edge at which a chase read of the same cycle reads the SRAM, and the
@@ -302,10 +302,10 @@ The two walkers' completions cross to the west through a station each. Both
 walkers can send a completion in every cycle while ``cpl_ready`` is low, and
 one 92-bit row a cycle cannot take two 59-bit words, so each 32x46 macro is
 one walker's completion queue: it holds bits 45:0 of the word and flops beside
-it hold bits 58:46 (12 entries a walker). The output register takes the two
+it hold bits 58:46 (32 entries a walker). The output register takes the two
 queue heads in turn, and a word goes straight into it when its walker has
 nothing stored. ``cpl_ready`` drives the output register's load enable
-directly. Each walker holds 12 completion credits, one for each entry of its
+directly. Each walker holds 32 completion credits, one for each entry of its
 queue, and gets one back when its word leaves on ``cpl_data``; when it has
 none it stops retiring and taking reports, the banks' reports back up, the ack
 credits run out and ``ack_ready`` falls.
@@ -323,7 +323,7 @@ Hazards
    * - 2, a pending bit cleared and read in one cycle
      - read as cleared
    * - 3, link writes behind chase reads
-     - four-entry buffer a bank, every link read forwards from it
+     - six-entry buffer a bank, every link read forwards from it
    * - 4, a chase of a link write in transit
      - no window, the buffer takes the write at the read's edge
    * - 5, a report racing a chase of its queue
@@ -382,7 +382,7 @@ are one cycle. Credits start full after reset.
      - from the input register at T, station T+1, SRAM read T+2
    * - bank, ack
      - ``ack_credit``
-     - 4 a bank
+     - 4 a bank, returned when the acknowledgment leaves the bank's queue
    * - bank, walk
      - ``report_valid``, ``report_data``
      - report at T+3; 2 credits a bank
@@ -400,7 +400,7 @@ are one cycle. Credits start full after reset.
      - a cycle after the link data
    * - walk, bank
      - ``link_write_valid[2]``, ``link_write_tag[2][11:0]``, ``link_write_data[2][14:0]``
-     - initial word and old tail's link; 4 credits a bank
+     - initial word and old tail's link; 6 credits a bank
    * - bank, walk
      - ``link_credit``
      - one for each write done
@@ -415,7 +415,7 @@ are one cycle. Credits start full after reset.
      - launched at T+5, station T+6, output register T+7
    * - completion, station, walk
      - ``cpl_credit[w]``
-     - 12 a walker
+     - 32 a walker
    * - ring, issue
      - ``class_strict[3:0]``, ``resume``
      - after the crossing
