@@ -17,6 +17,7 @@ module ct_cpl (
 
   wire         output_load = ~cpl_valid | cpl_ready;
   wire [1:0]   offer;
+  wire [11:0]  backlog;
   wire [117:0] offer_words;
   reg          priority_walker;
   reg          output_walker;
@@ -57,6 +58,7 @@ module ct_cpl (
       wire [4:0] read_pointer_next = read_pointer + 5'd1;
 
       assign offer[walker] = head_valid | (~stored & in_valid[walker]);
+      assign backlog[walker*6 +: 6] = count;
       wire [45:0] head_word_lower = head_direct ? direct_lower : head_lower;
 
       assign offer_words[walker*59 +: 59] = head_valid ? {head_upper, head_word_lower} : arriving;
@@ -145,7 +147,11 @@ module ct_cpl (
     end else begin
       if (output_load)
         cpl_valid <= |offer;
-      if (|grant)
+      // serve the longer queue first to keep credits on both walkers, because a walker
+      // without credits holds back the other one's reports in the banks' report buffers
+      if (backlog[11:6] != backlog[5:0])
+        priority_walker <= backlog[11:6] > backlog[5:0];
+      else if (|grant)
         priority_walker <= grant[0];
       cpl_credit[0] <= cpl_valid & cpl_ready & ~output_walker;
       cpl_credit[1] <= cpl_valid & cpl_ready & output_walker;
