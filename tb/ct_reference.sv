@@ -69,6 +69,9 @@ package ct_reference;
     bit completed;
     bit dropped;
     bit ack_planned;
+    ct_op blockers[$];
+    int words_behind;
+    longint number;
 
     function new(bit [71:0] issue_word, longint at);
       word = issue_word;
@@ -93,6 +96,8 @@ package ct_reference;
       completed = 0;
       dropped = 0;
       ack_planned = 0;
+      words_behind = 0;
+      number = 0;
     endfunction
 
     function string name();
@@ -117,6 +122,7 @@ package ct_reference;
     ct_op strict_order[QUEUES][$];
     ct_op desc_order[$];
     ct_op held[$];
+    ct_op blocked[$];
     int held_in_queue[QUEUES];
     longint last_retire[QUEUES];
 
@@ -228,6 +234,16 @@ package ct_reference;
         return by_cookie[op.cookie];
       end
       op.strict = strict_for(op.class_id, at);
+      count_behind_blocked();
+      if (held_in_queue[op.queue] > 0) begin
+        foreach (held[i])
+          if (held[i].queue == op.queue)
+            op.blockers.push_back(held[i]);
+      end else if (op.fence && held.size() >= 4) begin
+        op.blockers = held;
+      end
+      if (op.blockers.size() > 0)
+        blocked.push_back(op);
       by_cookie[op.cookie] = op;
       waiting[op.queue].push_back(op);
       if (op.fence) begin
@@ -240,9 +256,53 @@ package ct_reference;
         strict_order[op.queue].push_back(op);
       issues++;
       total_issues++;
+      op.number = total_issues;
       outstanding++;
       uncompleted++;
       return op;
+    endfunction
+
+    // issue buffer
+
+    // A word waiting at the head of the issue buffer is certainly still there while no fence that holds it
+    // back has been released, and a fence is released only once every earlier operation of its queue retired.
+    function bit certainly_blocked(ct_op op);
+      if (op.described)
+        return 0;
+      foreach (op.blockers[i])
+        if (op.blockers[i].described || waiting[op.blockers[i].queue][0] == op.blockers[i])
+          return 0;
+      return 1;
+    endfunction
+
+    function void count_behind_blocked();
+      foreach (blocked[i])
+        if (certainly_blocked(blocked[i])) begin
+          blocked[i].words_behind++;
+          if (blocked[i].words_behind == 3)
+            fail($sformatf("a fourth word taken while %s waits at the head of the issue buffer", blocked[i].name()));
+        end
+    endfunction
+
+    function bit released_blocker(ct_op op);
+      foreach (op.blockers[i])
+        if (op.blockers[i].described)
+          return 1;
+      return 0;
+    endfunction
+
+    function void check_blocked(ct_op op);
+      foreach (blocked[i])
+        if (blocked[i] != op && blocked[i].issue_edge < op.issue_edge &&
+            (blocked[i].fence ? !released_blocker(blocked[i]) : !blocked[i].described))
+          fail($sformatf("descriptor of %s passed %s, which waits at the head of the issue buffer", op.name(),
+                         blocked[i].name()));
+    endfunction
+
+    function void prune_blocked();
+      for (int i = blocked.size() - 1; i >= 0; i--)
+        if (blocked[i].described || (blocked[i].fence && released_blocker(blocked[i])))
+          blocked.delete(i);
     endfunction
 
     // holders retired before this edge can no longer overlap an operation still to be described
@@ -285,6 +345,7 @@ package ct_reference;
         fail($sformatf("descriptor of %s has tag %03h, bank %0d out of range", op.name(), tag, tag[11:8]));
 
       // order
+      check_blocked(op);
       if (!op.fence) begin
         index = -1;
         foreach (desc_order[i])
@@ -342,6 +403,7 @@ package ct_reference;
       op.tag = tag;
       op.described = 1;
       op.desc_edge = at;
+      prune_blocked();
       return op;
     endfunction
 
@@ -466,6 +528,7 @@ package ct_reference;
       end
       desc_order.delete();
       held.delete();
+      blocked.delete();
       issues = 0;
       completions = 0;
       drops = 0;

@@ -133,6 +133,7 @@ module frondelite_ct_tb;
   bit ack_from_directed = 0;
   bit ack_fired = 0;
   longint directed_acks_sent = 0;
+  longint first_cycle_acks = 0;
   bit auto_ack = 0;
   bit ack_everything = 0;
   bit ack_in_order = 0;
@@ -144,6 +145,7 @@ module frondelite_ct_tb;
   // completion and descriptor side
   bit desc_fired = 0;
   bit cpl_fired = 0;
+  bit cpl_stalling = 0;
   int desc_ready_pct = 100;
   int cpl_ready_pct = 100;
   bit desc_waiting = 0;
@@ -164,6 +166,9 @@ module frondelite_ct_tb;
   int core_low = 0;
   longint core_high = 0;
   bit core_reset_seen = 0;
+  bit core_in_reset = 0;
+  logic [3:0] handshake_sample = '0;
+  logic [3:0] reset_edge_sample = '0;
   bit reset_outputs_reported = 0;
   bit unknown_reported = 0;
   bit hold_expected = 0;
@@ -205,19 +210,21 @@ module frondelite_ct_tb;
   // port monitor
 
   function automatic void check_outputs();
-    bit quiet;
-    quiet = core_reset_seen && core_low == 0 && core_high > 3;
+    bit running;
+    bit lasting;
+    running = core_reset_seen && !core_in_reset && (scan_mode ? core_low == 0 : core_low <= 3);
+    lasting = scan_mode ? core_low == 0 : core_low <= 2;
+    handshake_sample = {issue_ready, ack_ready, desc_valid, cpl_valid};
 
-    if (core_low >= 4 && !reset_outputs_reported &&
-        (issue_ready !== 1'b0 || ack_ready !== 1'b0 || desc_valid !== 1'b0 || cpl_valid !== 1'b0)) begin
+    if (core_in_reset && !reset_outputs_reported && handshake_sample !== 4'b0000) begin
       reset_outputs_reported = 1;
-      fail($sformatf("during the core reset issue_ready %b, ack_ready %b, desc_valid %b, cpl_valid %b, all must be low",
-                     issue_ready, ack_ready, desc_valid, cpl_valid));
+      fail($sformatf({"issue_ready %b, ack_ready %b, desc_valid %b, cpl_valid %b at the clk edge %0d after rst_n %s, ",
+                      "all must be low until the core has left reset"}, issue_ready, ack_ready, desc_valid, cpl_valid,
+                     rst_n ? core_high : longint'(core_low), rst_n ? "rose" : "fell"));
     end
 
-    if (quiet) begin
-      if (!unknown_reported && ($isunknown({issue_ready, ack_ready, desc_valid, cpl_valid}) ||
-                                (desc_valid === 1'b1 && $isunknown(desc_data)) ||
+    if (running) begin
+      if (!unknown_reported && ($isunknown(handshake_sample) || (desc_valid === 1'b1 && $isunknown(desc_data)) ||
                                 (cpl_valid === 1'b1 && $isunknown(cpl_data)))) begin
         unknown_reported = 1;
         fail("unknown value on a handshake output or on valid data after the core reset");
@@ -230,10 +237,21 @@ module frondelite_ct_tb;
         fail("issue_ready high during the issue hold, before CTRL.RESUME was written");
     end
 
-    desc_waiting = quiet && desc_valid === 1'b1 && !desc_ready;
+    desc_waiting = running && lasting && desc_valid === 1'b1 && !desc_ready;
     desc_waiting_word = desc_data;
-    cpl_waiting = quiet && cpl_valid === 1'b1 && !cpl_ready;
+    cpl_waiting = running && lasting && cpl_valid === 1'b1 && !cpl_ready;
     cpl_waiting_word = cpl_data;
+  endfunction
+
+  // The synchronizers put the core in reset at the third clk edge after rst_n falls and take it out at the
+  // third after it rises. With scan_mode high the pin acts at the first edge.
+  function automatic void follow_core_reset();
+    int edges;
+    edges = scan_mode ? 1 : 3;
+    if (core_low == edges)
+      core_in_reset = 1;
+    if (core_high == longint'(edges))
+      core_in_reset = 0;
   endfunction
 
   function automatic void check_credit();
@@ -266,7 +284,11 @@ module frondelite_ct_tb;
 
   function automatic void take_ack();
     int kind;
+    ct_op op;
+    op = int'(ack_data[11:8]) < BANKS ? model.by_tag[ack_data[11:0]] : null;
     kind = model.ack(ack_data, cycle);
+    if (kind == ACK_TAKEN && op.desc_edge == cycle - 1)
+      first_cycle_acks++;
     ack_total++;
     if (ack_from_directed)
       directed_acks_sent++;
@@ -326,7 +348,9 @@ module frondelite_ct_tb;
     if (!ack_valid)
       ack_idle_total++;
 
+    follow_core_reset();
     if (core_low == 3) begin
+      reset_edge_sample = handshake_sample;
       model.core_reset(cycle);
       core_reset_seen = 1;
       reset_outputs_reported = 0;
@@ -356,6 +380,8 @@ module frondelite_ct_tb;
   function automatic logic [71:0] source_word();
     int destination;
     int class_id;
+    bit fence;
+    int operation;
     destination = source_dest;
     class_id = source_class;
     case (source_mode)
@@ -375,8 +401,10 @@ module frondelite_ct_tb;
       end
       default: ;
     endcase
-    return make_word(destination, class_id, source_fence_pct > 0 && rng_word.chance(source_fence_pct),
-                     rng_word.below(3));
+    // drawn one by one, as the order of evaluating arguments differs between simulators
+    fence = source_fence_pct > 0 && rng_word.chance(source_fence_pct);
+    operation = rng_word.below(3);
+    return make_word(destination, class_id, fence, operation);
   endfunction
 
   function automatic void drive_issue();
@@ -527,16 +555,6 @@ module frondelite_ct_tb;
       ring_reply.delete(frame);
   endtask
 
-  // bytes sent while the node is in reset, which must come out as idle
-  function automatic void ring_ignored(int count);
-    ring_byte_t entry;
-    for (int i = 0; i < count; i++) begin
-      entry = '0;
-      entry.value = i == 0 ? 8'hC0 : 8'(rng_ring.next());
-      ring_tx.push_back(entry);
-    end
-  endfunction
-
   task automatic ring_write(bit [7:0] address, bit [31:0] data);
     bit [31:0] unused;
     ring_frame(1, 0, address, data, unused);
@@ -614,6 +632,41 @@ module frondelite_ct_tb;
     resume();
     ring_tick(16);
     ring_check(STATUS, 32'h0, "STATUS after CTRL.RESUME");
+  endtask
+
+  // The ring_rst_n fall lands on the negedge that drives the first of these bytes. The first two pass, the
+  // next six are taken in reset and come out idle, and the ninth is taken at the third edge after the rise.
+  function automatic void ring_reset_bytes();
+    ring_byte_t entry;
+    for (int i = 0; i < 9; i++) begin
+      entry = '0;
+      if (i < 2) begin
+        entry.value = 8'(rng_ring.below(128));
+        entry.expected = entry.value;
+      end else if (i < 8) begin
+        entry.value = i == 2 ? 8'hC0 : 8'(rng_ring.next()) | {i[0], 7'h0};
+      end
+      ring_tx.push_back(entry);
+    end
+  endfunction
+
+  task automatic reset_edges();
+    tick(20);
+    if (handshake_sample[3:2] !== 2'b11)
+      fail("bench: issue_ready and ack_ready not both high with the block idle");
+    @(negedge clk) rst_n = 0;
+    for (int k = 1; k <= 3; k++) begin
+      tick();
+      if (handshake_sample[3:2] !== 2'b11)
+        fail($sformatf("issue_ready %b and ack_ready %b at the clk edge %0d after rst_n fell, before the core reset",
+                       handshake_sample[3], handshake_sample[2], k));
+    end
+    tick(3);
+    @(negedge clk) rst_n = 1;
+    tick(4);
+    if (handshake_sample[2] !== 1'b1)
+      fail("ack_ready low at the fourth clk edge after rst_n rose, with the core out of reset and the block idle");
+    resume();
   endtask
 
   task automatic core_reset_pulse(int length, logic [15:0] first_ack);
@@ -698,6 +751,30 @@ module frondelite_ct_tb;
     if (issue_stall_total != issue_stalls || ack_stall_total != ack_stalls)
       $display("note: in a window of %0d cycles issue_ready was low in %0d and ack_ready in %0d with a word offered",
                window, issue_stall_total - issue_stalls, ack_stall_total - ack_stalls);
+  endtask
+
+  function automatic void shuffle(ref ct_op ops[$]);
+    int index;
+    ct_op op;
+    for (int i = ops.size() - 1; i > 0; i--) begin
+      index = rng_test.below(i + 1);
+      op = ops[i];
+      ops[i] = ops[index];
+      ops[index] = op;
+    end
+  endfunction
+
+  // cpl_ready low for long stretches until cpl_stalling is cleared
+  task automatic start_cpl_stalls(int low_max, int high_max);
+    cpl_stalling = 1;
+    fork
+      while (cpl_stalling) begin
+        cpl_ready_pct = 0;
+        tick(rng_port.range(10, low_max));
+        cpl_ready_pct = 100;
+        tick(rng_port.range(2, high_max));
+      end
+    join_none
   endtask
 
   // directed operations
@@ -800,7 +877,7 @@ module frondelite_ct_tb;
     int high = 0;
     for (int i = 0; i < cycles; i++) begin
       tick();
-      if (issue_ready === 1'b1)
+      if (handshake_sample[3] === 1'b1)
         high++;
     end
     if (high > 0)
@@ -986,44 +1063,113 @@ module frondelite_ct_tb;
     wait_completed(fenced);
   endtask
 
+  // words offered behind one that waits at the head of the issue buffer
+  task automatic expect_buffer_full(bit [31:0] waiting, bit [31:0] behind[$], string why);
+    int words;
+    ct_op op;
+    wait_taken(waiting);
+    op = op_of(waiting);
+    if (op == null)
+      return;
+    tick(40);
+    words = int'(model.total_issues - op.number) + 1;
+    if (words != 3)
+      fail($sformatf("%0d words taken from %s on while %s, the issue buffer holds three", words, op.name(), why));
+    expect_issue_stalled(60, $sformatf("the issue buffer is full and %s", why));
+    expect_held(waiting, why);
+    foreach (behind[i])
+      expect_held(behind[i], $sformatf("it is behind %s", op.name()));
+  endtask
+
+  // A fence behind one operation is released by its walker after that operation is acknowledged. The other
+  // release is a fence to an empty queue, released at append (pair 0 and 1), or a second fence behind one
+  // operation in a queue of the other walker (pair 2 and 3).
+  task automatic fence_releases_meet(int offset, int pair);
+    bit [31:0] first;
+    bit [31:0] fenced;
+    bit [31:0] other_first;
+    bit [31:0] other;
+    int destination;
+    int class_id;
+    destination = 84 + pair % 2;
+    class_id = (offset + 10) % 4;
+    first = issue_op(destination, class_id);
+    fenced = issue_op(destination, class_id, 1);
+    if (pair >= 2) begin
+      other_first = issue_op(destination + 3, class_id);
+      other = issue_op(destination + 3, class_id, 1);
+      wait_described(other_first);
+    end
+    wait_described(first);
+    tick(12);
+    if (offset >= 0) begin
+      ack_op(first);
+      tick(offset);
+      if (pair >= 2)
+        ack_op(other_first);
+      else
+        other = issue_op(destination + 6, class_id, 1);
+    end else begin
+      if (pair >= 2)
+        ack_op(other_first);
+      else
+        other = issue_op(destination + 6, class_id, 1);
+      tick(-offset);
+      ack_op(first);
+    end
+    wait_described(fenced, 60);
+    wait_described(other, 60);
+    ack_op(fenced);
+    ack_op(other);
+    wait_completed(fenced);
+    wait_completed(other);
+  endtask
+
   task automatic test_fences();
-    bit [31:0] plain;
     bit [31:0] fenced;
     bit [31:0] first;
     bit [31:0] second;
     bit [31:0] next;
     bit [31:0] other[6];
+    bit [31:0] behind[$];
     bit [31:0] earlier[4];
     bit [31:0] held_fence[4];
     bit [31:0] fifth;
+    bit [31:0] background[$];
     ct_op op;
-    int plain_latency = 0;
+    int each;
     int fence_latency = 0;
 
     startup(0);
     auto_ack = 0;
 
-    // fenced operation to an empty queue
-    for (int i = 0; i < 4; i++) begin
-      plain = issue_op(10 + i, i);
-      wait_described(plain, 50);
-      fenced = issue_op(20 + i, i, 1);
+    // fenced operation to an empty queue, nothing else in flight
+    for (int i = 0; i < 8; i++) begin
+      fenced = issue_op(20 + i, i % 4, 1);
       wait_described(fenced, 50);
-      op = op_of(plain);
-      if (latency(op.issue_edge, op.desc_edge) > plain_latency)
-        plain_latency = latency(op.issue_edge, op.desc_edge);
       op = op_of(fenced);
-      if (latency(op.issue_edge, op.desc_edge) > fence_latency)
-        fence_latency = latency(op.issue_edge, op.desc_edge);
-      ack_op(plain);
+      each = latency(op.issue_edge, op.desc_edge);
+      if (each != 10)
+        fail($sformatf("fenced descriptor of %s to an empty queue left at T + %0d, not T + 10", op.name(), each));
+      if (each > fence_latency)
+        fence_latency = each;
       ack_op(fenced);
-      wait_completed(plain);
       wait_completed(fenced);
     end
     $display("FIGURE fence_empty_latency_cycles %0d", fence_latency);
-    if (fence_latency > plain_latency + 2)
-      $display("note: a fenced operation to an empty queue left %0d cycles after its issue, an unfenced one %0d",
-               fence_latency, plain_latency);
+
+    // words of its queue right behind it wait for its launch
+    fenced = issue_op(28, 1, 1);
+    first = issue_op(28, 1);
+    second = issue_op(28, 1);
+    next = issue_op(29, 2);
+    wait_described(next, 60);
+    ack_op(second);
+    ack_op(first);
+    ack_op(next);
+    ack_op(fenced);
+    wait_completed(second);
+    wait_completed(next);
 
     // fence behind pending operations, acknowledged in reverse
     first = issue_op(30, 0);
@@ -1054,61 +1200,67 @@ module frondelite_ct_tb;
       wait_completed(other[i]);
     expect_held(fenced, "the oldest operation of its queue is not acknowledged");
 
+    // the next word of that queue waits at the head and fills the issue buffer behind it
     next = issue_op(40, 1);
-    wait_taken(next);
-    tick(16);
-    expect_issue_stalled(150, "the next operation waits behind a held fence of its queue");
-    expect_held(next, "it follows a held fence of its queue");
-    other[0] = issue_op(42, 2);
-    other[1] = issue_op(43, 3);
-    other[2] = issue_op(44, 0);
-    tick(60);
-    expect_held(next, "it follows a held fence of its queue");
-    expect_held(other[0], "it follows an operation waiting behind a held fence");
+    behind.delete();
+    for (int i = 0; i < 5; i++)
+      behind.push_back(issue_op(42 + i, i % 4, i == 3));
+    expect_buffer_full(next, behind, "a held fence of its queue waits");
     ack_op(first);
     wait_described(fenced, 60);
     wait_described(next, 60);
-    for (int i = 0; i < 3; i++)
-      wait_described(other[i], 60);
+    foreach (behind[i])
+      wait_described(behind[i], 60);
     ack_op(fenced);
     ack_op(next);
-    for (int i = 0; i < 3; i++)
-      ack_op(other[i]);
-    for (int i = 0; i < 3; i++)
-      wait_completed(other[i]);
+    foreach (behind[i])
+      ack_op(behind[i]);
+    foreach (behind[i])
+      wait_completed(behind[i]);
     wait_completed(next);
 
     // a second fence to a queue that already holds one
     first = issue_op(50, 2);
     fenced = issue_op(50, 2, 1);
     second = issue_op(50, 2, 1);
+    behind.delete();
+    for (int i = 0; i < 4; i++)
+      behind.push_back(issue_op(51 + i, i));
     wait_described(first);
-    tick(16);
-    expect_issue_stalled(100, "a second fence waits behind a held fence of its queue");
+    expect_buffer_full(second, behind, "a held fence of its queue waits");
     expect_held(fenced, "the oldest operation of its queue is not acknowledged");
-    expect_held(second, "it follows a held fence of its queue");
     ack_op(first);
     wait_described(fenced, 60);
+    foreach (behind[i])
+      wait_described(behind[i], 60);
     tick(60);
     expect_held(second, "the earlier fenced operation is not acknowledged");
+    foreach (behind[i])
+      ack_op(behind[i]);
     ack_op(fenced);
     wait_described(second, 60);
     ack_op(second);
     wait_completed(second);
+    foreach (behind[i])
+      wait_completed(behind[i]);
 
-    // four held fences fill the slots and a fifth waits
+    // four held fences fill the slots and a fifth waits at the head
     for (int i = 0; i < 4; i++) begin
       earlier[i] = issue_op(60 + i, 3);
       held_fence[i] = issue_op(60 + i, 3, 1);
     end
     fifth = issue_op(70, 3, 1);
+    behind.delete();
+    for (int i = 0; i < 4; i++)
+      behind.push_back(issue_op(71 + i, i));
     for (int i = 0; i < 4; i++)
       wait_described(earlier[i]);
-    tick(150);
-    expect_held(fifth, "four fenced operations are held");
+    expect_buffer_full(fifth, behind, "four fenced operations are held");
     ack_op(earlier[2]);
     wait_described(held_fence[2], 60);
     wait_described(fifth, 60);
+    foreach (behind[i])
+      wait_described(behind[i], 60);
     for (int i = 0; i < 4; i++)
       if (i != 2)
         expect_held(held_fence[i], "the oldest operation of its queue is not acknowledged");
@@ -1119,8 +1271,41 @@ module frondelite_ct_tb;
       wait_described(held_fence[i], 60);
     for (int i = 0; i < 4; i++)
       ack_op(held_fence[i]);
+    foreach (behind[i])
+      ack_op(behind[i]);
     ack_op(fifth);
     wait_completed(fifth);
+
+    // with 33 operations outstanding in every bank, fences take slots from 33 up, and are released both at
+    // append and by the walkers
+    for (int i = 0; i < 264; i++)
+      background.push_back(issue_op(96 + i % 12, 3));
+    wait_described(background[263], 400);
+    for (int round = 0; round < 16; round++) begin
+      first = issue_op(84 + round % 4, round / 4);
+      fenced = issue_op(84 + round % 4, round / 4, 1);
+      second = issue_op(88 + round % 4, round / 4, 1);
+      wait_described(first);
+      wait_described(second);
+      tick(12);
+      expect_held(fenced, "the oldest operation of its queue is not acknowledged");
+      ack_op(second);
+      ack_op(first);
+      wait_described(fenced, 60);
+      ack_op(fenced);
+      wait_completed(fenced);
+      wait_completed(second);
+    end
+
+    // two releases close together: a walker release against a release at append, and the two walkers
+    for (int offset = -10; offset <= 10; offset++)
+      for (int pair = 0; pair < 4; pair++)
+        fence_releases_meet(offset, pair);
+
+    foreach (background[i])
+      ack_op(background[i]);
+    foreach (background[i])
+      wait_completed(background[i]);
 
     // fences with relaxed and strict classes
     set_class_mode(4'b1101);
@@ -1226,11 +1411,16 @@ module frondelite_ct_tb;
     bit [31:0] cookies[$];
     bit [31:0] first;
     bit [31:0] fenced;
+    bit [31:0] earlier[4];
+    bit [31:0] held_fence[4];
+    bit [31:0] fillers[$];
+    int bank;
+    bit listed;
+    int shared_bank = 0;
     bit [11:0] used_tags[$];
     bit [11:0] tag;
     ct_op op;
     ct_op order[$];
-    int index;
     int gap;
     longint drops;
     longint issue_stalls;
@@ -1286,6 +1476,59 @@ module frondelite_ct_tb;
     ack_op(fenced);
     wait_completed(fenced);
 
+    // Four held fences eight launches apart share a bank under round-robin bank choice. The launch 32 after
+    // the first fence shows that bank, and all its tags are acknowledged. Each round moves the fences one bank.
+    for (int round = 0; round < BANKS; round++) begin
+      fillers.delete();
+      for (int k = 0; k < 4; k++)
+        earlier[k] = issue_op(13 + k, 0);
+      for (int i = 0; i < round; i++)
+        fillers.push_back(issue_op(12, 2));
+      for (int position = 0; position <= 32; position++)
+        if (position % 8 == 0 && position < 32)
+          held_fence[position / 8] = issue_op(13 + position / 8, 0, 1);
+        else
+          fillers.push_back(issue_op(12, 2));
+      wait_described(fillers[fillers.size() - 1]);
+      op = op_of(fillers[fillers.size() - 1]);
+      bank = op == null ? 0 : int'(op.tag[11:8]);
+      foreach (fillers[i])
+        ack_op(fillers[i]);
+      wait_completed(fillers[fillers.size() - 1]);
+      used_tags.delete();
+      for (int k = 0; k < 4; k++) begin
+        op = op_of(earlier[k]);
+        if (op != null)
+          used_tags.push_back(op.tag);
+      end
+      for (int slot = 0; slot < 256; slot++) begin
+        tag = {4'(bank), 8'(slot)};
+        listed = 0;
+        foreach (used_tags[i])
+          if (used_tags[i] == tag)
+            listed = 1;
+        if (!listed)
+          ack_directed.push_back({ack_status(), tag});
+      end
+      wait_directed_acks();
+      for (int k = 0; k < 4; k++)
+        expect_held(held_fence[k], "the oldest operation of its queue is not acknowledged");
+      for (int k = 0; k < 4; k++)
+        ack_op(earlier[k]);
+      for (int k = 0; k < 4; k++) begin
+        wait_described(held_fence[k], 60);
+        ack_op(held_fence[k]);
+      end
+      for (int k = 0; k < 4; k++) begin
+        wait_completed(held_fence[k]);
+        op = op_of(held_fence[k]);
+        if (op != null && int'(op.tag[11:8]) == bank)
+          shared_bank++;
+      end
+    end
+    $display("note: %0d of %0d fences held four to a bank were in the swept bank", shared_bank, 4 * BANKS);
+    check_counters();
+
     // repeated acknowledgments, back to back and a few cycles apart
     for (int i = 0; i < 24; i++)
       cookies.push_back(issue_op(6 + i % 3, i % 4));
@@ -1293,12 +1536,7 @@ module frondelite_ct_tb;
       wait_described(cookies[i]);
     foreach (cookies[i])
       order.push_back(op_of(cookies[i]));
-    for (int i = order.size() - 1; i > 0; i--) begin
-      index = rng_test.below(i + 1);
-      op = order[i];
-      order[i] = order[index];
-      order[index] = op;
-    end
+    shuffle(order);
     foreach (order[i]) begin
       gap = rng_test.below(5);
       ack_op(order[i].cookie);
@@ -1339,8 +1577,9 @@ module frondelite_ct_tb;
     cpl_ready_pct = 50;
     issue_gap_pct = 20;
     ack_junk_pct = 2;
+    source_fence_pct = 4;
     traffic(SOURCE_ALL, 5, 150, 0);
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 6; round++) begin
       tick(400);
       desc_ready_pct = 0;
       tick(200);
@@ -1352,6 +1591,7 @@ module frondelite_ct_tb;
     end
     $display("note: issue waited %0d cycles and acknowledgments %0d cycles under backpressure",
              issue_stall_total - issue_stalls, ack_stall_total - ack_stalls);
+    source_fence_pct = 0;
     drain(6000);
     check_counters();
     $display("FIGURE cycles %0d", cycle);
@@ -1362,6 +1602,8 @@ module frondelite_ct_tb;
     bit [31:0] value;
     bit [31:0] head;
     bit [31:0] later;
+    bit [31:0] first;
+    bit [31:0] second;
     logic [15:0] stale;
     ct_op op;
     longint issues;
@@ -1390,10 +1632,17 @@ module frondelite_ct_tb;
         ring_check(CLASS_MODE, 32'h6, "CLASS_MODE during the core reset");
       end
       begin
-        tick(30);
+        tick(24);
+        desc_ready_pct = 0;
+        cpl_ready_pct = 0;
+        tick(6);
         core_reset_pulse(4 + rng_test.below(5), stale);
+        desc_ready_pct = 100;
+        cpl_ready_pct = 100;
       end
     join
+    if (reset_edge_sample[1:0] !== 2'b11)
+      fail("bench: no descriptor and completion held at the third clk edge after rst_n fell");
 
     // acknowledgments of dropped operations during the issue hold
     while (!ack_queues_empty()) begin
@@ -1414,6 +1663,21 @@ module frondelite_ct_tb;
     if (model.drops == 0)
       fail("bench: no acknowledgment of a dropped operation was sent during the hold");
     resume();
+
+    // the core takes CLASS_MODE again with the write that ends the hold
+    head = issue_op(116, 0);
+    later = issue_op(116, 0);
+    first = issue_op(117, 1);
+    second = issue_op(117, 1);
+    wait_described(second);
+    ack_op(later);
+    ack_op(second);
+    tick(40);
+    expect_completed(later, 1, "class 0 is relaxed in CLASS_MODE after the core reset");
+    expect_completed(second, 0, "class 1 is strict in CLASS_MODE after the core reset");
+    ack_op(head);
+    ack_op(first);
+    wait_completed(second);
     tick(800);
 
     // ring reset alone in mid-traffic, with class 0 relaxed until the defaults reach the core
@@ -1423,12 +1687,14 @@ module frondelite_ct_tb;
     wait_described(later);
     tick(10);
     issues = issue_total;
+    while (ring_tx.size() > 0)
+      ring_tick();
+    ring_tick();
+    ring_reset_bytes();
     @(negedge ring_clk) ring_rst_n = 0;
     ring_tick(2);
     ack_op(later);
-    ring_tick(2);
-    ring_ignored(6);
-    ring_tick(8);
+    ring_tick(4);
     @(negedge ring_clk) ring_rst_n = 1;
     model.mode_change(4'hF, cycle);
     reg_class_mode = 4'hF;
@@ -1438,8 +1704,7 @@ module frondelite_ct_tb;
       fail("no operation was taken during the ring reset");
     expect_completed(later, 1, "class 0 stays relaxed during the ring reset");
 
-    // a frame in the first ring_clk cycle in which the node is out of reset
-    ring_tick(2);
+    // a frame from the cycle after the third edge, queued behind the last two reset bytes
     ring_check(CLASS_MODE, 32'hF, "CLASS_MODE right after the ring reset");
     ring_check(SCRATCH, 32'h0, "SCRATCH after the ring reset");
     ring_check(ID, ID_VALUE, "ID after the ring reset");
@@ -1460,6 +1725,7 @@ module frondelite_ct_tb;
     tick(400);
     drain();
     check_counters();
+    reset_edges();
 
     // both resets again, ring released first
     startup(1);
@@ -1666,9 +1932,10 @@ module frondelite_ct_tb;
     ct_op rest[$];
     bit [31:0] cookies[$];
     bit [31:0] newcomer;
+    bit [31:0] fenced;
+    longint drops;
     int count[16] = '{default: 0};
     int bank;
-    int index;
 
     // every tag outstanding, eight queues in rotation so that each queue keeps to a bank
     for (int i = 0; i < 2048; i++)
@@ -1692,6 +1959,19 @@ module frondelite_ct_tb;
       ack_directed.push_back({4'h9, first.tag});
       wait_completed(newcomer);
     end
+
+    // a held fence takes the one free tag, and acknowledgments of it from its issue cycle on are dropped
+    fenced = issue_op(0, 3, 1);
+    drops = model.total_drops;
+    if (first != null) begin
+      for (int i = 0; i < 40; i++)
+        ack_directed.push_back({ack_status(), first.tag});
+      wait_directed_acks();
+    end
+    if (model.total_drops - drops != 40)
+      fail($sformatf("bench: %0d of 40 acknowledgments of a reserved fenced tag counted as drops",
+                     model.total_drops - drops));
+    expect_held(fenced, "the oldest operation of its queue is not acknowledged");
 
     // one bank acknowledged in reverse order of issue
     foreach (cookies[i]) begin
@@ -1717,17 +1997,15 @@ module frondelite_ct_tb;
     wait_directed_acks();
 
     // sixty-four with non-zero statuses in random order, then the rest
-    for (int i = rest.size() - 1; i > 0; i--) begin
-      index = rng_test.below(i + 1);
-      op = rest[i];
-      rest[i] = rest[index];
-      rest[index] = op;
-    end
+    shuffle(rest);
     for (int i = 0; i < 64 && i < rest.size(); i++)
       ack_op(rest[i].cookie, rng_test.range(1, 15));
     wait_directed_acks();
     tick(50);
     drain(8000);
+    op = op_of(fenced);
+    if (op != null && first != null && op.tag != first.tag)
+      fail($sformatf("%s got tag %03h, the only tag not outstanding was %03h", op.name(), op.tag, first.tag));
   endtask
 
   task automatic hazard_repeats();
@@ -1761,6 +2039,230 @@ module frondelite_ct_tb;
     end
   endtask
 
+  // Every tag is held, so each new operation takes a tag that has just retired, while reports of other
+  // queues and a stalled completion port keep the reports of the retired tags waiting.
+  task automatic hazard_late_reports();
+    bit [31:0] queue_ops[32][$];
+    bit [11:0] retired_tags[$];
+    ct_op op;
+    ct_op order[$];
+    int queue;
+    int other;
+    int index;
+    int reused = 0;
+    int placed;
+
+    for (int i = 0; i < 2048; i++)
+      queue_ops[i % 32].push_back(issue_op(64 + i % 8, (i / 8) % 4));
+    wait_described(queue_ops[31][63], 4000);
+
+    // completions back up in long stretches
+    start_cpl_stalls(120, 30);
+
+    for (int round = 0; round < 96; round++) begin
+      queue = rng_test.below(32);
+      order.delete();
+      for (int i = 0; i < 3; i++) begin
+        wait_described(queue_ops[queue][i], 1000);
+        order.push_back(op_of(queue_ops[queue][i]));
+      end
+      if (round % 3 == 1)
+        order.reverse();
+      else if (round % 3 == 2)
+        order = {order[1], order[2], order[0]};
+
+      // acknowledgments of later operations of other queues in between
+      foreach (order[i]) begin
+        if (order[i] != null && !order[i].ack_planned)
+          ack_op(order[i].cookie, rng_test.range(1, 15));
+        placed = 0;
+        for (int attempt = 0; attempt < 8 && placed == 0; attempt++) begin
+          other = rng_test.below(32);
+          if (other == queue || queue_ops[other].size() < 2)
+            continue;
+          index = rng_test.range(1, queue_ops[other].size() - 1);
+          op = model.find(queue_ops[other][index]);
+          if (op != null && op.described && !op.ack_planned) begin
+            ack_op(op.cookie, rng_test.range(0, 15));
+            placed = 1;
+          end
+        end
+      end
+
+      // the next operations of the queue can take only the tags just freed
+      retired_tags.delete();
+      for (int i = 0; i < 3; i++) begin
+        op = op_of(queue_ops[queue].pop_front());
+        if (op != null)
+          retired_tags.push_back(op.tag);
+      end
+      for (int i = 0; i < 3; i++)
+        queue_ops[queue].push_back(issue_op(64 + queue % 8, queue / 8));
+      wait_described(queue_ops[queue][queue_ops[queue].size() - 1], 1000);
+      for (int i = 1; i <= 3; i++) begin
+        op = op_of(queue_ops[queue][queue_ops[queue].size() - i]);
+        foreach (retired_tags[j])
+          if (op != null && op.tag == retired_tags[j])
+            reused++;
+      end
+      tick(rng_test.range(2, 30));
+    end
+    cpl_stalling = 0;
+    tick(150);
+    $display("note: %0d of %0d new operations took a tag retired in their own queue in the same round", reused,
+             96 * 3);
+    drain(8000);
+  endtask
+
+  // Acknowledgments in the first cycle after each descriptor, with the block appending in every cycle
+  task automatic hazard_quick_acks();
+    longint drops;
+    longint quick;
+    drops = model.total_drops;
+    quick = first_cycle_acks;
+
+    source_dest = 90;
+    source_class = 1;
+    traffic(SOURCE_QUEUE, 0, 0, 1);
+    tick(600);
+    drain();
+
+    source_dest = 0;
+    source_span = 8;
+    source_class = 3;
+    rotate_next = 0;
+    traffic(SOURCE_ROTATE, 0, 0, 1);
+    tick(600);
+    drain();
+
+    source_dest = 96;
+    source_span = 16;
+    traffic(SOURCE_SPAN, 0, 0, 1);
+    tick(600);
+    drain();
+
+    if (model.total_drops != drops)
+      fail($sformatf("bench: %0d acknowledgments dropped, all were for described operations",
+                     model.total_drops - drops));
+    $display("note: %0d acknowledgments taken in the first cycle after their descriptor", first_cycle_acks - quick);
+    if (first_cycle_acks - quick < 1500)
+      fail($sformatf("bench: only %0d acknowledgments in the first cycle after their descriptor",
+                     first_cycle_acks - quick));
+  endtask
+
+  // Relaxed completions use up the completion credits while cpl_ready is low, so the walkers stop taking
+  // reports and reports of strict queues back up at every bank. The chase then runs among the waiting reports.
+  task automatic hazard_report_backlog();
+    bit [31:0] strict_ops[16][$];
+    bit [31:0] relaxed_ops[$];
+    ct_op heads[$];
+    ct_op order[$];
+
+    for (int round = 0; round < 6; round++) begin
+      relaxed_ops.delete();
+      for (int i = 0; i < 8; i++)
+        for (int q = 0; q < 16; q++)
+          strict_ops[q].push_back(issue_op(32 + q, q % 2 == 0 ? 1 : 3));
+      for (int i = 0; i < 32; i++)
+        relaxed_ops.push_back(issue_op(48 + i % 16, 2 * (i / 16)));
+      wait_described(relaxed_ops[31], 400);
+
+      cpl_ready_pct = 0;
+      foreach (relaxed_ops[i])
+        ack_op(relaxed_ops[i]);
+
+      // later operations in random order, then the heads last, first, or mixed in
+      heads.delete();
+      order.delete();
+      for (int q = 0; q < 16; q++) begin
+        heads.push_back(op_of(strict_ops[q][0]));
+        for (int i = 1; i < 8; i++)
+          order.push_back(op_of(strict_ops[q][i]));
+      end
+      if (round % 3 == 2)
+        order = {order, heads};
+      shuffle(order);
+      if (round % 3 == 0)
+        order = {order, heads};
+      else if (round % 3 == 1)
+        order = {heads, order};
+      foreach (order[i])
+        if (order[i] != null)
+          ack_op(order[i].cookie, rng_test.range(0, 15));
+      tick(rng_test.range(20, 80));
+      cpl_ready_pct = round % 2 == 0 ? 100 : 40;
+      for (int q = 0; q < 16; q++) begin
+        wait_completed(strict_ops[q][7], 3000);
+        strict_ops[q].delete();
+      end
+      foreach (relaxed_ops[i])
+        wait_completed(relaxed_ops[i]);
+      cpl_ready_pct = 100;
+    end
+
+    // long queues under random acknowledgments with the completion port mostly stalled
+    source_dest = 32;
+    source_span = 4;
+    traffic(SOURCE_SPAN, 2, 200, 0);
+    start_cpl_stalls(80, 20);
+    tick(3000);
+    cpl_stalling = 0;
+    source_mode = SOURCE_OFF;
+    tick(100);
+    drain(6000);
+  endtask
+
+  // Queues park after an odd and an even number of retirements and stay parked long enough for their head
+  // halves to be read back from the table, then empty and take new operations. A tag that such a queue
+  // fails to free shows when every tag is given out at the end.
+  task automatic hazard_parked_counts();
+    bit [31:0] ops[16][$];
+    int count;
+
+    for (int q = 0; q < 16; q++)
+      for (int i = 0; i <= 1 + q % 5; i++)
+        ops[q].push_back(issue_op(40 + q % 4, q / 4));
+    for (int q = 0; q < 16; q++)
+      wait_described(ops[q][ops[q].size() - 1]);
+    for (int q = 0; q < 16; q++)
+      for (int i = 0; i < ops[q].size() - 1; i++)
+        ack_op(ops[q][i]);
+    tick(100);
+
+    for (int q = 0; q < 16; q++) begin
+      ops[q].push_back(issue_op(40 + q % 4, q / 4));
+      ops[q].push_back(issue_op(40 + q % 4, q / 4));
+    end
+    for (int q = 0; q < 16; q++)
+      wait_described(ops[q][ops[q].size() - 1]);
+    for (int q = 0; q < 16; q++) begin
+      count = ops[q].size();
+      ack_op(ops[q][count - 1]);
+      ack_op(ops[q][count - 3]);
+    end
+    tick(100);
+
+    for (int q = 0; q < 16; q++)
+      ack_op(ops[q][ops[q].size() - 2]);
+    for (int q = 0; q < 16; q++)
+      wait_completed(ops[q][ops[q].size() - 1]);
+    tick(50);
+
+    for (int q = 0; q < 16; q++)
+      ops[q].push_back(issue_op(40 + q % 4, q / 4));
+    for (int q = 0; q < 16; q++) begin
+      wait_described(ops[q][ops[q].size() - 1]);
+      ack_op(ops[q][ops[q].size() - 1]);
+    end
+    for (int q = 0; q < 16; q++)
+      wait_completed(ops[q][ops[q].size() - 1]);
+
+    // every retired tag must be free again
+    drain();
+    fill_every_tag(120, 0);
+    drain(8000);
+  endtask
+
   task automatic test_hazards();
     startup(0);
     auto_ack = 0;
@@ -1775,7 +2277,15 @@ module frondelite_ct_tb;
       hazard_one_bank();
     if (hazard_case == 0 || hazard_case == 5)
       hazard_repeats();
-    if (hazard_case < 0 || hazard_case > 5)
+    if (hazard_case == 0 || hazard_case == 6)
+      hazard_late_reports();
+    if (hazard_case == 0 || hazard_case == 7)
+      hazard_quick_acks();
+    if (hazard_case == 0 || hazard_case == 8)
+      hazard_report_backlog();
+    if (hazard_case == 0 || hazard_case == 9)
+      hazard_parked_counts();
+    if (hazard_case < 0 || hazard_case > 9)
       fail($sformatf("no hazard case %0d", hazard_case));
     drain();
     check_counters();
@@ -1837,7 +2347,7 @@ module frondelite_ct_tb;
       cycle_limit = 20000;
       test_ring();
     end else if (test_name == "hazards") begin
-      cycle_limit = 40000;
+      cycle_limit = 80000;
       test_hazards();
     end else begin
       fail($sformatf("no run named %s", test_name));
