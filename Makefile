@@ -64,6 +64,66 @@ $(BUILD_DIR)/reports/place.setup.rpt: $(BUILD_DIR)/report.sums
 $(BUILD_DIR)/place.png: $(BUILD_DIR)/picture.sums
 	$(call run,$(DRAW) flow/picture.tcl,picture)
 
+# layout from the clock tree to GDS
+LAYOUT_STAGE := eco
+STREAM = klayout -zz -r flow/stream.py -rd inputs=
+TIMING := flow/timing.tcl $(FUNC_SDC) constraints/$(DESIGN).shift.sdc
+
+.PHONY: cts route final eco reports
+cts: $(BUILD_DIR)/cts.odb
+route: $(BUILD_DIR)/route.odb
+final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
+eco: $(BUILD_DIR)/eco.gds
+reports: $(BUILD_DIR)/reports/summary.rpt
+
+INPUTS_cts := $(BUILD_DIR)/place.odb $(TIMING) flow/cts.tcl $(SETTINGS)
+INPUTS_route := $(BUILD_DIR)/cts.odb $(TIMING) flow/route.tcl flow/keepout.tcl $(SETTINGS)
+INPUTS_final := $(BUILD_DIR)/route.odb $(TIMING) flow/final.tcl flow/stream.tcl $(SETTINGS)
+INPUTS_eco := $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(TIMING) flow/eco.tcl flow/keepout.tcl flow/stream.tcl $(SETTINGS)
+INPUTS_stream_final := $(BUILD_DIR)/final.def $(BUILD_DIR)/final.stream flow/stream.py
+INPUTS_stream_eco := $(BUILD_DIR)/eco.def $(BUILD_DIR)/eco.stream flow/stream.py
+INPUTS_picture_final := $(BUILD_DIR)/final.def flow/final_picture.tcl $(SETTINGS)
+INPUTS_reports := $(BUILD_DIR)/$(LAYOUT_STAGE).odb $(BUILD_DIR)/$(LAYOUT_STAGE).spef $(TIMING) \
+  flow/reports.tcl flow/layout_report.tcl $(SETTINGS)
+
+$(BUILD_DIR)/cts.odb $(BUILD_DIR)/cts.def &: $(BUILD_DIR)/cts.sums
+	$(call run,$(LAYOUT) flow/cts.tcl,cts)
+	@grep -E '^(worst slack|tns) ' $(BUILD_DIR)/cts.log
+
+$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.def &: $(BUILD_DIR)/route.sums
+	$(call run,$(LAYOUT) flow/route.tcl,route)
+	@grep -E 'GRT-9010|violations are left' $(BUILD_DIR)/route.log | tail -2
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(BUILD_DIR)/final.stream &: $(BUILD_DIR)/final.sums
+	$(call run,$(LAYOUT) flow/final.tcl,final)
+	@grep -E '^(worst slack|tns) ' $(BUILD_DIR)/final.log
+
+$(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.def $(BUILD_DIR)/eco.v $(BUILD_DIR)/eco.spef $(BUILD_DIR)/eco.stream &: $(BUILD_DIR)/eco.sums
+	$(call run,$(LAYOUT) flow/eco.tcl,eco)
+	@grep -E '^(eco:|worst slack)' $(BUILD_DIR)/eco.log
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/stream_final.sums
+	$(call run,$(STREAM)$(BUILD_DIR)/final.stream,stream_final)
+
+$(BUILD_DIR)/eco.gds: $(BUILD_DIR)/stream_eco.sums
+	$(call run,$(STREAM)$(BUILD_DIR)/eco.stream,stream_eco)
+
+$(BUILD_DIR)/final.png: $(BUILD_DIR)/picture_final.sums
+	$(call run,$(DRAW) flow/final_picture.tcl,picture_final)
+
+# one session for each mode and corner, as sign-off times them
+REPORT_RUNS := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(mode).$(corner)))
+$(BUILD_DIR)/reports/summary.rpt: $(BUILD_DIR)/reports.sums
+	$(call run,REPORT_STAGE=$(LAYOUT_STAGE) $(LAYOUT) flow/layout_report.tcl,reports)
+	@for run in $(REPORT_RUNS); do \
+	  REPORT_STAGE=$(LAYOUT_STAGE) REPORT_MODE=$${run%.*} REPORT_CORNER=$${run#*.} \
+	    $(LAYOUT) flow/reports.tcl > $(BUILD_DIR)/reports.$$run.log 2>&1 \
+	    || { tail -30 $(BUILD_DIR)/reports.$$run.log; exit 1; }; \
+	done
+	cat $(BUILD_DIR)/reports/$(LAYOUT_STAGE).layout.rpt \
+	  $(foreach run,$(REPORT_RUNS),$(BUILD_DIR)/reports/$(LAYOUT_STAGE).$(run).rpt) > $@
+	@cat $@
+
 # floorplan and scan targets
 check-floorplan: $(BUILD_DIR)/place.def
 	python3 flow/check_floorplan.py $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/place.def
@@ -76,3 +136,137 @@ check-floorplan-bad: $(BUILD_DIR)/place.def
 	fi
 	@grep -q '^FAIL pins ' $(BUILD_DIR)/tests/north_pin.log
 	@echo "check_floorplan caught the pin on the north edge"
+
+# project checks
+CHECKS_DIR := $(BUILD_DIR)/checks
+CASES_DIR := $(CHECKS_DIR)/cases
+CHECK_DB = $(if $(wildcard $(BUILD_DIR)/final.odb),$(BUILD_DIR)/final.odb,$(BUILD_DIR)/place.odb)
+CHECK_NETLIST = $(if $(wildcard $(BUILD_DIR)/final.v),$(BUILD_DIR)/final.v,$(CHECKS_DIR)/place.v)
+BUS_DB = $(firstword $(wildcard $(BUILD_DIR)/final.odb $(BUILD_DIR)/route.odb $(BUILD_DIR)/cts.odb) $(BUILD_DIR)/place.odb)
+MODELS := $(sort $(wildcard models/*.v))
+TESTBENCH := tb/ct_reference.sv tb/frondelite_ct_tb.sv
+setting = $(shell echo 'source flow/settings.tcl; puts $$$(1)' | BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) tclsh)
+
+EQUIV_TOP := $(DESIGN)
+EQUIV_CLOCKS := clk ring_clk
+EQUIV_HOLD := scan_en=0 scan_mode=0
+EQUIV_CUT_OUTPUTS := scan_out
+export EQUIV_TOP EQUIV_CLOCKS EQUIV_HOLD EQUIV_CUT_OUTPUTS
+
+.PHONY: check-flow check-flow-bad equiv equiv-bad check-scan check-scan-bad check-xprop check-xprop-bad \
+  check-views check-views-bad check-targets check-targets-bad check-latency check-latency-bad \
+  check-bus-plan check-bus-plan-bad ci
+
+# A check prints its own lines from its log, and its exit status decides.
+check = mkdir -p $(dir $(2)); $(1) > $(2) 2>&1; status=$$?; \
+  grep -E '^(PASS|FAIL|N/A) |^  ' $(2) || tail -20 $(2); exit $$status
+# A bad input must fail its check, with the line named.
+expect_fail = mkdir -p $(dir $(2)); if $(1) > $(2) 2>&1; then \
+  grep -E '^(PASS|FAIL|N/A) ' $(2); echo "$(3): passed a bad input"; exit 1; fi; \
+  grep -E '^FAIL $(4)' $(2) && echo "$(3): failed on the bad input, as it must"
+
+# netlists and models for simulation
+$(CHECKS_DIR)/place.v: $(BUILD_DIR)/place.odb checks/write_netlist.tcl
+	@mkdir -p $(@D)
+	$(call run,$(LAYOUT) checks/write_netlist.tcl,checks/place.v)
+
+$(CHECKS_DIR)/cells.v: tools/flow.mk flow/settings.tcl
+	@mkdir -p $(@D)
+	@$(call write_cell_models,$@,$(call setting,liberty_files)) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# the layout resizes clock gates, and each size gets the wrapper's model
+$(CHECKS_DIR)/clock_gates.v: $(CHECK_NETLIST) models/ICGx1_ASAP7_75t_R.v
+	@grep -o 'ICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]*' $< | sort -u | grep -vx ICGx1_ASAP7_75t_R \
+	  | while read cell; do sed "s/ICGx1_ASAP7_75t_R/$$cell/" models/ICGx1_ASAP7_75t_R.v; done > $@
+
+$(CHECKS_DIR)/netlist.f: $(CHECK_NETLIST) $(CHECKS_DIR)/cells.v $(CHECKS_DIR)/clock_gates.v $(MODELS)
+	@printf '%s\n' $^ > $@
+
+# flow checks of the placed layout, run by the report stage
+report: check-flow
+
+check-flow: $(BUILD_DIR)/place.odb
+	@$(call check,CHECK_DB=$(BUILD_DIR)/place.odb CHECK_SDC=$(FUNC_SDC) $(LAYOUT) checks/flow_checks.tcl,$(CHECKS_DIR)/flow.log)
+
+check-flow-bad: $(BUILD_DIR)/place.odb
+	@mkdir -p $(CASES_DIR)
+	python3 tests/cases/checks/loose_constraints.py $(FUNC_SDC) $(CASES_DIR)/loose.sdc
+	CASE_DB=$(CASES_DIR)/broken.odb $(LAYOUT) tests/cases/checks/broken_layout.tcl > $(CASES_DIR)/broken.log 2>&1
+	@if CHECK_DB=$(CASES_DIR)/broken.odb CHECK_SDC=$(CASES_DIR)/loose.sdc $(LAYOUT) checks/flow_checks.tcl \
+	    > $(CASES_DIR)/flow.log 2>&1; then \
+	  echo "check-flow: passed a bad input"; exit 1; \
+	fi
+	@grep -E '^(PASS|FAIL) |^  ' $(CASES_DIR)/flow.log
+	@test $$(grep -cE '^FAIL (endpoints|constraints|macros|supplies) ' $(CASES_DIR)/flow.log) -eq 4
+	@echo "check-flow: failed on each of the four faults, as it must"
+
+# equivalence of the placed netlist with the RTL
+equiv: $(CHECKS_DIR)/place.v
+	@$(call equivalence,$(CHECKS_DIR)/equiv,$(CHECKS_DIR)/place.v)
+
+equiv-bad: $(CHECKS_DIR)/place.v
+	@mkdir -p $(CASES_DIR)
+	python3 tests/cases/checks/inverted_output.py $(CHECKS_DIR)/place.v $(CASES_DIR)/inverted.v
+	@$(call expect_fail,$(call equivalence,$(CASES_DIR)/equiv,$(CASES_DIR)/inverted.v),$(CASES_DIR)/equiv.log,equiv,equivalence)
+
+# scan shift through every chain of the netlist
+check-scan: $(CHECKS_DIR)/netlist.f
+	printf '%s\n' checks/scan_tb.sv '-f $(CHECKS_DIR)/netlist.f' > $(CHECKS_DIR)/scan.f
+	@$(call simulate,$(CHECKS_DIR)/scan.f,scan_tb,) > $(CHECKS_DIR)/scan.log 2>&1 || { tail -20 $(CHECKS_DIR)/scan.log; exit 1; }
+	@python3 checks/scan_chains.py $(BUILD_DIR)/scan_chains.rpt $(CHECKS_DIR)/scan.log
+
+check-scan-bad: check-scan
+	python3 tests/cases/checks/short_chain.py $(BUILD_DIR)/scan_chains.rpt $(CASES_DIR)/scan_chains.rpt
+	@$(call expect_fail,python3 checks/scan_chains.py $(CASES_DIR)/scan_chains.rpt $(CHECKS_DIR)/scan.log,$(CASES_DIR)/scan.log,check-scan,chain)
+
+# four-state reset of the RTL and of the netlist
+check-xprop: $(CHECKS_DIR)/netlist.f
+	printf '%s\n' checks/xprop_tb.sv $(RTL) $(MODELS) > $(CHECKS_DIR)/xprop_rtl.f
+	printf '%s\n' checks/xprop_tb.sv '-f $(CHECKS_DIR)/netlist.f' > $(CHECKS_DIR)/xprop_netlist.f
+	@$(call check,$(call simulate,$(CHECKS_DIR)/xprop_rtl.f,xprop_tb,+run=rtl),$(CHECKS_DIR)/xprop_rtl.log)
+	@$(call check,$(call simulate,$(CHECKS_DIR)/xprop_netlist.f,xprop_tb,+run=netlist),$(CHECKS_DIR)/xprop_netlist.log)
+
+check-xprop-bad:
+	python3 tests/cases/checks/lost_reset.py rtl $(CASES_DIR)/rtl
+	printf '%s\n' checks/xprop_tb.sv $(CASES_DIR)/rtl/*.v $(MODELS) > $(CASES_DIR)/xprop.f
+	@$(call expect_fail,$(call simulate,$(CASES_DIR)/xprop.f,xprop_tb,+run=rtl),$(CASES_DIR)/xprop.log,check-xprop,)
+
+# macro views without internal power
+check-views: $(CHECK_DB)
+	@python3 checks/macro_views.py $(CHECKS_DIR)/views
+	@python3 checks/check_views.py $(CHECKS_DIR)/views $(CHECK_DB:.odb=.def)
+
+check-views-bad: check-views
+	python3 tests/cases/checks/changed_arc.py $(CHECKS_DIR)/views $(CASES_DIR)/views
+	@$(call expect_fail,python3 checks/check_views.py $(CASES_DIR)/views $(CHECK_DB:.odb=.def),$(CASES_DIR)/views.log,check-views,fake)
+
+# layout targets that sign-off does not measure
+check-targets: $(CHECK_DB)
+	@$(call check,CHECK_DB=$(CHECK_DB) $(LAYOUT) checks/targets.tcl,$(CHECKS_DIR)/targets.log)
+
+check-targets-bad: $(CHECK_DB)
+	@mkdir -p $(CASES_DIR)
+	CHECK_DB=$(CHECK_DB) CASE_DB=$(CASES_DIR)/slvt.odb $(LAYOUT) tests/cases/checks/slvt_cells.tcl > $(CASES_DIR)/slvt.log 2>&1
+	@$(call expect_fail,CHECK_DB=$(CASES_DIR)/slvt.odb $(LAYOUT) checks/targets.tcl,$(CASES_DIR)/targets.log,check-targets,SLVT)
+
+# latency of the netlist in the testbench's ring run
+check-latency: $(CHECKS_DIR)/netlist.f
+	printf '%s\n' $(TESTBENCH) '-f $(CHECKS_DIR)/netlist.f' > $(CHECKS_DIR)/latency.f
+	@$(call simulate,$(CHECKS_DIR)/latency.f,frondelite_ct_tb,+test=ring +seed=1) > $(CHECKS_DIR)/latency.log 2>&1; \
+	  python3 checks/latency.py $(CHECKS_DIR)/latency.log
+
+check-latency-bad: check-latency
+	python3 tests/cases/checks/slow_completion.py $(CHECKS_DIR)/latency.log $(CASES_DIR)/latency.log
+	@$(call expect_fail,python3 checks/latency.py $(CASES_DIR)/latency.log,$(CASES_DIR)/latency.out,check-latency,ack_latency)
+
+# long buses against the bus plan
+check-bus-plan: $(BUS_DB)
+	@$(call check,CHECK_DB=$(BUS_DB) $(LAYOUT) checks/bus_plan.tcl,$(CHECKS_DIR)/bus_plan.log)
+
+check-bus-plan-bad: $(BUS_DB)
+	@mkdir -p $(CASES_DIR)
+	CHECK_DB=$(BUS_DB) CASE_DB=$(CASES_DIR)/station.odb $(LAYOUT) tests/cases/checks/moved_station.tcl > $(CASES_DIR)/station.log 2>&1
+	@$(call expect_fail,CHECK_DB=$(CASES_DIR)/station.odb $(LAYOUT) checks/bus_plan.tcl,$(CASES_DIR)/bus_plan.log,check-bus-plan,issue u_station_append)
+
+ci:
+	@checks/ci.sh

@@ -22,7 +22,7 @@ step() {
   echo "== $name $verdict in $(($(date +%s) - start)) s"
 }
 
-step function signoff run signoff/frondelite_ct.toml --only lock,design,bench --out build/signoff/ci-function
+step function signoff run signoff/frondelite_ct.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step flow make ci-flow report
 step equivalence make equiv
 step early signoff run signoff/frondelite_ct.toml --early build/frondelite_ct/place.def --out build/signoff/ci-early

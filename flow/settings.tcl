@@ -82,6 +82,48 @@ set place_density 0.60
 set global_placement_options {}
 set port_buffer BUFx4_ASAP7_75t_R
 
+# corners: slow for setup, fast for hold, typical for clock slew
+set libraries(ss) $liberty_files
+set libraries(tt) [string map {_SS_ _TT_} $liberty_files]
+set libraries(ff) [string map {_SS_ _FF_} $liberty_files]
+set mode_sdc(func) $func_sdc
+set mode_sdc(shift) constraints/frondelite_ct.shift.sdc
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# clock tree
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 40
+set clock_max_slew 55
+set clock_tree_options {}
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_offset 2.0
+
+# timing repair
+set setup_margin 0
+set test_controls {scan_en scan_mode}
+# extraction took up to 8 ps of hold from what the global routes promised
+set hold_margin 10
+set eco_hold_margin 10
+set eco_repair_options {}
+
+# routing
+set clock_layers M4-M7
+set routing_adjustment 0.25
+set router_seed 1
+set pin_via_keepout(outside) 0.036
+set pin_via_keepout(inside) 0.1
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set physical_only_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL
+  FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL TAPCELL_ASAP7_75t_R}
+
+# stream
+set layer_map $platform_dir/KLayout/asap7.lyt
+set cell_gds [lsort [glob $platform_dir/gds/asap7sc7p5t_28_*_220121a.gds]]
+# the fakeram and fakeregfile masters ship no layout and stay empty in the GDS
+set empty_cells {fake.*}
+
 # options that the layout tool in use adds
 if {[info exists ::env(LAYOUT_HOOK)]} {
   source $::env(LAYOUT_HOOK)
