@@ -270,3 +270,14 @@ check-bus-plan-bad: $(BUS_DB)
 
 ci:
 	@checks/ci.sh
+
+# protocol models, outside CI
+FORMAL_BUILD := build/formal
+include formal/Makefile.inc
+
+# whole sign-off: the flow to the repaired GDS, the macro view copies, the
+# sign-off command and the project's own checks; every step runs, and the
+# last line counts the steps that failed
+.PHONY: signoff
+signoff:
+	@checks/signoff.sh

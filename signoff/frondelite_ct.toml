@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/frondelite_ct/synth.v"
-def = "build/frondelite_ct/final.def"
-gds = "build/frondelite_ct/final.gds"
+def = "build/frondelite_ct/eco.def"
+gds = "build/frondelite_ct/eco.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,31 @@
+#!/bin/sh
+# Builds every stage from the checkout to the repaired GDS, then runs the
+# sign-off command and the project's own checks, also after a failure.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+
+step() {
+  name=$1
+  shift
+  echo "== $name: $*"
+  start=$(date +%s)
+  if "$@"; then
+    passed=$((passed + 1))
+    verdict=passed
+  else
+    failed=$((failed + 1))
+    verdict=FAILED
+  fi
+  echo "== $name $verdict in $(($(date +%s) - start)) s"
+}
+
+step layout make eco reports
+step views make check-views
+step signoff signoff run signoff/frondelite_ct.toml --out build/signoff/frondelite_ct
+step checks make -k check-scan check-xprop check-targets check-latency check-bus-plan
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
