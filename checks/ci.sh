@@ -25,8 +25,9 @@ step() {
 step function signoff run signoff/frondelite_ct.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step flow make ci-flow report
 step equivalence make equiv
+step views make check-views
 step early signoff run signoff/frondelite_ct.toml --early build/frondelite_ct/place.def --out build/signoff/ci-early
-step checks make -k check-scan check-views check-targets
+step checks make -k check-scan check-targets
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

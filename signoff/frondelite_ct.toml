@@ -17,18 +17,26 @@ sdc = ["constraints/frondelite_ct.shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
+# copies of the kit views without internal power, timing unchanged (make check-views)
+lib = { slow = "build/frondelite_ct/checks/views/fakeram_256x64.lib", typical = "build/frondelite_ct/checks/views/fakeram_256x64.lib", fast = "build/frondelite_ct/checks/views/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.v"]
+# copies of the kit views without internal power, timing unchanged (make check-views)
+lib = { slow = "build/frondelite_ct/checks/views/fakeram7_256x32.lib", typical = "build/frondelite_ct/checks/views/fakeram7_256x32.lib", fast = "build/frondelite_ct/checks/views/fakeram7_256x32.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+# copies of the kit views without internal power, timing unchanged (make check-views)
+lib = { slow = "build/frondelite_ct/checks/views/fakeregfile_128x64.lib", typical = "build/frondelite_ct/checks/views/fakeregfile_128x64.lib", fast = "build/frondelite_ct/checks/views/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.v"]
+# copies of the kit views without internal power, timing unchanged (make check-views)
+lib = { slow = "build/frondelite_ct/checks/views/fakeregfile_32x46.lib", typical = "build/frondelite_ct/checks/views/fakeregfile_32x46.lib", fast = "build/frondelite_ct/checks/views/fakeregfile_32x46.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
