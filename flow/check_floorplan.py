@@ -215,8 +215,10 @@ def check_macros(design, settings, report):
     thin = [name for name, cell in macros.items() if not cell["halo"] or min(cell["halo"]) < halo - 1e-3]
     keepouts = [(left - halo, bottom - halo, right + halo, top + halo)
                 for left, bottom, right, top in (cell["box"] for cell in macros.values())]
+    # end caps close the rows at the halo's edge and may reach into it
     inside = [name for name, cell in design.cells.items()
-              if cell.get("box") and not cell["master"].startswith("fake") and any(overlaps(cell["box"], box) for box in keepouts)]
+              if cell.get("box") and not cell["master"].startswith(("fake", "TAPCELL"))
+              and any(overlaps(cell["box"], box) for box in keepouts)]
     report.item("halos", not thin and not inside,
                 f"{halo:g} um around every macro, {len(inside)} cells inside"
                 + (f"; missing on {thin[:3]}" if thin else "") + (f"; e.g. {inside[:3]}" if inside else ""))

@@ -54,3 +54,45 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
+
+[[allow]]
+what = "constant_output"
+names = ["cpl_data[59]", "cpl_data[60]", "cpl_data[61]", "cpl_data[62]", "cpl_data[63]"]
+reason = "the completion word is 59 bits; the interface specification fixes bits 63:59 at zero"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_core.config_ack", "u_ring.u_core.status_ack", "u_ring.u_registers.config_req", "u_ring.u_registers.status_req"]
+reason = "four-phase request and acknowledge levels between the ring node and the core, each through a two-flop ct_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.first_stage"]
+reason = "ring reset pin, synchronized on assertion and release"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage"]
+reason = "core reset pin, synchronized on assertion and release"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_core.status_word"]
+to = ["u_ring.u_registers.status_copy"]
+reason = "status word held by the core while its acknowledge is up; the ring loads its copy only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_registers.config_word"]
+to = ["u_ring.u_core.class_strict", "u_ring.u_core.resume"]
+reason = "configuration word held by the ring while its request is up; the core loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "ring_rst_n"]
+reason = "in scan mode the reset synchronizers are bypassed and each reset pin drives its domain directly; shift mode carries no functional data"

@@ -1,0 +1,39 @@
+Runs
+====
+
+Each row is one layout run of the flow, with the stage it reached and its
+figures at the slow corner in func mode as the flow's own reports read them.
+Sign-off figures, which come from fresh extraction, are in the records. A
+record (the file named in the first column) exists for every run that
+decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - global route overflow (gcell edges)
+     - router markers
+     - cell area (um2)
+   * - ``r01_first_placement``
+     - 6020438 (walk unit not yet committed)
+     - placement
+     - -41.1
+     - -275.6
+     - not timed
+     - not routed
+     - not routed
+     - 14,124
+   * - ``r02_first_route``
+     - b3bd568 with the bank and walk of that hour
+     - ECO on the routed design, GDS
+     - +22.1
+     - 0
+     - +27.7 (SS), +9.1 (FF)
+     - 231
+     - 0
+     - 16,287
