@@ -140,9 +140,10 @@ check-floorplan-bad: $(BUILD_DIR)/place.def
 # project checks
 CHECKS_DIR := $(BUILD_DIR)/checks
 CASES_DIR := $(CHECKS_DIR)/cases
-CHECK_DB = $(if $(wildcard $(BUILD_DIR)/final.odb),$(BUILD_DIR)/final.odb,$(BUILD_DIR)/place.odb)
-CHECK_NETLIST = $(if $(wildcard $(BUILD_DIR)/final.v),$(BUILD_DIR)/final.v,$(CHECKS_DIR)/place.v)
-BUS_DB = $(firstword $(wildcard $(BUILD_DIR)/final.odb $(BUILD_DIR)/route.odb $(BUILD_DIR)/cts.odb) $(BUILD_DIR)/place.odb)
+# the checks read the database that sign-off reads, the repaired one once it exists
+CHECK_DB = $(firstword $(wildcard $(BUILD_DIR)/eco.odb $(BUILD_DIR)/final.odb) $(BUILD_DIR)/place.odb)
+CHECK_NETLIST = $(firstword $(wildcard $(BUILD_DIR)/eco.v $(BUILD_DIR)/final.v) $(CHECKS_DIR)/place.v)
+BUS_DB = $(firstword $(wildcard $(BUILD_DIR)/eco.odb $(BUILD_DIR)/final.odb $(BUILD_DIR)/route.odb $(BUILD_DIR)/cts.odb) $(BUILD_DIR)/place.odb)
 MODELS := $(sort $(wildcard models/*.v))
 TESTBENCH := tb/ct_reference.sv tb/frondelite_ct_tb.sv
 setting = $(shell echo 'source flow/settings.tcl; puts $$$(1)' | BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) tclsh)

@@ -32,8 +32,8 @@ failed electrical on 17 pins at SS, with slews of up to 0.336 ns against
 
 Global routing left 231 gcell edges over their adjusted capacity, all small
 (two to four tracks) and in the logic band under the queue tables and
-banks 5 and 6; detailed routing closed them with no marker. The ECO stage's
-repair was then given the slew limit at SS as a target for the next run.
+banks 5 and 6; detailed routing closed them with no marker. The slew misses
+were left to the ECO stage of the next run.
 
 .. image:: r02_final.png
    :alt: routed layout of r02
