@@ -525,8 +525,21 @@ missed mostly on the registers: the bank vectors, the walkers' step and report
 stages, the buffers of every credit loop and the order buffers come to 18,357
 flops.
 
+At RTL freeze (commit 0b938e9) synthesis gave 99,781 cells, 20,848 of them
+registers, and 14,235 um2 of standard cells. The growth from the first
+synthesis is the deeper link, completion and chase buffers that the
+sustained rate needed.
+
 Outline
 ~~~~~~~
+
+The outline is frozen on the RTL-freeze figures. At 47% the core holds
+(14,235 + 9,755) / 0.47 = 51,040 um2; with a 4:1 aspect on the row and site
+grid this is 452.52 x 113.13 um (51,194 um2, 46.9%). With 2.16 um of margin
+on each side the die is 456.84 x 117.45 um (53,656 um2). The settings file
+``flow/outline.tcl`` holds these figures. The derivation below, from the first
+synthesis, is kept for comparison.
+
 
 At 47% starting utilization the core holds (12,170 + 9,755) / 0.47 = 46,650
 um2. With a 4:1 aspect this is 432 x 108 um (46,656 um2, rows of 0.270 um and
