@@ -37,3 +37,12 @@ decided something.
      - 231
      - 0
      - 16,287
+   * - ``r03_frozen_rtl``
+     - 0b938e9
+     - ECO on the routed design, GDS, whole sign-off
+     - +37.0 (sign-off +49.8)
+     - 0
+     - +31.4 (SS), +10.1 (FF); sign-off +8.9 (FF)
+     - 515
+     - 0
+     - 17,584
