@@ -35,24 +35,30 @@ each layer's full capacity, horizontal and just under the macro row between
 160 and 360 um (walk unit and banks 4 to 6). Detailed routing closed them
 with no marker.
 
-The whole sign-off run (``-j 3``, about 70 minutes on a loaded machine) read
-the sign-off configuration of commit 64aa01a, which did not yet
-list the clock crossings or the constant completion bits. Its lines:
+The whole sign-off run (``-j 3``, 100 minutes on a loaded machine) read the
+sign-off configuration of commit 64aa01a, which did not yet list the clock
+crossings or the constant completion bits. Its lines:
 
 .. code-block:: text
 
-   PASS  lock, design, size, placement, equiv, rtl, grid, bench, coverage, lvs
-   PASS  power, electrical, parasitics, slack (36 of 36), corners, macros, ir, gatesim
+   PASS  lock, design, size, placement, equiv, rtl, grid, bench, coverage, lvs, power,
+         electrical, parasitics, slack (36 of 36), corners, macros, ir, gatesim, routing,
+         exceptions, constrained, clocks, sdc, drc (3 of 3), mutants, goals
    FAIL  structure    fail constant_output: cpl_data[59] .. cpl_data[63]
    FAIL  crossings    fail unlisted/func: 108 crossings with no [[crossing]] entry
-   N/A   antenna      the kit has no antenna rules
+   ERROR record       runs/signoff.csv has no row for frondelite_ct
+   N/A   antenna, frozen, rebuilt, levels, faults
+   figures: synth_cells=99759 die_area_um2=53656 core_area_um2=51194 cell_area_um2=17584
+            power_mw=56.119 setup_slack_ns=0.049769 hold_slack_ns=0.008895
+   SIGNOFF FAIL frondelite_ct (not signed off): 26 passed; failed: structure, crossings, record
 
-Both failures were configuration entries; a run of those two checks with
-the entries now in the configuration passed (structure 7 of 7, crossings 8
-of 8). The drop was 1.66% on VDD and 0.94% on VSS against 3%.
-The remaining checks (drc, routing, clocks, sdc, constrained, exceptions,
-mutants, goals, record, faults) had not reported when this record was
-written; they are not counted as passed.
+Structure and crossings failed on entries that the configuration lacked; with
+the entries added, a run of those two checks alone on the same database
+passed (structure 7 of 7, crossings 8 of 8). The record check fails until a
+whole run is made with ``--record``, which this one was not; it stays in
+``signoff/pending``. The drop was 1.66% on VDD and 0.94% on VSS against 3%.
+The DRC deck's markers on this GDS are all of the classes that stock blocks
+break.
 
 The project's own checks on the ECO database passed (scan shift through all
 16 chains, no unknown control output after reset in RTL and netlist, SLVT
