@@ -79,3 +79,8 @@ min = 100
 [[goal]]
 figure = "bench_ack_rate_pct"
 min = 100
+
+# outline frozen at RTL freeze: a 4:1 die sized for 47% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 53700
