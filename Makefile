@@ -136,6 +136,13 @@ check-floorplan-bad: $(BUILD_DIR)/place.def
 	fi
 	@grep -q '^FAIL pins ' $(BUILD_DIR)/tests/north_pin.log
 	@echo "check_floorplan caught the pin on the north edge"
+	python3 tests/cases/floorplan/wide_outline.py $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/tests/wide_outline.def
+	@if python3 flow/check_floorplan.py $(BUILD_DIR)/tests/wide_outline.def $(BUILD_DIR)/place.def \
+	    > $(BUILD_DIR)/tests/wide_outline.log 2>&1; then \
+	  echo "check_floorplan passed a die that is not 4:1"; exit 1; \
+	fi
+	@grep '^FAIL outline ' $(BUILD_DIR)/tests/wide_outline.log
+	@echo "check_floorplan caught the die that is not 4:1"
 
 # project checks
 CHECKS_DIR := $(BUILD_DIR)/checks

@@ -11,10 +11,8 @@ set core_width [expr {[$core dx] / $micron}]
 set core_height [expr {[$core dy] / $micron}]
 
 # plan, as shares of the core from its south-west corner
-set window(west) {0.0 0.25}
-set window(mid) {0.375 0.625}
-set window(east) {0.75 1.0}
-set south_side 0.35
+array set window [array get bus_window]
+set south_side $credit_band
 set longest_run 125.0
 set run_share 0.7
 set shortest_segment 5.0

@@ -490,6 +490,17 @@ utilization at the first synthesis and frozen at RTL freeze.
    * - logic band
      - issue and completion at the west end, ack and descriptor port at the east end, stations at mid-length, the ring node and clock entry at mid-south, credit stages along the south side
 
+Placement starts every unit's registers at a home place and goes on from
+there: each bank's under its own tile, the walk unit's under the queue tables
+and for half their span on either side, issue and completion at the west end,
+ack and the descriptor port at the east end, and the ring node at mid-south.
+Started from nothing, the placer had put the vectors of banks 0 and 1 under
+banks 6 and 7. The bus stations and the credit stages are held by placement
+regions inside their bus-plan windows (Bus plan, Buses). Each region is a
+strip of whole rows just below the middle of the logic band, as long as 80%
+of its window and as tall as its registers need at 50% density, because the
+placer keeps every other cell out of a region.
+
 Macro pins are on M4 on one edge, so macros are placed only in orientations
 that keep that edge vertical and facing their logic. Pins are on the lower
 half of the west and east edges on M4 and M6, and around the middle of the
@@ -533,20 +544,31 @@ sustained rate needed.
 Outline
 ~~~~~~~
 
-The outline is frozen on the RTL-freeze figures. At 47% the core holds
-(14,235 + 9,755) / 0.47 = 51,040 um2; with a 4:1 aspect on the row and site
-grid this is 452.52 x 113.13 um (51,194 um2, 46.9%). With 2.16 um of margin
-on each side the die is 456.84 x 117.45 um (53,656 um2). The settings file
-``flow/outline.tcl`` holds these figures. The derivation below, from the first
-synthesis, is kept for comparison.
+The adapter top receives the die, so the die is the 4:1 rectangle. With a
+margin of m = 2.16 um on each side for the pins, a core of height h sits in a
+die of height h + 2m and width 4(h + 2m), so the core is 4h + 6m = 4h + 12.96
+um wide. At 47% the core of the frozen RTL holds (14,235 + 9,755) / 0.47 =
+51,040 um2, and h (4h + 12.96) = 51,040 gives h = 111.35 um. Rounded up to
+whole rows of 0.270 um this is 413 rows, 111.51 um, and the core is 459.00 um
+wide, exactly 8,500 sites of 0.054 um.
 
+.. list-table::
+   :header-rows: 1
 
-At 47% starting utilization the core holds (12,170 + 9,755) / 0.47 = 46,650
-um2. With a 4:1 aspect this is 432 x 108 um (46,656 um2, rows of 0.270 um and
-sites of 0.054 um), and the die adds a 2.16 um margin on each side for the
-pins, 436.32 x 112.32 um. The north macro row takes 42 um of the 108 and about
-330 um of the 432, which leaves a logic band of 66 um under the row and a
-column of about 100 um of logic east of the last bank.
+   * - item
+     - figure
+   * - core
+     - 459.00 x 111.51 um, 51,183 um2, 46.9% at the floorplan
+   * - die
+     - 463.32 x 115.83 um, 53,666 um2, 4.000:1
+   * - logic band under the macro row
+     - about 69 um
+
+Four rows (1.08 um) are exactly 20 sites, so with this margin every row count
+gives an exact 4:1 die. The floorplan check holds the die to 4:1 within one
+row of height and one site of width, 1.134 um of width. ``flow/outline.tcl``
+holds the frozen core, and the floorplan script derives the die, the gaps of
+the macro row and the pin regions from it.
 
 Pins
 ~~~~
@@ -571,7 +593,7 @@ Pins
      - 54
      - M5, M7
 
-The lower half of an edge is 54 um, which holds over 1,000 M4 tracks and
+The lower half of an edge is 57.9 um, which holds over 1,000 M4 tracks and
 over 800 M6 tracks, so 188 pins need a pitch of under a third of a micron on
 either layer.
 

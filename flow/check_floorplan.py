@@ -20,6 +20,7 @@ FACING_EAST = {"FN", "S"}
 FACING_WEST = {"N", "FS"}
 
 ROW_HEIGHT = 0.27
+SITE_WIDTH = 0.054
 
 
 def read_settings():
@@ -96,6 +97,10 @@ class Design:
                 cell["box"] = (x, y, x + width, y + height)
             self.cells[name] = cell
 
+        self.tracks = {}
+        for match in re.finditer(r"^TRACKS X (\d+) DO \d+ STEP (\d+) LAYER (\S+)", header, re.M):
+            self.tracks[match[3]] = (int(match[1]), int(match[2]))
+
         self.pins = {}
         for words in parts["PINS"]:
             if "SPECIAL" in words:
@@ -143,8 +148,12 @@ def check_floorplan(design, settings, sizes, report):
     x0, y0, x1, y1 = design.core
     width, height = x1 - x0, y1 - y0
     aspect = float(settings["aspect_ratio"][0])
-    report.item("outline", abs(width / height - aspect) < 0.02 * aspect,
-                f"core {width:.2f} x {height:.2f} um, {width / height:.2f}:1 east-west (target {aspect:g}:1)")
+    die_width, die_height = design.die[2] - design.die[0], design.die[3] - design.die[1]
+    # one row of height and one site of width
+    tolerance = aspect * ROW_HEIGHT + SITE_WIDTH
+    report.item("outline", abs(die_width - aspect * die_height) <= tolerance,
+                f"die {die_width:.2f} x {die_height:.2f} um, {die_width / die_height:.3f}:1 east-west "
+                f"(target {aspect:g}:1 within {tolerance:.3f} um of width), core {width:.2f} x {height:.2f} um")
 
     cell_area = sum(sizes[cell["master"]][0] * sizes[cell["master"]][1] for cell in design.cells.values()
                     if not cell["master"].startswith("TAPCELL") and cell["master"] in sizes)
@@ -255,6 +264,11 @@ def check_pins(design, settings, report):
     clock = design.pins.get("clk", {}).get("place")
     if not clock or abs(clock[0] - middle) > 1.0:
         misses.append("clk off the middle of the south edge")
+    for name in settings["clock_pins"]:
+        pin = design.pins.get(name, {})
+        origin, step = design.tracks.get(pin.get("layer"), (0, 0))
+        if not pin.get("place") or not step or (round(pin["place"][0] * design.micron) - origin) % step:
+            misses.append(f"{name} off the {pin.get('layer')} tracks")
     north = sum(1 for pin in design.pins.values() if pin["place"] and edge(pin["place"]) == "north")
     report.item("pins", not misses,
                 f"{len(design.pins)} signal pins, {north} on the north edge" + (f"; {len(misses)} misplaced, e.g. {misses[:3]}" if misses else ""))

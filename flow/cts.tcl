@@ -97,7 +97,7 @@ report_clock_latency -digits 1
 report_clock_skew -digits 1
 report_clock_skew -hold -digits 1
 
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement

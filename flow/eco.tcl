@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
 
 # repair
 global_route -start_incremental
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup_margin $setup_margin -hold_margin $eco_hold_margin {*}$eco_repair_options
 detailed_placement
 

@@ -37,14 +37,18 @@ foreach lib [[ord::get_db] getLibs] {
 if {[file exists flow/outline.tcl]} {
   source flow/outline.tcl
 } else {
+  # The die is aspect_ratio times as wide as it is tall, so the core width is
+  # that of the die less both margins, and the core area a quadratic in its height.
   set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-  set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-  set core_width [expr {ceil($core_height * $aspect_ratio / $site_width) * $site_width}]
+  set linear [expr {2 * $core_margin * ($aspect_ratio - 1)}]
+  set core_height [expr {(sqrt($linear ** 2 + 4 * $aspect_ratio * $core_area) - $linear) / (2 * $aspect_ratio)}]
+  set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+  set core_width [expr {round(($aspect_ratio * ($core_height + 2 * $core_margin) - 2 * $core_margin) / $site_width) * $site_width}]
 }
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
-  $cell_area $macro_area $core_width $core_height \
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um (%.3f:1), utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}] \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set outline [open $build_dir/outline.tcl w]
@@ -148,6 +152,68 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 set_routing_layers -signal $signal_layers
 
+# station regions
+# The placer closes a region to every cell that is not its member, so each
+# region holds only the bus stations' registers, sized for them at the
+# station density, and sits just below the middle of the logic band inside
+# its bus-plan window. The credit stages share the west, middle and east
+# boxes, which lie within the credit band.
+set core_box [$block getCoreArea]
+set core_left [expr {[$core_box xMin] / double($micron)}]
+set core_bottom [expr {[$core_box yMin] / double($micron)}]
+set row_bottom 1e9
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "fakeregfile_32x46"} {
+    set row_bottom [expr {min($row_bottom, [[$inst getBBox] yMin] / double($micron) - $macro_halo)}]
+  }
+}
+set split [expr {$core_bottom + $band_split * ($row_bottom - $core_bottom)}]
+
+set region_members {
+  west {g_cpl_station* u_credit.credit_west*}
+  middle {u_station_* u_credit.credit_middle*}
+  east {u_credit.credit_east*}
+}
+foreach {region patterns} $region_members {
+  set members {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [string map {\\ {}} [$inst getName]]
+    if {![$master isSequential] || [$master isBlock]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend members $inst
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($micron) / $micron}]
+        break
+      }
+    }
+  }
+
+  lassign $bus_window([expr {$region eq "middle" ? "mid" : $region}]) from to
+  set margin [expr {0.1 * ($to - $from)}]
+  set x0 [expr {$core_left + ($from + $margin) * $core_width}]
+  set x1 [expr {$core_left + ($to - $margin) * $core_width}]
+  set rows [expr {max(2, int(ceil($area / $station_density / ($x1 - $x0) / $row_height)))}]
+  set y1 [expr {$core_bottom + floor(($split - $core_bottom) / $row_height) * $row_height}]
+  set y0 [expr {$y1 - $rows * $row_height}]
+  if {$y1 > $core_bottom + $credit_band * $core_height} {
+    error "the $region station region reaches above the credit band"
+  }
+
+  set placement_region [odb::dbRegion_create $block $region]
+  odb::dbBox_create $placement_region [expr {round($x0 * $micron)}] [expr {round($y0 * $micron)}] \
+    [expr {round($x1 * $micron)}] [expr {round($y1 * $micron)}]
+  set group [odb::dbGroup_create $placement_region $region]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "region %-6s %4d registers, %.1f um2, in (%.2f %.2f) to (%.2f %.2f)" \
+    $region [llength $members] $area $x0 $y0 $x1 $y1]
+}
+
 # pins
 proc port_names {patterns} {
   set names {}
@@ -169,10 +235,11 @@ set_io_pin_constraint -pin_names [port_names $east_pins] -region right:0-$half_h
 set_io_pin_constraint -pin_names [port_names $south_pins] \
   -region bottom:[expr {$middle - $south_pin_span / 2}]-[expr {$middle + $south_pin_span / 2}]
 
-# clk at the middle of the south edge and ring_clk next to it
+# clk at the middle of the south edge and ring_clk next to it, each on the
+# nearest free track and at the layer's least size
 set x $middle
 foreach clock $clock_pins {
-  place_pin -pin_name $clock -layer [lindex $south_pin_layers 0] -location [list $x 0] -pin_size {0.048 0.48}
+  place_pin -pin_name $clock -layer [lindex $south_pin_layers 0] -location [list $x 0] -force_to_die_boundary
   set x [expr {$x + 1.0}]
 }
 place_pins -hor_layers $side_pin_layers -ver_layers $south_pin_layers -exclude top:*

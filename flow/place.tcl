@@ -10,7 +10,74 @@ source $wire_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 
-global_placement -timing_driven -density $place_density {*}$global_placement_options
+# home places
+# Every unit's registers start at the place that the floorplan gives the
+# unit, and placement goes on from there. Started from nothing, the placer
+# put the vectors of banks 0 and 1 under banks 6 and 7 and drew every bank
+# bus across the middle of the block.
+set block [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / $micron}]
+set core_right [expr {[$core xMax] / $micron}]
+set core_bottom [expr {[$core yMin] / $micron}]
+set core_length [expr {$core_right - $core_left}]
+set row_bottom 1e9
+set tables_west 1e9
+set tables_east 0.0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  if {[string match fake* $master] && $master ne "fakeregfile_32x46"} {
+    set row_bottom [expr {min($row_bottom, [$box yMin] / $micron)}]
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  if {$master eq "fakeregfile_128x64"} {
+    set tables_west [expr {min($tables_west, [$box xMin] / $micron)}]
+    set tables_east [expr {max($tables_east, [$box xMax] / $micron)}]
+  } elseif {[regexp {^g_bank\[(\d+)\]} $name -> bank] && [string match fake* $master]} {
+    foreach edge {xMin xMax} {
+      lappend bank_edges($bank) [expr {[$box $edge] / $micron}]
+    }
+  }
+}
+set split [expr {$core_bottom + $band_split * ($row_bottom - $core_bottom)}]
+set walk_reach [expr {$tables_east - $tables_west}]
+
+# unit, name pattern and home box {x0 y0 x1 y1}
+set homes [list \
+  walk u_walk.* [list [expr {$tables_west - $walk_reach / 2}] $core_bottom [expr {$tables_east + $walk_reach / 2}] $row_bottom] \
+  issue {u_issue.*} [list $core_left $core_bottom [expr {$core_left + 0.2 * $core_length}] $split] \
+  cpl {u_cpl.*} [list $core_left $core_bottom [expr {$core_left + 0.1 * $core_length}] $row_bottom] \
+  ack {u_ack.*} [list [expr {$core_right - 0.1 * $core_length}] $core_bottom $core_right $split] \
+  desc {u_desc_port.*} [list [expr {$core_right - 0.2 * $core_length}] $core_bottom $core_right $split] \
+  ring {u_ring.*} [list [expr {$core_left + 0.45 * $core_length}] $core_bottom [expr {$core_left + 0.55 * $core_length}] $split]]
+foreach bank [lsort -integer [array names bank_edges]] {
+  set edges [lsort -real $bank_edges($bank)]
+  lappend homes bank$bank "g_bank\\\[$bank\\\].*" [list [lindex $edges 0] $split [lindex $edges end] $row_bottom]
+}
+
+expr {srand(1)}
+foreach {unit pattern box} $homes {
+  lassign $box x0 y0 x1 y1
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "NONE" || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    if {![string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      continue
+    }
+    set x [expr {$x0 + rand() * ($x1 - $x0)}]
+    set y [expr {$y0 + rand() * ($y1 - $y0)}]
+    $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+    $inst setPlacementStatus PLACED
+    incr count
+  }
+  puts [format "home %-6s %5d cells in (%.1f %.1f) to (%.1f %.1f)" $unit $count $x0 $y0 $x1 $y1]
+}
+
+global_placement -incremental -timing_driven -density $place_density {*}$global_placement_options
 
 source flow/scan_stitch.tcl
 
@@ -24,7 +91,7 @@ foreach port {scan_en scan_mode} {
     -buffer_name ${port}_input -net_name ${port}_buffered
 }
 
-repair_design
+repair_design -max_wire_length $max_wire_length
 detailed_placement
 check_placement
 

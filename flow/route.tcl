@@ -15,30 +15,6 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set reports $build_dir/reports
 file mkdir $reports
 
-# The clock ports are drawn 48 nm wide between two M5 tracks, which the
-# layer's width table and on-grid rule refuse. Each becomes one track wide.
-set block [ord::get_db_block]
-set layer [[ord::get_db_tech] findLayer M5]
-set tracks [[$block findTrackGrid $layer] getGridX]
-set half_width [expr {[$layer getWidth] / 2}]
-foreach port $clock_pins {
-  foreach bpin [[$block findBTerm $port] getBPins] {
-    foreach box [$bpin getBoxes] {
-      set center [expr {([$box xMin] + [$box xMax]) / 2}]
-      set track [lindex $tracks 0]
-      foreach x $tracks {
-        if {abs($x - $center) < abs($track - $center)} {
-          set track $x
-        }
-      }
-      set y_min [$box yMin]
-      set y_max [$box yMax]
-      odb::dbBox_destroy $box
-      odb::dbBox_create $bpin $layer [expr {$track - $half_width}] $y_min [expr {$track + $half_width}] $y_max
-    }
-  }
-}
-
 # global route
 set keepouts [add_pin_keepouts]
 global_route -congestion_report_file $reports/route.congestion.rpt
@@ -48,7 +24,7 @@ report_worst_slack -min -digits 1
 
 # repair on global routes
 global_route -start_incremental
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

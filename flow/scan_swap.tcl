@@ -35,8 +35,12 @@ foreach inst [$block getInsts] {
   set clock [[$inst findITerm CLK] getNet]
   set data [[$inst findITerm D] getNet]
   set output [[$inst findITerm QN] getNet]
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block $scan_master $name]
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
+  }
   [$scan_flop findITerm CLK] connect $clock
   [$scan_flop findITerm D] connect $data
   [$scan_flop findITerm QN] connect $output

@@ -35,7 +35,7 @@ set dont_use_cells {
   DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL
 }
 
-# floorplan
+# floorplan; the die is the 4:1 rectangle that the adapter top receives
 set target_utilization 0.47
 set aspect_ratio 4
 set core_margin 2.16
@@ -58,6 +58,20 @@ set clock_pins {clk ring_clk}
 set side_pin_layers {M4 M6}
 set south_pin_layers {M5 M7}
 set south_pin_span 60.0
+
+# bus plan windows, as shares of the core length from its west edge, and the
+# share of the core height from its south edge that holds the credit stages
+set bus_window(west) {0.0 0.25}
+set bus_window(mid) {0.375 0.625}
+set bus_window(east) {0.75 1.0}
+set credit_band 0.35
+# station regions lie just below this share of the logic band's height, with
+# their registers at this density; units start from home places in the band
+set band_split 0.5
+set station_density 0.5
+# longest unrepeated run of a net: the bus plan's repeater spacing of 125 um,
+# less 5 um for the pin offsets that the repair's wire estimate leaves out
+set max_wire_length 120
 
 # power grid
 set rail_width 0.018
