@@ -282,3 +282,6 @@ include formal/Makefile.inc
 .PHONY: signoff
 signoff:
 	@checks/signoff.sh
+
+# hand-off views and their check
+include views.mk

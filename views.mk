@@ -1,0 +1,69 @@
+# hand-off views of the repaired block
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEWS_CORNERS := ss tt ff
+VIEWS_MODES := func shift
+
+# The views read the repaired database as it stands, named by its full path
+# so that make does not start the layout flow that writes it: run `make eco`
+# first where the database is to be rebuilt.
+VIEWS_SOURCE := $(abspath $(BUILD_DIR))
+INPUTS_views_layout := $(VIEWS_SOURCE)/eco.odb flow/views.tcl $(SETTINGS)
+INPUTS_views_timing := $(VIEWS_SOURCE)/eco.odb $(VIEWS_SOURCE)/eco.spef flow/views_timing.tcl $(TIMING) $(SETTINGS)
+INPUTS_views_copies := $(VIEWS_SOURCE)/eco.gds $(VIEWS_SOURCE)/eco.spef
+
+VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v .pg.v)
+VIEWS_TIMING := $(VIEWS_DIR)/$(DESIGN).model.sdc \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/clocks.$(corner).rpt) \
+  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/sdc/$(DESIGN).$(mode).$(corner).sdc))
+VIEWS_COPIES := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).spef
+
+.PHONY: views check-handoff check-handoff-bad
+views: $(VIEWS_LAYOUT) $(VIEWS_TIMING) $(VIEWS_COPIES)
+
+$(VIEWS_LAYOUT) &: $(BUILD_DIR)/views_layout.sums
+	@mkdir -p $(VIEWS_DIR)
+	$(call run,VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT) flow/views.tcl,views_layout)
+	@grep '^views:' $(BUILD_DIR)/views_layout.log
+
+# one session for each corner, as a model written with several corners
+# loaded takes the slow corner's clock to output
+$(VIEWS_TIMING) &: $(BUILD_DIR)/views_timing.sums
+	@mkdir -p $(VIEWS_DIR)/sdc
+	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(VIEWS_DIR)/$(DESIGN).model.sdc
+	@for corner in $(VIEWS_CORNERS); do \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner $(LAYOUT) flow/views_timing.tcl \
+	    > $(BUILD_DIR)/views_timing.$$corner.log 2>&1 \
+	    || { tail -30 $(BUILD_DIR)/views_timing.$$corner.log; exit 1; }; \
+	  grep '^views:' $(BUILD_DIR)/views_timing.$$corner.log; \
+	done
+
+# The extraction rules hold one corner, so the flow's SPEF serves every corner.
+$(VIEWS_COPIES) &: $(BUILD_DIR)/views_copies.sums
+	@mkdir -p $(VIEWS_DIR)
+	cp $(BUILD_DIR)/eco.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(BUILD_DIR)/eco.spef $(VIEWS_DIR)/$(DESIGN).spef
+
+# views against each other and against flat timing of the routed block
+HANDOFF_DIR := $(CHECKS_DIR)/handoff
+PYTHON_EXE ?= python3
+LAYER_MAP = $(call setting,layer_map)
+flat_timing = for corner in $(VIEWS_CORNERS); do \
+  HANDOFF_CORNER=$$corner HANDOFF_SDC=$(1) HANDOFF_OUT=$(2)/flat.$$corner.txt \
+    $(LAYOUT) checks/handoff_flat.tcl > $(2)/flat.$$corner.log 2>&1 \
+    || { tail -20 $(2)/flat.$$corner.log; exit 1; }; \
+  done
+
+check-handoff: views
+	@mkdir -p $(HANDOFF_DIR)
+	@$(call flat_timing,$(VIEWS_DIR)/$(DESIGN).model.sdc,$(HANDOFF_DIR))
+	@$(call check,$(PYTHON_EXE) checks/check_handoff.py $(VIEWS_DIR) $(HANDOFF_DIR) $(LAYER_MAP),$(HANDOFF_DIR)/check.log)
+
+check-handoff-bad: check-handoff
+	python3 tests/cases/checks/moved_pin.py $(VIEWS_DIR) $(CASES_DIR)/handoff
+	@if $(PYTHON_EXE) checks/check_handoff.py $(CASES_DIR)/handoff $(HANDOFF_DIR) $(LAYER_MAP) \
+	    > $(CASES_DIR)/handoff.log 2>&1; then \
+	  echo "check-handoff: passed a bad input"; exit 1; \
+	fi
+	@grep -E '^(PASS|FAIL) |^  ' $(CASES_DIR)/handoff.log
+	@test $$(grep -cE '^FAIL (pin shapes|setup ss) ' $(CASES_DIR)/handoff.log) -eq 2
+	@echo "check-handoff: failed on the moved pin and the changed arc, as it must"
