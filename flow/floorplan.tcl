@@ -169,10 +169,14 @@ set_io_pin_constraint -pin_names [port_names $east_pins] -region right:0-$half_h
 set_io_pin_constraint -pin_names [port_names $south_pins] \
   -region bottom:[expr {$middle - $south_pin_span / 2}]-[expr {$middle + $south_pin_span / 2}]
 
-# clk at the middle of the south edge and ring_clk next to it
+# clk at the middle of the south edge and ring_clk next to it; place_pin
+# centres the shape on its location, so the location stands half a pin
+# inside the die
 set x $middle
+set clock_pin_size {0.048 0.48}
 foreach clock $clock_pins {
-  place_pin -pin_name $clock -layer [lindex $south_pin_layers 0] -location [list $x 0] -pin_size {0.048 0.48}
+  place_pin -pin_name $clock -layer [lindex $south_pin_layers 0] \
+    -location [list $x [expr {[lindex $clock_pin_size 1] / 2}]] -pin_size $clock_pin_size
   set x [expr {$x + 1.0}]
 }
 place_pins -hor_layers $side_pin_layers -ver_layers $south_pin_layers -exclude top:*
