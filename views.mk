@@ -47,18 +47,21 @@ $(VIEWS_COPIES) &: $(BUILD_DIR)/views_copies.sums
 HANDOFF_DIR := $(CHECKS_DIR)/handoff
 PYTHON_EXE ?= python3
 LAYER_MAP = $(call setting,layer_map)
-flat_timing = for corner in $(VIEWS_CORNERS); do \
-  HANDOFF_CORNER=$$corner HANDOFF_SDC=$(1) HANDOFF_OUT=$(2)/flat.$$corner.txt \
-    $(LAYOUT) checks/handoff_flat.tcl > $(2)/flat.$$corner.log 2>&1 \
-    || { tail -20 $(2)/flat.$$corner.log; exit 1; }; \
-  done
+HANDOFF_FLAT := $(foreach corner,$(VIEWS_CORNERS),$(HANDOFF_DIR)/flat.$(corner).txt)
 
-check-handoff: views
+# flat timing of each port's worst path, one session for each corner
+$(HANDOFF_FLAT) &: $(VIEWS_TIMING) checks/handoff_flat.tcl
 	@mkdir -p $(HANDOFF_DIR)
-	@$(call flat_timing,$(VIEWS_DIR)/$(DESIGN).model.sdc,$(HANDOFF_DIR))
+	@for corner in $(VIEWS_CORNERS); do \
+	  HANDOFF_CORNER=$$corner HANDOFF_SDC=$(VIEWS_DIR)/$(DESIGN).model.sdc HANDOFF_OUT=$(HANDOFF_DIR)/flat.$$corner.txt \
+	    $(LAYOUT) checks/handoff_flat.tcl > $(HANDOFF_DIR)/flat.$$corner.log 2>&1 \
+	    || { rm -f $(HANDOFF_DIR)/flat.$$corner.txt; tail -20 $(HANDOFF_DIR)/flat.$$corner.log; exit 1; }; \
+	done
+
+check-handoff: views $(HANDOFF_FLAT)
 	@$(call check,$(PYTHON_EXE) checks/check_handoff.py $(VIEWS_DIR) $(HANDOFF_DIR) $(LAYER_MAP),$(HANDOFF_DIR)/check.log)
 
-check-handoff-bad: check-handoff
+check-handoff-bad: views $(HANDOFF_FLAT)
 	python3 tests/cases/checks/moved_pin.py $(VIEWS_DIR) $(CASES_DIR)/handoff
 	@if $(PYTHON_EXE) checks/check_handoff.py $(CASES_DIR)/handoff $(HANDOFF_DIR) $(LAYER_MAP) \
 	    > $(CASES_DIR)/handoff.log 2>&1; then \

@@ -154,7 +154,13 @@ def check_layout(lef, gds, die):
     item(not misses, "pin shapes", f"{len(lef['pins'])} pins, {shapes} shapes in the abstract against the GDS "
          "pin and label layers", misses)
 
-    # north edge and obstructions
+    # pins inside the outline, none on the north edge
+    outline = lef["outline"]
+    outside = [f"{name}: {layer} {box}" for name, pin in sorted(lef["pins"].items()) for layer, box in pin["shapes"]
+               if outline is None or box[0] < outline[0] - 1e-4 or box[1] < outline[1] - 1e-4
+               or box[2] > outline[2] + 1e-4 or box[3] > outline[3] + 1e-4]
+    item(not outside, "pins inside", "every pin shape inside the outline" if not outside
+         else f"{len(outside)} shapes reach past the outline", outside)
     top = lef["outline"][3] if lef["outline"] else None
     north = [name for name, pin in lef["pins"].items() if pin["use"] == "SIGNAL"
              for layer, box in pin["shapes"] if top is not None and abs(box[3] - top) < 1e-3]
