@@ -11,7 +11,7 @@ INPUTS_views_layout := $(VIEWS_SOURCE)/eco.odb flow/views.tcl $(SETTINGS)
 INPUTS_views_timing := $(VIEWS_SOURCE)/eco.odb $(VIEWS_SOURCE)/eco.spef flow/views_timing.tcl $(TIMING) $(SETTINGS)
 INPUTS_views_copies := $(VIEWS_SOURCE)/eco.gds $(VIEWS_SOURCE)/eco.spef
 
-VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v .pg.v)
+VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v .pg.v) $(VIEWS_DIR)/straps.rpt
 VIEWS_TIMING := $(VIEWS_DIR)/$(DESIGN).model.sdc \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/clocks.$(corner).rpt) \
   $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/sdc/$(DESIGN).$(mode).$(corner).sdc))
@@ -70,3 +70,8 @@ check-handoff-bad: views $(HANDOFF_FLAT)
 	@grep -E '^(PASS|FAIL) |^  ' $(CASES_DIR)/handoff.log
 	@test $$(grep -cE '^FAIL (pin shapes|setup ss) ' $(CASES_DIR)/handoff.log) -eq 2
 	@echo "check-handoff: failed on the moved pin and the changed arc, as it must"
+
+# pin and strap tables of the integration guide, from the views
+.PHONY: pin-table
+pin-table: $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/straps.rpt
+	python3 flow/pin_table.py $^ doc/integration_pins.rst

@@ -7,10 +7,30 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
+set top_level [[$tech findLayer $top_routing_layer] getRoutingLevel]
 proc microns {value} {
   global micron
   format %.10g [expr {double($value) / $micron}]
 }
+
+# straps above the signal layers, for the top to continue
+set straps {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getRoutingLevel] > $top_level} {
+        lappend straps [list [$net getName] [[$wire getTechLayer] getName] [microns [$wire xMin]] \
+          [microns [$wire yMin]] [microns [$wire xMax]] [microns [$wire yMax]]]
+      }
+    }
+  }
+}
+set file [open $views_dir/straps.rpt w]
+puts $file [join [lsort -unique $straps] \n]
+close $file
 
 # abstract
 set raw $views_dir/$design.raw.lef
@@ -21,7 +41,6 @@ write_abstract_lef -bloat_occupied_layers $raw
 # and joins its grid above the signal layers, so the signal layers are
 # blocked over the die, the straps above them stay as they are and the
 # pin layer keeps only its pins.
-set top_level [[$tech findLayer $top_routing_layer] getRoutingLevel]
 set pin_layers {}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
@@ -47,16 +66,10 @@ foreach layer [$tech getLayers] {
     continue
   }
   set rects {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      continue
-    }
-    foreach swire [$net getSWires] {
-      foreach wire [$swire getWires] {
-        if {![$wire isVia] && [[$wire getTechLayer] getName] eq $name} {
-          lappend rects "     RECT [microns [$wire xMin]] [microns [$wire yMin]] [microns [$wire xMax]] [microns [$wire yMax]] ;"
-        }
-      }
+  foreach strap $straps {
+    lassign $strap net layer_name x0 y0 x1 y1
+    if {$layer_name eq $name} {
+      lappend rects "     RECT $x0 $y0 $x1 $y1 ;"
     }
   }
   if {[llength $rects]} {
