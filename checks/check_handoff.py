@@ -20,7 +20,7 @@ DESIGN = "frondelite_ct"
 PRINT_PS = 0.005 + 4 * 0.0005
 # The model's delay tables are nominal and the top derates each arc as one
 # cell, where flat timing derates every stage; on the development database
-# the two differed by at most 0.12%, and constraint arcs by 0.05%.
+# the two differed by at most 0.18%, and constraint arcs by 0.05%.
 SHARE = 0.0025
 
 failed = 0
