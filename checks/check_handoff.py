@@ -64,7 +64,7 @@ def read_lef(path):
                 obstructions.setdefault(layer, []).append(tuple(float(word) for word in words[1:5]))
     width, height = (float(size[1]), float(size[2])) if size else (None, None)
     x, y = (float(origin[1]), float(origin[2])) if origin else (0.0, 0.0)
-    return {"outline": (-x, -y, width - x, height - y) if size else None, "pins": pins,
+    return {"outline": (0.0 - x, 0.0 - y, width - x, height - y) if size else None, "pins": pins,
             "obstructions": obstructions}
 
 
