@@ -289,3 +289,7 @@ include formal/Makefile.inc
 .PHONY: signoff
 signoff:
 	@checks/signoff.sh
+
+# hand-off views and their check
+include views.mk
+include picture.mk
