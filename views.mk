@@ -3,10 +3,9 @@ VIEWS_DIR := $(BUILD_DIR)/views
 VIEWS_CORNERS := ss tt ff
 VIEWS_MODES := func shift
 
-# The views read the repaired database as it stands, named by its full path
-# so that make does not start the layout flow that writes it: run `make eco`
-# first where the database is to be rebuilt.
-VIEWS_SOURCE := $(abspath $(BUILD_DIR))
+# The views come from the repaired database, which make rebuilds first when
+# an input of the flow has changed.
+VIEWS_SOURCE := $(BUILD_DIR)
 INPUTS_views_layout := $(VIEWS_SOURCE)/eco.odb flow/views.tcl $(SETTINGS)
 INPUTS_views_timing := $(VIEWS_SOURCE)/eco.odb $(VIEWS_SOURCE)/eco.spef flow/views_timing.tcl $(TIMING) $(SETTINGS)
 INPUTS_views_copies := $(VIEWS_SOURCE)/eco.gds $(VIEWS_SOURCE)/eco.spef
