@@ -24,8 +24,10 @@ step() {
 
 step layout make eco reports
 step views make check-views
-step signoff signoff run signoff/frondelite_ct.toml --out build/signoff/frondelite_ct
+# three cores keep the run within the machine's memory at this size
+step signoff signoff run signoff/frondelite_ct.toml -j 3 --record --out build/signoff/frondelite_ct
 step checks make -k check-scan check-xprop check-targets check-latency check-bus-plan
+step handoff make views check-handoff readme-picture
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
