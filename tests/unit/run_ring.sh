@@ -2,13 +2,8 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-if [ -n "${RING_BUILD:-}" ]; then
-  work=$RING_BUILD
-  mkdir -p "$work"
-else
-  work=$(mktemp -d "${TMPDIR:-/tmp}/ct_ring.XXXXXX")
-  trap 'rm -rf "$work"' EXIT
-fi
+work=${RING_BUILD:-$root/build/unit/ring}
+mkdir -p "$work"
 
 # sources
 list=$work/files.f

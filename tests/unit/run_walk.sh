@@ -2,7 +2,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=${WALK_BUILD:-/var/cache/frondelite-ct/walk}
+work=${WALK_BUILD:-$root/build/unit/walk}
 simulator=${SIMULATOR:-verilator}
 seed=${SEED:-}
 libraries=(-y "$root/rtl" -y "$root/models")
