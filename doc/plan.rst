@@ -499,7 +499,7 @@ Sizing
 ------
 
 The bank count is the sizing parameter. The first synthesis of the full RTL
-(gatesyn, slow corner, registers kept) gave these counts.
+(slow corner, registers kept) gave these counts.
 
 .. list-table::
    :header-rows: 1
