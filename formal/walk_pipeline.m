@@ -3,6 +3,8 @@ const
   TAGS : 3;
   BUFFER : 2;
   REPORT_RULE : true;
+  RESERVATION_RULE : true;
+  REUSE_GUARDS : false;
 
 type
   tag_t : 0..TAGS-1;
@@ -51,6 +53,8 @@ type
     valid : boolean;
     tag : tag_t;
     link : link_word;
+    stale : boolean;
+    trusted : boolean;
   end;
 
 var
@@ -107,6 +111,13 @@ begin
   if s2.valid & s2.tag = t then
     s2.rewritten := true;
   end;
+  if REUSE_GUARDS & !word.valid then
+    for w : bank_t do
+      if waiting[w].valid & waiting[w].tag = t then
+        waiting[w].trusted := false;
+      end;
+    end;
+  end;
 end;
 
 procedure drain_write(b : bank_t);
@@ -122,6 +133,7 @@ begin
 end;
 
 procedure retire(t : tag_t);
+var old_link : link_word;
 begin
   assert tags[t].owned & tags[t].appended "retirement of a tag not in the queue";
   assert issue_count > 0 & issue_order[0] = t "retirement out of issue order";
@@ -133,7 +145,19 @@ begin
   end;
   undefine issue_order[issue_count - 1];
   issue_count := issue_count - 1;
+  old_link := tags[t].link;
   undefine tags[t];
+  -- without the reservation rule an early acknowledgment can read the old word
+  if !RESERVATION_RULE then
+    tags[t].link := old_link;
+  end;
+  if REUSE_GUARDS then
+    for b : bank_t do
+      if waiting[b].valid & waiting[b].tag = t then
+        waiting[b].stale := true;
+      end;
+    end;
+  end;
   tags[t].owned := false;
   tags[t].appended := false;
   tags[t].written := false;
@@ -152,6 +176,12 @@ begin
   return REPORT_RULE & waiting[bank_of(t)].valid & waiting[bank_of(t)].tag = t;
 end;
 
+-- a report whose tag is still in the append stages is held back
+function appending(t : tag_t) : boolean;
+begin
+  return REUSE_GUARDS & (a0.valid & a0.tag = t | a1.valid & a1.tag = t);
+end;
+
 function free_tag() : ack_choice;
 begin
   for t : tag_t do
@@ -168,6 +198,10 @@ begin
     tags[t].appended := false;
     tags[t].written := false;
     tags[t].done := false;
+    if !RESERVATION_RULE then
+      tags[t].link.valid := false;
+      tags[t].link.next := 0;
+    end;
   end;
   undefine buffers;
   for b : bank_t do
@@ -226,7 +260,7 @@ ruleset issue : boolean; ack : ack_choice; refuse : boolean do
       found_done := tags[t].done;
       if !found_done then
         -- a report in r1 this cycle counts as the done bit
-        found_done := r1.valid & r1.tag = t;
+        found_done := r1.valid & r1.tag = t & !r1.stale;
         if found_done then
           r1.valid := false;
           undefine r1.tag;
@@ -260,9 +294,9 @@ ruleset issue : boolean; ack : ack_choice; refuse : boolean do
 
     -- report decision after the chase result of the cycle
     if r1.valid then
-      if parked & head = r1.tag then
+      if parked & head = r1.tag & !r1.stale then
         parked := false;
-        if r1.link.valid then
+        if r1.link.valid & r1.trusted then
           retire(r1.tag);
           next_step.valid := true;
           next_step.tag := r1.link.next;
@@ -332,7 +366,7 @@ ruleset issue : boolean; ack : ack_choice; refuse : boolean do
     undefine r0;
     r0.valid := false;
     for b : bank_t do
-      if !r0.valid & waiting[b].valid then
+      if !r0.valid & waiting[b].valid & !appending(waiting[b].tag) then
         r0 := waiting[b];
         undefine waiting[b];
         waiting[b].valid := false;
@@ -375,11 +409,14 @@ ruleset issue : boolean; ack : ack_choice; refuse : boolean do
     -- acknowledgment, checked and set at one edge
     if ack < TAGS then
       t := ack;
-      if tags[t].owned & tags[t].written & !tags[t].done & !waiting[bank_of(t)].valid then
+      if tags[t].owned & (tags[t].written | !RESERVATION_RULE) & !tags[t].done
+         & !waiting[bank_of(t)].valid then
         tags[t].done := true;
         waiting[bank_of(t)].valid := true;
         waiting[bank_of(t)].tag := t;
         waiting[bank_of(t)].link := link_read(t);
+        waiting[bank_of(t)].stale := false;
+        waiting[bank_of(t)].trusted := tags[t].written | !REUSE_GUARDS;
       end;
     end;
 
