@@ -57,14 +57,10 @@ module ct_walk #(
   wire [1:0]   head_ready;
   wire         stage_valid;
   wire [8:0]   stage_queue;
-  wire [8:0]   inflight_valid;
-  wire [107:0] inflight_tag;
   wire         last_link_valid;
   wire [11:0]  last_link_tag;
   wire [1:0]   offer_valid;
   wire [145:0] offer_report;
-  wire [1:0]   offer_stale;
-  wire [1:0]   offer_trusted;
   wire [1:0]   offer_take;
   wire [1:0]   release_head_valid;
   wire [23:0]  release_head_tag;
@@ -98,8 +94,6 @@ module ct_walk #(
     .head_ready       (head_ready),
     .stage_valid      (stage_valid),
     .stage_queue      (stage_queue),
-    .inflight_valid   (inflight_valid),
-    .inflight_tag     (inflight_tag),
     .last_link_valid  (last_link_valid),
     .last_link_tag    (last_link_tag)
   );
@@ -114,16 +108,8 @@ module ct_walk #(
     .report_valid  (report_valid),
     .report_data   (report_data),
     .report_credit (report_credit),
-    .retire_valid  (retire_valid),
-    .retire_tag    (retire_tag),
-    .stage_valid   (stage_valid),
-    .stage_tag     (inflight_tag[107:96]),
-    .initial_valid (link_write_valid[0]),
-    .initial_tag   (link_write_tag[11:0]),
     .offer_valid   (offer_valid),
     .offer_report  (offer_report),
-    .offer_stale   (offer_stale),
-    .offer_trusted (offer_trusted),
     .offer_take    (offer_take)
   );
 
@@ -144,8 +130,6 @@ module ct_walk #(
       .scan_en               (scan_en),
       .offer_valid           (offer_valid[walker]),
       .offer_report          (offer_report[walker*73 +: 73]),
-      .offer_stale           (offer_stale[walker]),
-      .offer_trusted         (offer_trusted[walker]),
       .offer_take            (offer_take[walker]),
       .pending               (walker_pending),
       .head_in_valid         (head_valid),
@@ -155,8 +139,6 @@ module ct_walk #(
       .head_in_ready         (head_ready[walker]),
       .stage_valid           (stage_valid),
       .stage_queue           (stage_queue),
-      .inflight_valid        (inflight_valid),
-      .inflight_tag          (inflight_tag),
       .tail_write_valid      (link_write_valid[1]),
       .tail_write_tag        (link_write_tag[23:12]),
       .last_tail_write_valid (last_link_valid),

@@ -29,8 +29,6 @@ module ct_walk_append #(
 
   output                 stage_valid,
   output     [8:0]       stage_queue,
-  output     [8:0]       inflight_valid,
-  output     [107:0]     inflight_tag,
   output reg             last_link_valid,
   output reg [11:0]      last_link_tag
 );
@@ -64,8 +62,6 @@ module ct_walk_append #(
       entry <= {append_strict, append_fence, append_tag, append_queue};
 
     assign entries[slot*23 +: 23] = entry;
-    assign inflight_valid[slot] = (INDEX - read_pointer) < count[2:0] || count[3];
-    assign inflight_tag[slot*12 +: 12] = entry[20:9];
   end
 
   always @(posedge clk)
@@ -262,7 +258,5 @@ module ct_walk_append #(
   assign head_fence = a1_fence;
   assign stage_valid = a1_valid;
   assign stage_queue = a1_queue;
-  assign inflight_valid[8] = a1_valid;
-  assign inflight_tag[107:96] = a1_tag;
 
 endmodule

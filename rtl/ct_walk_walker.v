@@ -8,8 +8,6 @@ module ct_walk_walker #(
 
   input                     offer_valid,
   input      [72:0]         offer_report,
-  input                     offer_stale,
-  input                     offer_trusted,
   output                    offer_take,
 
   input      [255:0]        pending,
@@ -20,8 +18,6 @@ module ct_walk_walker #(
   output                    head_in_ready,
   input                     stage_valid,
   input      [8:0]          stage_queue,
-  input      [8:0]          inflight_valid,
-  input      [107:0]        inflight_tag,
   input                     tail_write_valid,
   input      [11:0]         tail_write_tag,
   input                     last_tail_write_valid,
@@ -86,8 +82,6 @@ module ct_walk_walker #(
   // report stage
   reg         r1_valid;
   reg  [72:0] r1_report;
-  reg         r1_stale;
-  reg         r1_trusted;
   reg  [4:0]  chases;
   wire [4:0]  order_used;
 
@@ -159,18 +153,7 @@ module ct_walk_walker #(
   wire       retire_room = retiring_count <= 3'd1;
 
   // r0 takes a report and reads its head half
-  wire [11:0] offer_tag = offer_report[20:9];
-  reg         offer_appending;
-
-  // hold a report whose tag is still in the append path, because the tag is not linked into its queue yet
-  always @* begin
-    offer_appending = 1'b0;
-    for (index = 0; index < 9; index = index + 1)
-      if (inflight_valid[index] && inflight_tag[index*12 +: 12] == offer_tag)
-        offer_appending = 1'b1;
-  end
-
-  assign offer_take = offer_valid & order_room & chase_room & retire_room & |(offer_at & bank_spare) & !offer_appending;
+  assign offer_take = offer_valid & order_room & chase_room & retire_room & |(offer_at & bank_spare);
 
   wire report_clk;
 
@@ -182,11 +165,8 @@ module ct_walk_walker #(
     .gated_clk   (report_clk)
   );
 
-  always @(posedge report_clk) begin
+  always @(posedge report_clk)
     r1_report <= offer_report;
-    r1_stale <= offer_stale;
-    r1_trusted <= offer_trusted;
-  end
 
   always @(posedge clk)
     if (reset)
@@ -244,7 +224,7 @@ module ct_walk_walker #(
   wire [7:0]  r1_lane = {r1_queue[8:3], r1_queue[1:0]};
   wire [11:0] r1_tag = r1_report[20:9];
   wire        r1_strict = r1_report[21];
-  wire        r1_linked = r1_report[38] & r1_trusted;
+  wire        r1_linked = r1_report[38];
   wire [11:0] r1_next = r1_report[37:26];
   wire [24:0] table_half = r1_queue[0] ? head_read[56:32] : head_read[24:0];
   wire        park_match = park_valid & park_queue == r1_lane;
@@ -273,8 +253,8 @@ module ct_walk_walker #(
         r1_chased = 1'b1;
   end
 
-  wire r1_hit = r1_valid & !r1_stale & pending[r1_lane] & head_half[24] & head_half[11:0] == r1_tag & !r1_chased;
-  wire r1_match = r1_valid & !r1_stale & s2_valid & s2_tag == r1_tag;
+  wire r1_hit = r1_valid & pending[r1_lane] & head_half[24] & head_half[11:0] == r1_tag & !r1_chased;
+  wire r1_match = r1_valid & s2_valid & s2_tag == r1_tag;
   wire r1_complete = r1_valid & (!r1_strict | r1_hit | r1_match);
 
   // a hit whose link word is known good retires its tag now and steps on to the next one

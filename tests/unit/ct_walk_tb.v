@@ -139,6 +139,9 @@ module ct_walk_tb;
   integer tag_op [0:TAGS-1];
   reg     tag_busy [0:TAGS-1];
   integer tag_free_at [0:TAGS-1];
+  reg     tag_written [0:TAGS-1];
+  reg     tag_reported [0:TAGS-1];
+  integer tag_report_taken_at [0:TAGS-1];
   integer queue_issued [0:QUEUES-1];
   integer queue_retired [0:QUEUES-1];
   integer queue_decided [0:QUEUES-1];
@@ -166,6 +169,7 @@ module ct_walk_tb;
   integer    read_walker [0:BANKS-1];
   integer    read_tag [0:BANKS-1];
   integer    report_credits [0:BANKS-1];
+  integer    report_tag [0:BANKS*2-1];
   reg        checked_valid [0:BANKS-1];
   integer    checked_op [0:BANKS-1];
   reg [14:0] checked_link [0:BANKS-1];
@@ -366,6 +370,8 @@ module ct_walk_tb;
             buffer_count[bank] = buffer_count[bank] + 1;
             if (buffer_count[bank] > 6)
               fail("link write without a credit", bank);
+            if (channel == 0)
+              tag_written[link_write_tag[11:0]] = 1'b1;
           end
         chance(refuse, refuse_percent);
         granted = 1'b0;
@@ -404,7 +410,9 @@ module ct_walk_tb;
     end
   endtask
 
-  // reports use the bank's two credits, and the link word is read an edge before the report is registered
+  // reports use the bank's two credits, and the link word is read an edge before the report is registered.
+  // as in the bank, an acknowledgment waits at the head until its tag's initial link word is buffered,
+  // and a tag is not given out again while its report is outstanding.
   task reports;
     integer bank;
     integer op;
@@ -419,6 +427,11 @@ module ct_walk_tb;
         report_credits[bank] = report_credits[bank] + report_credit[bank];
         if (report_credits[bank] > 2)
           fail("report credits above two", bank);
+        if (report_credit[bank]) begin
+          tag_reported[report_tag[bank*2]] = 1'b0;
+          tag_report_taken_at[report_tag[bank*2]] = now;
+          report_tag[bank*2] = report_tag[bank*2 + 1];
+        end
         if (checked_valid[bank]) begin
           op = checked_op[bank];
           tag = op_tag[op];
@@ -434,7 +447,7 @@ module ct_walk_tb;
           busy_reports = busy_reports + (appending != 0);
         end
         checked_valid[bank] = 1'b0;
-        if (report_credits[bank] != 0 && ack_count[bank] != 0) begin
+        if (report_credits[bank] != 0 && ack_count[bank] != 0 && tag_written[op_tag[ack_queue[bank*256 + ack_head[bank]]]]) begin
           op = ack_queue[bank*256 + ack_head[bank]];
           ack_head[bank] = (ack_head[bank] + 1) % 256;
           ack_count[bank] = ack_count[bank] - 1;
@@ -442,6 +455,8 @@ module ct_walk_tb;
           checked_valid[bank] = 1'b1;
           checked_op[bank] = op;
           checked_link[bank] = link_read(op_tag[op]);
+          report_tag[bank*2 + 1 - report_credits[bank]] = op_tag[op];
+          tag_reported[op_tag[op]] = 1'b1;
         end
       end
     end
@@ -540,7 +555,7 @@ module ct_walk_tb;
         for (tries = 0; tries < BANKS && tag < 0; tries = tries + 1) begin
           bank = fixed_bank >= 0 ? fixed_bank : (next_bank + tries) % BANKS;
           for (slot = 0; slot < slots_used && tag < 0; slot = slot + 1)
-            if (!tag_busy[bank*256 + slot] && tag_free_at[bank*256 + slot] <= now)
+            if (!tag_busy[bank*256 + slot] && !tag_reported[bank*256 + slot] && tag_free_at[bank*256 + slot] <= now)
               tag = bank*256 + slot;
         end
       end
@@ -563,8 +578,10 @@ module ct_walk_tb;
         op_completed[op_count] = 1'b0;
         op_released[op_count] = 1'b0;
         op_ack_at[op_count] = now + ack_delay;
+        seen_quick_reuse = seen_quick_reuse + (now - tag_report_taken_at[tag] <= 2);
         tag_op[tag] = op_count;
         tag_busy[tag] = 1'b1;
+        tag_written[tag] = 1'b0;
         queue_issued[queue] = queue_issued[queue] + 1;
         append_valid <= 1'b1;
         append_queue <= queue;
@@ -669,9 +686,7 @@ module ct_walk_tb;
   integer seen_cleared_in_a0;
   integer seen_shared_bank;
   integer seen_kill;
-  integer seen_stale;
-  integer seen_stale_head;
-  integer seen_append_wait;
+  integer seen_quick_reuse;
   integer seen_head_release;
   integer seen_park_release;
   integer seen_spec;
@@ -681,25 +696,8 @@ module ct_walk_tb;
   integer seen_append_blocked;
   integer seen_retire_credit_out;
   integer seen_jump;
-  integer seen_untrusted_hit;
   integer seen_two_retires;
   integer seen_retire_queue;
-
-  // a stale report that names the parked head of its queue would have completed the tag's new owner
-  function integer stale_head(input integer walker);
-    begin
-      if (walker == 0)
-        stale_head = dut.g_walker[0].u_walker.r1_valid && dut.g_walker[0].u_walker.r1_stale
-                     && dut.g_walker[0].u_walker.pending[dut.g_walker[0].u_walker.r1_lane]
-                     && dut.g_walker[0].u_walker.head_half[11:0] == dut.g_walker[0].u_walker.r1_tag
-                     && !dut.g_walker[0].u_walker.r1_chased;
-      else
-        stale_head = dut.g_walker[1].u_walker.r1_valid && dut.g_walker[1].u_walker.r1_stale
-                     && dut.g_walker[1].u_walker.pending[dut.g_walker[1].u_walker.r1_lane]
-                     && dut.g_walker[1].u_walker.head_half[11:0] == dut.g_walker[1].u_walker.r1_tag
-                     && !dut.g_walker[1].u_walker.r1_chased;
-    end
-  endfunction
 
   // a park of a queue whose new head still waits for the table's write port
   function integer superseded(input integer walker);
@@ -740,11 +738,6 @@ module ct_walk_tb;
       seen_reread = seen_reread + dut.g_walker[0].u_walker.s2_reread + dut.g_walker[1].u_walker.s2_reread;
       seen_kill = seen_kill + dut.g_walker[0].u_walker.kill + dut.g_walker[1].u_walker.kill;
       seen_spec = seen_spec + dut.g_walker[0].u_walker.speculative_go + dut.g_walker[1].u_walker.speculative_go;
-      seen_stale = seen_stale + (dut.g_walker[0].u_walker.r1_valid && dut.g_walker[0].u_walker.r1_stale)
-                              + (dut.g_walker[1].u_walker.r1_valid && dut.g_walker[1].u_walker.r1_stale);
-      seen_stale_head = seen_stale_head + stale_head(0) + stale_head(1);
-      seen_append_wait = seen_append_wait + (dut.g_walker[0].u_walker.offer_valid && dut.g_walker[0].u_walker.offer_appending)
-                                          + (dut.g_walker[1].u_walker.offer_valid && dut.g_walker[1].u_walker.offer_appending);
       seen_shared_bank = seen_shared_bank + (step_valid == 2'b11 && step_tag[11:8] == step_tag[23:20]);
       seen_head_release = seen_head_release + dut.g_walker[0].u_walker.release_head_valid + dut.g_walker[1].u_walker.release_head_valid;
       seen_park_release = seen_park_release + dut.g_walker[0].u_walker.release_park_valid + dut.g_walker[1].u_walker.release_park_valid;
@@ -756,9 +749,6 @@ module ct_walk_tb;
       seen_superseded = seen_superseded + superseded(0) + superseded(1);
       seen_retire_credit_out = seen_retire_credit_out + (dut.g_walker[0].u_walker.bank_ok != 8'hff) + (dut.g_walker[1].u_walker.bank_ok != 8'hff);
       seen_jump = seen_jump + dut.g_walker[0].u_walker.r1_jump + dut.g_walker[1].u_walker.r1_jump;
-      seen_untrusted_hit = seen_untrusted_hit
-                           + (dut.g_walker[0].u_walker.r1_hit && dut.g_walker[0].u_walker.r1_report[38] && !dut.g_walker[0].u_walker.r1_trusted)
-                           + (dut.g_walker[1].u_walker.r1_hit && dut.g_walker[1].u_walker.r1_report[38] && !dut.g_walker[1].u_walker.r1_trusted);
       seen_two_retires = seen_two_retires + (dut.g_walker[0].u_walker.r1_jump && dut.g_walker[0].u_walker.s2_retire)
                                           + (dut.g_walker[1].u_walker.r1_jump && dut.g_walker[1].u_walker.s2_retire);
       seen_retire_queue = seen_retire_queue + (dut.g_walker[0].u_walker.retiring_count >= 2) + (dut.g_walker[1].u_walker.retiring_count >= 2);
@@ -892,9 +882,7 @@ module ct_walk_tb;
     seen_cleared_in_a0 = 0;
     seen_shared_bank = 0;
     seen_kill = 0;
-    seen_stale = 0;
-    seen_stale_head = 0;
-    seen_append_wait = 0;
+    seen_quick_reuse = 0;
     seen_head_release = 0;
     seen_park_release = 0;
     seen_spec = 0;
@@ -904,7 +892,6 @@ module ct_walk_tb;
     seen_append_blocked = 0;
     seen_retire_credit_out = 0;
     seen_jump = 0;
-    seen_untrusted_hit = 0;
     seen_two_retires = 0;
     seen_retire_queue = 0;
     busy_cycles = 0;
@@ -914,6 +901,9 @@ module ct_walk_tb;
     for (index = 0; index < TAGS; index = index + 1) begin
       tag_busy[index] = 1'b0;
       tag_free_at[index] = 0;
+      tag_written[index] = 1'b0;
+      tag_reported[index] = 1'b0;
+      tag_report_taken_at[index] = -100;
       tag_op[index] = 0;
       done_memory[index] = 1'b0;
       link_memory[index] = 15'h5a5a ^ index;
@@ -1130,7 +1120,7 @@ module ct_walk_tb;
     record_delay = 6;
     run("overload", 4000);
 
-    // three tags a bank, reused at once while old reports of them still wait
+    // three tags a bank, each given out again as soon as the walker has taken its report
     defaults;
     for (index = 0; index < 8; index = index + 1)
       add_lane(index * 8 + index % 4);
@@ -1147,20 +1137,20 @@ module ct_walk_tb;
 
     $display("coverage: forwards %0d, park races %0d, report matches %0d, re-reads %0d, clears seen in a0 %0d",
              seen_forward, seen_park_race, seen_report_match, seen_reread, seen_cleared_in_a0);
-    $display("coverage: shared bank %0d, kills %0d, speculative %0d, stale %0d (at a head %0d), append waits %0d, releases %0d head %0d park %0d",
-             seen_shared_bank, seen_kill, seen_spec, seen_stale, seen_stale_head, seen_append_wait, releases, seen_head_release, seen_park_release);
+    $display("coverage: shared bank %0d, kills %0d, speculative %0d, reuse right after the report %0d, releases %0d head %0d park %0d",
+             seen_shared_bank, seen_kill, seen_spec, seen_quick_reuse, releases, seen_head_release, seen_park_release);
     $display("coverage: new heads behind parks %0d (hit there %0d), appends held for the head table %0d, superseded %0d, retire credits short %0d",
              seen_head_behind_park, seen_waiting_head_hit, seen_append_blocked, seen_superseded, seen_retire_credit_out);
-    $display("coverage: jumps %0d, hits on an untrusted link %0d, two retirements in a cycle %0d, retire queue two or more %0d",
-             seen_jump, seen_untrusted_hit, seen_two_retires, seen_retire_queue);
+    $display("coverage: jumps %0d, two retirements in a cycle %0d, retire queue two or more %0d",
+             seen_jump, seen_two_retires, seen_retire_queue);
     $display("one queue in order: %0d retires in %0d cycles", rate_retires, rate_cycles);
     if (seen_forward == 0 || seen_park_race == 0 || seen_reread == 0 || seen_cleared_in_a0 == 0 || seen_shared_bank == 0)
       fail("a hazard path was not exercised", 0);
-    if (seen_kill == 0 || seen_head_release == 0 || seen_park_release == 0 || seen_append_wait == 0 || seen_stale_head == 0)
+    if (seen_kill == 0 || seen_head_release == 0 || seen_park_release == 0 || seen_quick_reuse == 0)
       fail("a hazard path was not exercised", 1);
     if (seen_head_behind_park == 0 || seen_waiting_head_hit == 0 || seen_retire_credit_out == 0)
       fail("a hazard path was not exercised", 2);
-    if (seen_jump == 0 || seen_untrusted_hit == 0 || seen_two_retires == 0 || seen_retire_queue == 0)
+    if (seen_jump == 0 || seen_two_retires == 0 || seen_retire_queue == 0)
       fail("a hazard path was not exercised", 3);
     if (errors == 0)
       $display("WALK UNIT PASS");
