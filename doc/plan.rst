@@ -258,7 +258,11 @@ writes still in flight stands in front of the table). A report retires its
 tag only if, after the chase results of that cycle are applied, the tag is
 the parked head of its queue; otherwise the tag lies further down the list and
 the chase will find its done bit, so the report is dropped. A relaxed report
-gives its completion on arrival in any case.
+gives its completion on arrival in any case. The walker keeps no check of
+its own against a reused tag, because the bank's reservation and report
+rules (Issue, Acknowledgment) already ensure that a report carries its own
+operation's link word and that its tag is not given out again before the
+walker has taken it.
 
 A head hit sends the completion of a strict tag at once from the report, and
 starts a chase step at the link word's next tag. A chase step on a tag reads
