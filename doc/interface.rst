@@ -380,12 +380,50 @@ unused address changes nothing, and a read of an unused address gives zero.
      - read, write
      - 0
      - free for software
+   * - 0x20
+     - ``QUEUE_SELECT``
+     - read, write
+     - 0
+     - bits 8:0 ``QUEUE``: queue number ``{destination, class}``; bit 31 ``ENABLE``: sample the depth of that queue
+   * - 0x24
+     - ``QUEUE_DEPTH``
+     - read
+     - 0
+     - bits 11:0 ``DEPTH``: operations held by the sampled queue; bits 24:16 ``QUEUE``: the queue sampled; bit 31 ``VALID``: a sample has been taken since the core reset
 
-A write to ``CTRL`` or ``CLASS_MODE`` reaches the core within 16 ``ring_clk``
-cycles of the frame's last byte. The read-only registers are copies taken
-from the core at least every 16 ``ring_clk`` cycles, so a read shows the core
-as it was at most that long ago. A core reset returns the core's counters to
-zero; the ring node's copies follow with the next copy.
+A write to ``CTRL``, ``CLASS_MODE`` or ``QUEUE_SELECT`` reaches the core
+within 16 ``ring_clk`` cycles of the frame's last byte. The read-only
+registers are copies taken from the core at least every 16 ``ring_clk``
+cycles, so a read shows the core as it was at most that long ago. A core
+reset returns the core's counters to zero; the ring node's copies follow with
+the next copy.
+
+Queue depth
+~~~~~~~~~~~
+
+``QUEUE_DEPTH`` is a debug view of one queue. While ``QUEUE_SELECT.ENABLE``
+is set, the core samples the selected queue once for every status copy, and
+the copy carries the newest sample. ``DEPTH`` is the number of operations
+appended to the queue and not yet retired, and is 0 for an empty queue.
+``QUEUE_DEPTH.QUEUE`` names the queue of that sample, so software can tell
+when a new selection has taken effect. A read therefore shows a sample taken
+at most 32 ``ring_clk`` cycles earlier.
+
+For a queue without issues or acknowledgments in the 64 ``clk`` cycles
+before the sample, with ``cpl_ready`` high, the value is exact. Under traffic it is approximate. An operation is counted from
+its append, which follows its issue by at least two cycles and by more while
+appends wait, so up to nine issued operations may be missing. A retirement is
+counted when the chase of the queue stops at an unacknowledged operation or
+empties the queue, so a chase still running can leave the value too high by
+the operations it has retired so far.
+
+Sampling is for debug. With traffic on every cycle a sample can take one
+issue slot and one acknowledgment slot, once for every status copy (at most
+one of each in 50 ``clk`` cycles at the design clocks), and the sustained
+rates under Rates and latencies hold only with ``ENABLE`` clear. A core reset
+clears ``ENABLE`` in the core and ``VALID`` in the next copy, and sampling
+starts again with the next write to ``CTRL``, ``CLASS_MODE`` or
+``QUEUE_SELECT``.
 
 Test mode
 ---------

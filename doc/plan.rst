@@ -173,6 +173,7 @@ holds the queues of its own destination parity.
      - zero
 
 A queue holds issue count minus retire count operations, modulo 4096. The
+counts are read only by the depth sampler (Queue depth read). The
 pending bit of a queue is set while it holds any operation. A parked head is
 the oldest operation of its queue, not yet acknowledged; its link is not kept
 in the head half, because the acknowledgment's report brings it.
@@ -314,6 +315,45 @@ queue, and gets one back when its word leaves on ``cpl_data``; when it has
 none it stops retiring and taking reports, the banks' reports back up, the ack
 credits run out and ``ack_ready`` falls.
 
+Queue depth read
+~~~~~~~~~~~~~~~~
+
+The issue count of the tail half and the retire count of the head half are
+read only by the depth sampler, a small unit in the walk unit beside the
+append pipeline. The ring core holds the selected queue and the enable bit
+of ``QUEUE_SELECT``, which reach it with the configuration word. At every
+status take with the enable set, the ring core pulses ``depth_request`` with
+the queue, and the sampler reads that queue's tail half from the tail macro
+of its destination bit 0, and its head half from the head table of the
+walker of the same parity, at the word address ``{destination[6:1],
+class[1]}``. It also reads the queue's pending bit from the flops. The
+result, ``pending ? (issue count - retire count) mod 4096 : 0``, returns with
+the queue number on ``depth_valid``, and the ring core puts the newest one
+into the next status word. A queue holds at most 2,048 operations, so the
+12-bit difference never wraps.
+
+Each table is a two-port macro, and the sampler uses only the read ports. A
+tail macro's read port is used in every cycle in which A0 holds an append of
+its parity, and a head table's read port in every cycle in which its walker
+takes a report, so under traffic on every cycle neither is ever free. The
+sampler therefore waits up to 16 cycles for a cycle in which both read ports
+are idle, and reads both halves in that cycle. If none comes, it takes one:
+A0 does not advance in that cycle, as when A1 waits for link credits, and the
+walker takes no report, as when its order buffer is full. Both are stalls that
+the pipelines already have, so no new hazard arises, and the sampler takes at
+most one issue slot and one acknowledgment slot for each status take (about
+50 ``clk`` cycles apart at the design clocks).
+
+The halves are read as the append pipeline and the walker read them, with
+the same forwarding. A tail write by A1 to the selected queue at the read
+edge is taken from A1 (as in hazard 8). A head write at the read edge, a park
+or a new head, is taken from the write port, and a new head of the selected
+queue still waiting for the write port counts as retire count 0, which is
+what its write will hold. What remains in flight is not seen: appends in the
+append queue, A0 and A1, which are counted once A1 writes the tail half, and
+retirements of a running chase, which reach the head half only when the
+chase parks or empties the queue. The interface gives the resulting bounds.
+
 Hazards
 ~~~~~~~
 
@@ -423,6 +463,12 @@ are one cycle. Credits start full after reset.
    * - ring, issue
      - ``class_strict[3:0]``, ``resume``
      - after the crossing
+   * - ring, walk
+     - ``depth_request``, ``depth_queue[8:0]``
+     - a pulse at a status take while sampling is enabled
+   * - walk, ring
+     - ``depth_valid``, ``depth_sample[20:0]``
+     - queue and depth, at most 18 cycles after the request
    * - core, ring
      - ``hold``, drop, issue and completion pulses
      - counted on the core side of the crossing
@@ -458,9 +504,9 @@ Clocks and crossings
 
 ``clk`` enters at the middle of the south edge and ``ring_clk`` next to it.
 ``ring_clk`` drives only the ring node. The ring node exchanges a
-configuration word (class modes and the resume request) with the core, and
-the core returns a status word (hold, drop count, issue and completion
-counts). Each transfer is a request and acknowledge handshake through
+configuration word (class modes, the resume request and the queue selection)
+with the core, and the core returns a status word (hold, drop count, issue
+and completion counts, and the newest depth sample). Each transfer is a request and acknowledge handshake through
 ``ct_sync``; the held data word is loaded only while the synchronized request
 (or acknowledge) says it is stable.
 
