@@ -161,3 +161,64 @@ rounds above before it went in.
      - moderate
      - Six link credits a bank, 32 completion credits a walker, ack credits returned when the acknowledgment leaves the bank's queue, 16 open chases a walker.
      - ``workload`` reading 100 on four seeds; ``one_class`` (in order still below 100, listed)
+   * - C5
+     - In ``one_queue`` (seed 1, random order) a bank took seven acknowledgments in nine cycles while its record port served write-backs of non-zero statuses and an allocation, and the bank's two report credits came back only every third cycle. Its four ack credits ran out and ``ack_ready`` fell for one cycle.
+     - moderate
+     - Six ack credits a bank and a six-entry acknowledgment queue in each bank (R8's four credits raised).
+     - ``one_queue`` reading 100 on seeds 1 to 4; ack and bank unit tests
+
+Queue depth read
+----------------
+
+The queue tables' issue and retire counts had no reader. The plan added a
+debug read of one queue's depth through the register ring, and that change
+was reviewed by reading the changed plan against the rest of it before its
+RTL. The findings below refer to the first draft, in which the sampler read
+with the pipelines' forwarding, took one append and one report slot after 16
+cycles without a free read port, and claimed an exact value 64 cycles after a
+queue's last transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A0 that does not advance still holds its append and still reads the tail macro, so the forced slot freed no read port.
+     - moderate
+     - No forced slot. The sampler reads only in a cycle in which neither pipeline reads the tables, and waits otherwise.
+     - ``ring`` run (depth samples under traffic and at rest)
+   * - D2
+     - A chase of 300 tags writes the retire count only when it parks or empties the queue, so 64 quiet cycles after the last acknowledgment the value was still 300 while most completions had left.
+     - moderate
+     - The value is defined only for a queue at rest, after 4,096 cycles without a transfer at the four data ports.
+     - ``ring`` run, depth checked against the reference model at rest
+   * - D3
+     - The bounds rested on the append, which the ports do not show, and an operation held behind ``desc_ready`` low is taken but not appended for any length of time.
+     - moderate
+     - The defined value is stated in port terms, with ``desc_ready`` and ``cpl_ready`` high through the quiet period.
+     - ``ring`` run
+   * - D4
+     - Up to 12 issued operations, not 9, can be taken and not yet counted.
+     - minor
+     - The bound is removed with D2; under traffic the value is not defined.
+     - none needed
+   * - D5
+     - Forwarding pending from A1 but the head half from flops gave 4,037 for a queue that had just emptied and been appended to again.
+     - moderate
+     - No forwarding; the value is defined at rest only, when no write is in flight.
+     - ``ring`` run
+   * - D6
+     - The rate cost rested on a shortest interval between status copies that the documents did not state.
+     - minor
+     - Sampling costs no slot, so the rates do not depend on the copy interval.
+     - ``workload`` with sampling enabled
+   * - D7
+     - After a ring reset or a write with ``ENABLE`` clear the core kept its last sample, so ``VALID`` stayed set with a stale value.
+     - minor
+     - ``VALID`` is cleared with ``ENABLE``, by a ring reset and by a core reset.
+     - ``ring`` run, ``resets`` run

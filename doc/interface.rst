@@ -402,28 +402,26 @@ Queue depth
 ~~~~~~~~~~~
 
 ``QUEUE_DEPTH`` is a debug view of one queue. While ``QUEUE_SELECT.ENABLE``
-is set, the core samples the selected queue once for every status copy, and
-the copy carries the newest sample. ``DEPTH`` is the number of operations
-appended to the queue and not yet retired, and is 0 for an empty queue.
-``QUEUE_DEPTH.QUEUE`` names the queue of that sample, so software can tell
-when a new selection has taken effect. A read therefore shows a sample taken
-at most 32 ``ring_clk`` cycles earlier.
+is set, the core samples the selected queue for every status copy, in a
+cycle in which its queue tables are not read for issue or acknowledgment
+traffic, so sampling never costs an issue or acknowledgment slot. Under
+traffic that keeps the tables busy on every cycle a sample may wait, and the
+copy keeps the previous sample. ``QUEUE_DEPTH.QUEUE`` names the queue of the
+sample shown, so software can tell when a new selection has taken effect.
+``VALID`` is set by the first sample after ``ENABLE`` is set and is cleared
+when ``ENABLE`` is cleared, by a ring reset (which clears ``ENABLE``) and by a
+core reset.
 
-For a queue without issues or acknowledgments in the 64 ``clk`` cycles
-before the sample, with ``cpl_ready`` high, the value is exact. Under traffic it is approximate. An operation is counted from
-its append, which follows its issue by at least two cycles and by more while
-appends wait, so up to nine issued operations may be missing. A retirement is
-counted when the chase of the queue stops at an unacknowledged operation or
-empties the queue, so a chase still running can leave the value too high by
-the operations it has retired so far.
+The value is defined for a queue at rest. When no transfer has taken place at
+the issue, descriptor, acknowledgment and completion ports for 4,096 ``clk``
+cycles, with ``desc_ready`` and ``cpl_ready`` high throughout, ``DEPTH`` of any queue equals the number of its operations taken
+at issue from its oldest operation not yet acknowledged to its newest, and 0
+when every operation of the queue has been acknowledged. Under traffic the
+value is a snapshot of table words that may be in the middle of an update,
+and it is not defined.
 
-Sampling is for debug. With traffic on every cycle a sample can take one
-issue slot and one acknowledgment slot, once for every status copy (at most
-one of each in 50 ``clk`` cycles at the design clocks), and the sustained
-rates under Rates and latencies hold only with ``ENABLE`` clear. A core reset
-clears ``ENABLE`` in the core and ``VALID`` in the next copy, and sampling
-starts again with the next write to ``CTRL``, ``CLASS_MODE`` or
-``QUEUE_SELECT``.
+A core reset clears sampling in the core, and sampling starts again with the
+next write to ``CTRL``, ``CLASS_MODE`` or ``QUEUE_SELECT``.
 
 Test mode
 ---------

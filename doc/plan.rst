@@ -332,27 +332,19 @@ the queue number on ``depth_valid``, and the ring core puts the newest one
 into the next status word. A queue holds at most 2,048 operations, so the
 12-bit difference never wraps.
 
-Each table is a two-port macro, and the sampler uses only the read ports. A
-tail macro's read port is used in every cycle in which A0 holds an append of
-its parity, and a head table's read port in every cycle in which its walker
-takes a report, so under traffic on every cycle neither is ever free. The
-sampler therefore waits up to 16 cycles for a cycle in which both read ports
-are idle, and reads both halves in that cycle. If none comes, it takes one:
-A0 does not advance in that cycle, as when A1 waits for link credits, and the
-walker takes no report, as when its order buffer is full. Both are stalls that
-the pipelines already have, so no new hazard arises, and the sampler takes at
-most one issue slot and one acknowledgment slot for each status take (about
-50 ``clk`` cycles apart at the design clocks).
-
-The halves are read as the append pipeline and the walker read them, with
-the same forwarding. A tail write by A1 to the selected queue at the read
-edge is taken from A1 (as in hazard 8). A head write at the read edge, a park
-or a new head, is taken from the write port, and a new head of the selected
-queue still waiting for the write port counts as retire count 0, which is
-what its write will hold. What remains in flight is not seen: appends in the
-append queue, A0 and A1, which are counted once A1 writes the tail half, and
-retirements of a running chase, which reach the head half only when the
-chase parks or empties the queue. The interface gives the resulting bounds.
+Each table is a two-port macro, and the sampler uses only the read ports.
+It reads in a cycle in which neither the tail macro nor the head table of the
+queue's parity is read by the append pipeline or the walker, and a request
+waits until such a cycle comes. It never stalls a pipeline, so it costs no
+issue or acknowledgment slot, and under traffic that reads a table on every
+cycle a request may wait without end. A newer request replaces a waiting
+one. The sampler does not forward writes in flight. A value is defined only
+for a queue at rest, when no append, report, chase or table write of it is in
+flight, and the table words and the pending bit are then final. Under
+traffic the value is a snapshot of words that may be in the middle of an
+update. The sampler's request, waiting request and result are cleared by a
+core reset, and the ring core drops its held sample when ``ENABLE`` is
+cleared.
 
 Hazards
 ~~~~~~~
@@ -468,7 +460,7 @@ are one cycle. Credits start full after reset.
      - a pulse at a status take while sampling is enabled
    * - walk, ring
      - ``depth_valid``, ``depth_sample[20:0]``
-     - queue and depth, at most 18 cycles after the request
+     - queue and depth, two cycles after the read
    * - core, ring
      - ``hold``, drop, issue and completion pulses
      - counted on the core side of the crossing
