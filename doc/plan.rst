@@ -220,7 +220,7 @@ Acknowledgment
 ~~~~~~~~~~~~~~
 
 The ack unit drops an acknowledgment whose bank is ``BANKS`` or more. It sends
-the others on the ack bus only while the bank has a credit (four a bank);
+the others on the ack bus only while the bank has a credit (six a bank);
 ``ack_ready`` falls when the skid buffer fills behind a bank without credit.
 
 The bank reads the record and the link word of the slot, and in the
@@ -382,7 +382,7 @@ are one cycle. Credits start full after reset.
      - from the input register at T, station T+1, SRAM read T+2
    * - bank, ack
      - ``ack_credit``
-     - 4 a bank, returned when the acknowledgment leaves the bank's queue
+     - 6 a bank, returned when the acknowledgment leaves the bank's queue
    * - bank, walk
      - ``report_valid``, ``report_data``
      - report at T+3; 2 credits a bank

@@ -57,12 +57,12 @@ module ct_ack #(
   assign ackbus_tag = head_word[11:0];
   assign ackbus_status = head_word[15:12];
 
-  // credits, four a bank
+  // credits, six a bank
   integer index;
   always @(posedge clk) begin
     for (index = 0; index < BANKS; index = index + 1) begin
       if (reset)
-        credit_count[index] <= 3'd4;
+        credit_count[index] <= 3'd6;
       else
         credit_count[index] <= credit_count[index] + {2'b00, ack_credit[index]} - {2'b00, send & bank_select[index]};
     end

@@ -232,8 +232,10 @@ module ct_bank #(
         held_slots[index*8 +: 8] <= alloc_tag[7:0];
 
   // ack queue, entry 0 oldest, {status, slot} each
-  reg  [2:0]  ack_fill;
-  reg  [47:0] ack_entries;
+  localparam ACK_DEPTH = 6;
+
+  reg  [2:0]             ack_fill;
+  reg  [ACK_DEPTH*12-1:0] ack_entries;
   reg         head_record_done;
   reg         head_link_done;
   reg         head_stale;
@@ -268,12 +270,12 @@ module ct_bank #(
   wire        ack_pop = ~queue_empty & head_complete;
   wire        ack_push = ack_hit & ~(queue_empty & head_complete);
   wire [2:0]  ack_kept = ack_fill - {2'd0, ack_pop};
-  wire [3:0]  ack_place = ack_push ? (4'd1 << ack_kept) : 4'd0;
-  reg  [47:0] ack_next;
+  wire [ACK_DEPTH-1:0]   ack_place = ack_push ? ({{(ACK_DEPTH-1){1'b0}}, 1'b1} << ack_kept) : {ACK_DEPTH{1'b0}};
+  reg  [ACK_DEPTH*12-1:0] ack_next;
 
   always @* begin
-    ack_next = ack_pop ? {12'd0, ack_entries[47:12]} : ack_entries;
-    for (index = 0; index < 4; index = index + 1)
+    ack_next = ack_pop ? {12'd0, ack_entries[ACK_DEPTH*12-1:12]} : ack_entries;
+    for (index = 0; index < ACK_DEPTH; index = index + 1)
       if (ack_place[index])
         ack_next[index*12 +: 12] = {ackbus_status, ackbus_tag[7:0]};
   end
@@ -358,7 +360,8 @@ module ct_bank #(
                    done[head_slot] | head_reported | (head_held & ~head_unhold);
 
   // The ack credit returns as the ack leaves the queue, since the queue is what the credits count.
-  // Loop: ack unit send, station, queue head, credit flop, counter, so four credits cover three cycles and a lost grant.
+  // Loop: ack unit send, station, queue head, credit flop, counter. Four credits cover its three cycles and a lost
+  // grant, and two more hold a burst of random acks to one bank while write-backs and report credits slow its head.
   always @(posedge clk)
     if (reset) begin
       result_valid <= 1'b0;

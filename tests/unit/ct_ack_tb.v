@@ -83,7 +83,7 @@ module ct_ack_tb;
         left = left + 1;
         outstanding[bank] = outstanding[bank] + 1;
         returning[bank] = returning[bank] + 1;
-        if (outstanding[bank] > 4)
+        if (outstanding[bank] > 6)
           error("bank credit overrun");
       end
 

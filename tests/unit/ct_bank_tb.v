@@ -6,6 +6,7 @@ module ct_bank_tb;
   localparam ALLOCATED = 2;
   localparam LIVE = 3;
   localparam DONE = 4;
+  localparam ACK_CREDITS = 6;
 
   reg clk = 1'b0;
   always #5 clk = ~clk;
@@ -223,7 +224,7 @@ module ct_bank_tb;
       read_tail[0] = 0;
       read_head[1] = 0;
       read_tail[1] = 0;
-      ack_credits = 4;
+      ack_credits = ACK_CREDITS;
       acks_sent = 0;
       ack_credits_back = 0;
       ack_results = 0;
@@ -741,14 +742,14 @@ module ct_bank_tb;
       hold_credits = 1'b0;
       for (tries = 0; tries < 200 && !(result_head == result_tail && report_owed == 0 && initial_head == initial_tail &&
            link_pushes == link_writes_seen && read_head[0] == read_tail[0] && read_head[1] == read_tail[1] &&
-           retire_credits[0] == 4 && retire_credits[1] == 4 && ack_credits == 4); tries = tries + 1) begin
+           retire_credits[0] == 4 && retire_credits[1] == 4 && ack_credits == ACK_CREDITS); tries = tries + 1) begin
         next_cycle;
         send_due_initial;
       end
       wait_cycles(4);
       if (result_head != result_tail)
         fail("acks left without a result");
-      if (ack_credits != 4 || retire_credits[0] != 4 || retire_credits[1] != 4)
+      if (ack_credits != ACK_CREDITS || retire_credits[0] != 4 || retire_credits[1] != 4)
         fail("credits not returned");
       if (link_pushes != link_writes_seen)
         fail("link writes not performed");
@@ -916,12 +917,12 @@ module ct_bank_tb;
       if (index == 6)
         send_link(1, 8'd42, 15'h0042);
     end
-    if (reports_seen != mark || drops_seen != drop_mark || ack_credits != 2)
+    if (reports_seen != mark || drops_seen != drop_mark || ack_credits != ACK_CREDITS - 2)
       fail("acks not waiting for a late initial link word");
     next_cycle;
     send_initial(delayed);
     wait_cycles(6);
-    if (reports_seen != mark + 2 || drops_seen != drop_mark || ack_credits != 4)
+    if (reports_seen != mark + 2 || drops_seen != drop_mark || ack_credits != ACK_CREDITS)
       fail("acks after a late initial link word");
 
     // both walkers step into the bank, walker 1 repeats
