@@ -738,11 +738,15 @@ module frondelite_ct_tb;
     longint idle;
     longint issue_stalls;
     longint ack_stalls;
+    longint completions;
+    longint waiting;
     issues = issue_total;
     acks = ack_total;
     idle = ack_idle_total;
     issue_stalls = issue_stall_total;
     ack_stalls = ack_stall_total;
+    completions = cpl_total;
+    waiting = ack_total - model.total_drops - cpl_total;
     tick(window);
     issue_rate = int'((issue_total - issues) * 100 / longint'(window));
     ack_rate = int'((ack_total - acks) * 100 / longint'(window));
@@ -751,6 +755,8 @@ module frondelite_ct_tb;
     if (issue_stall_total != issue_stalls || ack_stall_total != ack_stalls)
       $display("note: in a window of %0d cycles issue_ready was low in %0d and ack_ready in %0d with a word offered",
                window, issue_stall_total - issue_stalls, ack_stall_total - ack_stalls);
+    $display("note: %0d completions in the window, %0d acknowledged operations without completion at its start and %0d at its end",
+             cpl_total - completions, waiting, ack_total - model.total_drops - cpl_total);
   endtask
 
   function automatic void shuffle(ref ct_op ops[$]);
