@@ -216,7 +216,7 @@ queue's last transfer.
      - The rate cost rested on a shortest interval between status copies that the documents did not state.
      - minor
      - Sampling costs no slot, so the rates do not depend on the copy interval.
-     - ``workload`` with sampling enabled
+     - ``ring`` run, issue and acknowledgment rates with sampling enabled
    * - D7
      - After a ring reset or a write with ``ENABLE`` clear the core kept its last sample, so ``VALID`` stayed set with a stale value.
      - minor
