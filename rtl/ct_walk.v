@@ -41,7 +41,12 @@ module ct_walk #(
 
   output [1:0]            cpl_valid,
   output [117:0]          cpl_data,
-  input  [1:0]            cpl_credit
+  input  [1:0]            cpl_credit,
+
+  input                   depth_request,
+  input  [8:0]            depth_queue,
+  output                  depth_valid,
+  output [20:0]           depth_sample
 );
 
   genvar walker;
@@ -66,6 +71,11 @@ module ct_walk #(
   wire [23:0]  release_head_tag;
   wire [1:0]   release_park_valid;
   wire [23:0]  release_park_tag;
+  wire [1:0]   tail_busy;
+  wire [127:0] tail_data;
+  wire [127:0] head_data;
+  wire [1:0]   sample_read;
+  wire [6:0]   sample_address;
 
   // append pipeline and tail tables
   ct_walk_append #(
@@ -95,7 +105,28 @@ module ct_walk #(
     .stage_valid      (stage_valid),
     .stage_queue      (stage_queue),
     .last_link_valid  (last_link_valid),
-    .last_link_tag    (last_link_tag)
+    .last_link_tag    (last_link_tag),
+    .tail_busy        (tail_busy),
+    .tail_data        (tail_data),
+    .sample_read      (sample_read),
+    .sample_address   (sample_address)
+  );
+
+  // depth sampler on the tables' idle read ports
+  ct_walk_depth u_depth (
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .depth_request  (depth_request),
+    .depth_queue    (depth_queue),
+    .depth_valid    (depth_valid),
+    .depth_sample   (depth_sample),
+    .table_busy     (tail_busy | offer_take),
+    .sample_read    (sample_read),
+    .sample_address (sample_address),
+    .pending        (pending),
+    .tail_data      (tail_data),
+    .head_data      (head_data)
   );
 
   // report fifos
@@ -145,6 +176,9 @@ module ct_walk #(
       .last_tail_write_tag   (last_link_tag),
       .clear_valid           (clear_valid[walker]),
       .clear_queue           (clear_queue[walker*9 +: 9]),
+      .sample_read           (sample_read[walker]),
+      .sample_address        (sample_address),
+      .head_data             (head_data[walker*64 +: 64]),
       .step_valid            (step_valid[walker]),
       .step_tag              (step_tag[walker*12 +: 12]),
       .step_grant            (step_grant),

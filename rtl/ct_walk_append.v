@@ -30,7 +30,12 @@ module ct_walk_append #(
   output                 stage_valid,
   output     [8:0]       stage_queue,
   output reg             last_link_valid,
-  output reg [11:0]      last_link_tag
+  output reg [11:0]      last_link_tag,
+
+  output     [1:0]       tail_busy,
+  output     [127:0]     tail_data,
+  input      [1:0]       sample_read,
+  input      [6:0]       sample_address
 );
 
   genvar slot;
@@ -162,13 +167,17 @@ module ct_walk_append #(
     end
 
   // tail tables
+  // a0 reads its macro whenever it holds an append, even while a1 stalls, so
+  // the depth sampler gets a macro only while a0 is empty or on the other one.
+  wire [6:0]  a0_address = {a0_queue[8:3], a0_queue[1]};
+  wire [1:0]  a0_reads = {a0_valid & a0_queue[2], a0_valid & !a0_queue[2]};
   wire [63:0] tail_write_data = {6'd0, new_half, 6'd0, new_half};
   wire [63:0] tail_write_mask = a1_queue[0] ? {32'hffffffff, 32'h0} : {32'h0, 32'hffffffff};
 
   ct_regfile_128x64 u_tail_table_0 (
     .clk          (clk),
-    .read_enable  (a0_valid & !a0_queue[2]),
-    .read_addr    ({a0_queue[8:3], a0_queue[1]}),
+    .read_enable  (a0_reads[0] | sample_read[0]),
+    .read_addr    (a0_reads[0] ? a0_address : sample_address),
     .read_data    (tail_read_0),
     .write_enable (a1_go & !a1_queue[2]),
     .write_addr   ({a1_queue[8:3], a1_queue[1]}),
@@ -178,8 +187,8 @@ module ct_walk_append #(
 
   ct_regfile_128x64 u_tail_table_1 (
     .clk          (clk),
-    .read_enable  (a0_valid & a0_queue[2]),
-    .read_addr    ({a0_queue[8:3], a0_queue[1]}),
+    .read_enable  (a0_reads[1] | sample_read[1]),
+    .read_addr    (a0_reads[1] ? a0_address : sample_address),
     .read_data    (tail_read_1),
     .write_enable (a1_go & a1_queue[2]),
     .write_addr   ({a1_queue[8:3], a1_queue[1]}),
@@ -250,6 +259,10 @@ module ct_walk_append #(
 
     assign pending[group*32 +: 32] = bits;
   end
+
+  // towards the depth sampler
+  assign tail_busy = a0_reads;
+  assign tail_data = {tail_read_1, tail_read_0};
 
   // towards the walkers
   assign head_valid = a1_go & !a1_pending;

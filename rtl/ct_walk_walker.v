@@ -24,6 +24,9 @@ module ct_walk_walker #(
   input      [11:0]         last_tail_write_tag,
   output                    clear_valid,
   output     [8:0]          clear_queue,
+  input                     sample_read,
+  input      [6:0]          sample_address,
+  output     [63:0]         head_data,
 
   output                    step_valid,
   output     [11:0]         step_tag,
@@ -181,9 +184,7 @@ module ct_walk_walker #(
   reg         last_valid;
   reg  [7:0]  last_queue;
   reg  [24:0] last_half;
-  /* verilator lint_off UNUSEDSIGNAL */
   wire [63:0] head_read;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // new heads wait behind parks for the write port, oldest in slot 0: {tag, queue}
   localparam [2:0] FRESH_DEPTH = 3'd4;
@@ -197,10 +198,11 @@ module ct_walk_walker #(
   wire [7:0]  head_write_queue = park_valid ? park_queue : fresh_entry[7:0];
   wire [24:0] head_write_half = park_valid ? park_half : {1'b1, 12'd0, fresh_entry[19:8]};
 
+  // the depth sampler reads only in a cycle without a report taken
   ct_regfile_128x64 u_head_table (
     .clk          (clk),
-    .read_enable  (offer_take),
-    .read_addr    ({offer_report[8:3], offer_report[1]}),
+    .read_enable  (offer_take | sample_read),
+    .read_addr    (offer_take ? {offer_report[8:3], offer_report[1]} : sample_address),
     .read_data    (head_read),
     .write_enable (head_write_valid),
     .write_addr   ({head_write_queue[7:2], head_write_queue[1]}),
@@ -425,6 +427,7 @@ module ct_walk_walker #(
     retire_read <= retire_next[12];
   end
 
+  assign head_data = head_read;
   assign clear_valid = s2_empty;
   assign clear_queue = s2_full_queue;
 

@@ -352,7 +352,11 @@ module frondelite_ct #(
     .record_data      (record_data),
     .cpl_valid        (walk_cpl_valid),
     .cpl_data         (walk_cpl_data),
-    .cpl_credit       (cpl_credit_mid)
+    .cpl_credit       (cpl_credit_mid),
+    .depth_request    (1'b0),
+    .depth_queue      (9'd0),
+    .depth_valid      (),
+    .depth_sample     ()
   );
 
   // west stations of the completion path

@@ -41,6 +41,10 @@ module ct_walk_tb;
   wire [1:0]            cpl_valid;
   wire [117:0]          cpl_data;
   reg  [1:0]            cpl_credit = 2'd0;
+  reg                   depth_request = 1'b0;
+  reg  [8:0]            depth_queue = 9'd0;
+  wire                  depth_valid;
+  wire [20:0]           depth_sample;
 
   ct_walk #(
     .BANKS (BANKS)
@@ -77,7 +81,11 @@ module ct_walk_tb;
     .record_data      (record_data),
     .cpl_valid        (cpl_valid),
     .cpl_data         (cpl_data),
-    .cpl_credit       (cpl_credit)
+    .cpl_credit       (cpl_credit),
+    .depth_request    (depth_request),
+    .depth_queue      (depth_queue),
+    .depth_valid      (depth_valid),
+    .depth_sample     (depth_sample)
   );
 
   // random numbers
@@ -756,6 +764,86 @@ module ct_walk_tb;
       busy_cycles = busy_cycles + (appending != 0);
     end
 
+  // depth sampler
+  // requests come at random under traffic. a table read of the sampler must
+  // find the port idle, and its result must come two cycles later with its
+  // queue. at rest a sample must match the model.
+  integer sample_percent;
+  integer sample_cycle [0:2];
+  integer sample_queue [0:2];
+  integer samples;
+  integer seen_sample_wait;
+  integer seen_sample_replaced;
+  integer sampled_depth;
+  integer sampled_queue;
+  integer forced_queue;
+  integer rest_depth;
+
+  // a generator of its own, so the other stimulus draws as before
+  reg [31:0] sample_seed = 32'h6b43_a9b5;
+
+  always @(negedge clk)
+    if (!reset) begin
+      sample_seed = sample_seed ^ (sample_seed << 13);
+      sample_seed = sample_seed ^ (sample_seed >> 17);
+      sample_seed = sample_seed ^ (sample_seed << 5);
+      depth_request = 1'b0;
+      if (forced_queue >= 0) begin
+        depth_request = 1'b1;
+        depth_queue = forced_queue;
+        forced_queue = -1;
+      end else if (sample_seed[31:25] < sample_percent && lane_count != 0) begin
+        depth_request = 1'b1;
+        depth_queue = lanes[sample_seed[15:0] % lane_count];
+      end
+    end
+
+  always @(posedge clk)
+    if (!reset) begin
+      sample_cycle[2] = sample_cycle[1];
+      sample_queue[2] = sample_queue[1];
+      sample_cycle[1] = sample_cycle[0];
+      sample_queue[1] = sample_queue[0];
+      sample_cycle[0] = -1;
+      if (dut.u_depth.go) begin
+        sample_cycle[0] = now;
+        sample_queue[0] = dut.u_depth.waiting_queue;
+        if ((dut.u_depth.sample_read[0] && (dut.u_append.a0_reads[0] || dut.g_walker[0].u_walker.offer_take))
+            || (dut.u_depth.sample_read[1] && (dut.u_append.a0_reads[1] || dut.g_walker[1].u_walker.offer_take)))
+          fail("depth sample read a busy table", dut.u_depth.waiting_queue);
+      end
+      if (depth_valid) begin
+        samples = samples + 1;
+        sampled_queue = depth_sample[20:12];
+        sampled_depth = depth_sample[11:0];
+        if (sample_cycle[2] < 0 || sample_queue[2] != sampled_queue)
+          fail("depth sample not two cycles after its read", sampled_queue);
+      end else if (sample_cycle[2] >= 0)
+        fail("depth sample missing after its read", sample_queue[2]);
+      seen_sample_wait = seen_sample_wait + (dut.u_depth.waiting && !dut.u_depth.go);
+      seen_sample_replaced = seen_sample_replaced + (depth_request && dut.u_depth.waiting);
+    end
+
+  // one queue sampled at rest against the model
+  task check_depth(input integer queue);
+    integer wait_cycles;
+    begin
+      sample_percent = 0;
+      sampled_queue = -1;
+      forced_queue = queue;
+      wait_cycles = 0;
+      while (sampled_queue != queue && wait_cycles < 8) begin
+        @(negedge clk);
+        wait_cycles = wait_cycles + 1;
+      end
+      if (sampled_queue != queue)
+        fail("no depth sample at rest", queue);
+      else if (sampled_depth != queue_issued[queue] - queue_retired[queue])
+        fail("depth at rest differs from the model", queue);
+      rest_depth = rest_depth + sampled_depth;
+    end
+  endtask
+
   // settings shared by most scenarios
   task defaults;
     begin
@@ -775,6 +863,7 @@ module ct_walk_tb;
       fixed_bank = -1;
       reuse_delay = 3;
       slots_used = 256;
+      sample_percent = 10;
     end
   endtask
 
@@ -799,6 +888,7 @@ module ct_walk_tb;
 
   // run a scenario, then let it drain and check that nothing is left behind
   task run(input [8*32-1:0] name, input integer cycles);
+    integer sampling;
     integer first_op;
     integer op;
     integer start;
@@ -816,6 +906,8 @@ module ct_walk_tb;
       ack_percent = 100;
       acks_per_cycle = 1;
       credit_stall_percent = 0;
+      sampling = sample_percent;
+      sample_percent = 0;
       while (!(retires == op_count && completions == op_count && idle(0)) && now - last_progress < 3000)
         @(negedge clk);
       repeat (10) @(negedge clk);
@@ -838,6 +930,9 @@ module ct_walk_tb;
       for (bank = 0; bank < BANKS; bank = bank + 1)
         if (buffer_count[bank] != 0 || retire_count[bank*2] != 0 || retire_count[bank*2 + 1] != 0)
           fail("bank work left over", bank);
+      if (dut.u_depth.waiting)
+        fail("depth request left waiting", 0);
+      sample_percent = sampling;
       busy_appends = op_count - first_op;
       $display("%0s: %0d operations, %0d cycles; in %0d loaded cycles %0d appends, %0d reports, %0d retires; errors %0d",
                name, op_count - first_op, now - start, busy_cycles, busy_appends, busy_reports, busy_retires, errors);
@@ -894,6 +989,14 @@ module ct_walk_tb;
     seen_jump = 0;
     seen_two_retires = 0;
     seen_retire_queue = 0;
+    samples = 0;
+    seen_sample_wait = 0;
+    seen_sample_replaced = 0;
+    forced_queue = -1;
+    rest_depth = 0;
+    sample_cycle[0] = -1;
+    sample_cycle[1] = -1;
+    sample_cycle[2] = -1;
     busy_cycles = 0;
     busy_retires = 0;
     busy_reports = 0;
@@ -1135,6 +1238,38 @@ module ct_walk_tb;
     credit_stall_percent = 20;
     run("reused tags", 8000);
 
+    // queues left holding operations, sampled at rest
+    defaults;
+    for (index = 0; index < 8; index = index + 1)
+      add_lane(index * 65 % 512);
+    add_lane(9'h1ff);
+    append_percent = 60;
+    ack_percent = 40;
+    ack_delay = 4;
+    appending = 1;
+    repeat (600) @(negedge clk);
+    appending = 0;
+    ack_percent = 0;
+    last_progress = now;
+    while (!idle(0) && now - last_progress < 3000)
+      @(negedge clk);
+    repeat (50) @(negedge clk);
+    for (index = 0; index < 9; index = index + 1)
+      check_depth(lanes[index]);
+    check_depth(9'h0fe);
+    run("depth at rest", 0);
+    for (index = 0; index < 9; index = index + 1)
+      check_depth(lanes[index]);
+
+    // a core reset drops a request between its read and its result
+    forced_queue = 9'h041;
+    @(negedge clk);
+    @(negedge clk);
+    reset = 1'b1;
+    repeat (4) @(negedge clk);
+    if (dut.u_depth.waiting || dut.u_depth.read_valid || depth_valid || depth_sample != 21'd0)
+      fail("depth sampler not cleared by reset", 0);
+
     $display("coverage: forwards %0d, park races %0d, report matches %0d, re-reads %0d, clears seen in a0 %0d",
              seen_forward, seen_park_race, seen_report_match, seen_reread, seen_cleared_in_a0);
     $display("coverage: shared bank %0d, kills %0d, speculative %0d, reuse right after the report %0d, releases %0d head %0d park %0d",
@@ -1144,6 +1279,10 @@ module ct_walk_tb;
     $display("coverage: jumps %0d, two retirements in a cycle %0d, retire queue two or more %0d",
              seen_jump, seen_two_retires, seen_retire_queue);
     $display("one queue in order: %0d retires in %0d cycles", rate_retires, rate_cycles);
+    $display("coverage: depth samples %0d, cycles a request waited %0d, requests replacing a waiting one %0d, depth at rest %0d",
+             samples, seen_sample_wait, seen_sample_replaced, rest_depth);
+    if (samples == 0 || seen_sample_wait == 0 || seen_sample_replaced == 0 || rest_depth == 0)
+      fail("a depth sampler path was not exercised", 4);
     if (seen_forward == 0 || seen_park_race == 0 || seen_reread == 0 || seen_cleared_in_a0 == 0 || seen_shared_bank == 0)
       fail("a hazard path was not exercised", 0);
     if (seen_kill == 0 || seen_head_release == 0 || seen_park_release == 0 || seen_quick_reuse == 0)
