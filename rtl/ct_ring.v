@@ -15,7 +15,12 @@ module ct_ring #(
   input                     hold,
   input  [DROP_SOURCES-1:0] drop_pulse,
   input                     issue_pulse,
-  input                     cpl_pulse
+  input                     cpl_pulse,
+
+  output                    depth_request,
+  output [8:0]              depth_queue,
+  input                     depth_valid,
+  input  [20:0]             depth_sample
 );
 
   wire [7:0]  address;
@@ -26,12 +31,12 @@ module ct_ring #(
   // config_word and status_word cross without synchronizers. each is held
   // still while its handshake is in flight and is loaded only on an enable
   // that comes from a synchronized request or acknowledge.
-  wire        config_req;
-  wire [4:0]  config_word;
-  wire        config_ack;
-  wire        status_req;
-  wire [96:0] status_word;
-  wire        status_ack;
+  wire         config_req;
+  wire [14:0]  config_word;
+  wire         config_ack;
+  wire         status_req;
+  wire [118:0] status_word;
+  wire         status_ack;
 
   // ring domain
   ct_ring_node u_node (
@@ -66,21 +71,25 @@ module ct_ring #(
   ct_ring_core #(
     .DROP_SOURCES (DROP_SOURCES)
   ) u_core (
-    .clk          (clk),
-    .core_reset   (core_reset),
-    .scan_en      (scan_en),
-    .class_strict (class_strict),
-    .resume       (resume),
-    .hold         (hold),
-    .drop_pulse   (drop_pulse),
-    .issue_pulse  (issue_pulse),
-    .cpl_pulse    (cpl_pulse),
-    .config_req   (config_req),
-    .config_word  (config_word),
-    .config_ack   (config_ack),
-    .status_req   (status_req),
-    .status_word  (status_word),
-    .status_ack   (status_ack)
+    .clk           (clk),
+    .core_reset    (core_reset),
+    .scan_en       (scan_en),
+    .class_strict  (class_strict),
+    .resume        (resume),
+    .hold          (hold),
+    .drop_pulse    (drop_pulse),
+    .issue_pulse   (issue_pulse),
+    .cpl_pulse     (cpl_pulse),
+    .depth_request (depth_request),
+    .depth_queue   (depth_queue),
+    .depth_valid   (depth_valid),
+    .depth_sample  (depth_sample),
+    .config_req    (config_req),
+    .config_word   (config_word),
+    .config_ack    (config_ack),
+    .status_req    (status_req),
+    .status_word   (status_word),
+    .status_ack    (status_ack)
   );
 
 endmodule

@@ -12,12 +12,17 @@ module ct_ring_core #(
   input                     issue_pulse,
   input                     cpl_pulse,
 
+  output reg                depth_request,
+  output reg [8:0]          depth_queue,
+  input                     depth_valid,
+  input      [20:0]         depth_sample,
+
   input                     config_req,
-  input      [4:0]          config_word,
+  input      [14:0]         config_word,
   output reg                config_ack,
 
   input                     status_req,
-  output reg [96:0]         status_word,
+  output reg [118:0]        status_word,
   output reg                status_ack
 );
 
@@ -30,10 +35,13 @@ module ct_ring_core #(
   reg  [31:0]            drops;
   reg  [31:0]            issues;
   reg  [31:0]            completions;
+  reg                    depth_enable;
+  reg  [21:0]            depth_held;
   wire                   drop_clk;
   wire                   issue_clk;
   wire                   cpl_clk;
   wire                   status_clk;
+  wire                   depth_clk;
   integer                source;
 
   // requests from the ring
@@ -148,6 +156,44 @@ module ct_ring_core #(
       resume <= config_take && config_word[0];
   end
 
+  // depth sampling
+  // the held sample is dropped with ENABLE, and a sample that comes back
+  // after that is not taken.
+  always @(posedge clk) begin
+    if (core_reset) begin
+      depth_enable <= 1'b0;
+      depth_queue <= 9'd0;
+    end else if (config_take) begin
+      depth_enable <= config_word[14];
+      depth_queue <= config_word[13:5];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (core_reset)
+      depth_request <= 1'b0;
+    else
+      depth_request <= status_take && depth_enable;
+  end
+
+  wire depth_drop = config_take && !config_word[14];
+  wire depth_load = depth_valid && depth_enable;
+
+  ct_clock_gate u_depth_gate (
+    .clk         (clk),
+    .enable      (depth_drop || depth_load),
+    .test_enable (scan_en),
+    .reset       (core_reset),
+    .gated_clk   (depth_clk)
+  );
+
+  always @(posedge depth_clk) begin
+    if (core_reset || depth_drop)
+      depth_held <= 22'd0;
+    else
+      depth_held <= {1'b1, depth_sample};
+  end
+
   // held status word
   // no reset opens this gate, so the word only moves at a take.
   ct_clock_gate u_status_gate (
@@ -159,7 +205,7 @@ module ct_ring_core #(
   );
 
   always @(posedge status_clk) begin
-    status_word <= {hold, drops, issues, completions};
+    status_word <= {depth_held, hold, drops, issues, completions};
   end
 
 endmodule

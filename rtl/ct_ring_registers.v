@@ -1,32 +1,34 @@
 module ct_ring_registers (
-  input             ring_clk,
-  input             ring_reset,
-  input             scan_en,
+  input              ring_clk,
+  input              ring_reset,
+  input              scan_en,
 
-  input      [7:0]  address,
-  input             write_valid,
-  input      [31:0] write_data,
-  output reg [31:0] read_data,
+  input      [7:0]   address,
+  input              write_valid,
+  input      [31:0]  write_data,
+  output reg [31:0]  read_data,
 
-  output reg        config_req,
-  output reg [4:0]  config_word,
-  input             config_ack,
+  output reg         config_req,
+  output reg [14:0]  config_word,
+  input              config_ack,
 
-  output reg        status_req,
-  input      [96:0] status_word,
-  input             status_ack
+  output reg         status_req,
+  input      [118:0] status_word,
+  input              status_ack
 );
 
   localparam [31:0] BLOCK_ID = 32'h4354_0001;
 
-  reg  [3:0]  class_mode;
-  reg         resume_request;
-  reg  [31:0] scratch;
-  reg         config_pending;
-  reg         config_load;
-  reg  [96:0] status_copy;
-  wire        scratch_clk;
-  wire        copy_clk;
+  reg  [3:0]   class_mode;
+  reg          resume_request;
+  reg  [31:0]  scratch;
+  reg  [8:0]   select_queue;
+  reg          select_enable;
+  reg          config_pending;
+  reg          config_load;
+  reg  [118:0] status_copy;
+  wire         scratch_clk;
+  wire         copy_clk;
 
   // acknowledges from the core
   wire [1:0] ack_sync;
@@ -43,12 +45,13 @@ module ct_ring_registers (
   wire status_ack_sync = ack_sync[1];
 
   // address decode
-  wire       register_hit   = (address[7:5] == 3'd0) && (address[1:0] == 2'd0);
-  wire [2:0] register_index = address[4:2];
+  wire       register_hit   = (address[7:6] == 2'd0) && (address[1:0] == 2'd0);
+  wire [3:0] register_index = address[5:2];
   wire       write_hit      = write_valid && register_hit;
-  wire       write_ctrl     = write_hit && (register_index == 3'd1);
-  wire       write_class    = write_hit && (register_index == 3'd2);
-  wire       write_scratch  = write_hit && (register_index == 3'd7);
+  wire       write_ctrl     = write_hit && (register_index == 4'd1);
+  wire       write_class    = write_hit && (register_index == 4'd2);
+  wire       write_scratch  = write_hit && (register_index == 4'd7);
+  wire       write_select   = write_hit && (register_index == 4'd8);
 
   // writable registers
   always @(posedge ring_clk) begin
@@ -73,6 +76,16 @@ module ct_ring_registers (
       scratch <= write_data;
   end
 
+  always @(posedge ring_clk) begin
+    if (ring_reset) begin
+      select_queue <= 9'd0;
+      select_enable <= 1'b0;
+    end else if (write_select) begin
+      select_queue <= write_data[8:0];
+      select_enable <= write_data[31];
+    end
+  end
+
   // configuration to the core
   // the resume request moves into the held word when a transfer starts, so a
   // second RESUME written while the first is in flight gets its own transfer.
@@ -84,7 +97,7 @@ module ct_ring_registers (
   always @(posedge ring_clk) begin
     if (ring_reset)
       config_pending <= 1'b1;
-    else if (write_ctrl || write_class)
+    else if (write_ctrl || write_class || write_select)
       config_pending <= 1'b1;
     else if (config_start)
       config_pending <= 1'b0;
@@ -101,7 +114,7 @@ module ct_ring_registers (
 
   always @(posedge ring_clk) begin
     if (config_start)
-      config_word <= {class_mode, resume_request};
+      config_word <= {select_enable, select_queue, class_mode, resume_request};
   end
 
   always @(posedge ring_clk) begin
@@ -140,23 +153,29 @@ module ct_ring_registers (
 
   always @(posedge copy_clk) begin
     if (ring_reset)
-      status_copy <= 97'd0;
+      status_copy <= 119'd0;
     else
       status_copy <= status_word;
   end
 
   // register read
+  // QUEUE_DEPTH reads zero while ENABLE is clear, so a clear or a ring reset
+  // shows at once and not only after the core has dropped its sample.
+  wire [31:0] queue_depth = {status_copy[118], 6'd0, status_copy[117:109], 4'd0, status_copy[108:97]};
+
   always @(*) begin
     read_data = 32'd0;
     if (register_hit) begin
       case (register_index)
-        3'd0:    read_data = BLOCK_ID;
-        3'd2:    read_data = {28'd0, class_mode};
-        3'd3:    read_data = {31'd0, status_copy[96]};
-        3'd4:    read_data = status_copy[95:64];
-        3'd5:    read_data = status_copy[63:32];
-        3'd6:    read_data = status_copy[31:0];
-        3'd7:    read_data = scratch;
+        4'd0:    read_data = BLOCK_ID;
+        4'd2:    read_data = {28'd0, class_mode};
+        4'd3:    read_data = {31'd0, status_copy[96]};
+        4'd4:    read_data = status_copy[95:64];
+        4'd5:    read_data = status_copy[63:32];
+        4'd6:    read_data = status_copy[31:0];
+        4'd7:    read_data = scratch;
+        4'd8:    read_data = {select_enable, 22'd0, select_queue};
+        4'd9:    read_data = select_enable ? queue_depth : 32'd0;
         default: read_data = 32'd0;
       endcase
     end

@@ -131,6 +131,10 @@ module frondelite_ct #(
   wire         issue_pulse;
   wire         cpl_pulse;
   wire         ack_drop;
+  wire         depth_request;
+  wire [8:0]   depth_queue;
+  wire         depth_valid;
+  wire [20:0]  depth_sample;
 
   // issue unit
   ct_issue #(
@@ -353,10 +357,10 @@ module frondelite_ct #(
     .cpl_valid        (walk_cpl_valid),
     .cpl_data         (walk_cpl_data),
     .cpl_credit       (cpl_credit_mid),
-    .depth_request    (1'b0),
-    .depth_queue      (9'd0),
-    .depth_valid      (),
-    .depth_sample     ()
+    .depth_request    (depth_request),
+    .depth_queue      (depth_queue),
+    .depth_valid      (depth_valid),
+    .depth_sample     (depth_sample)
   );
 
   // west stations of the completion path
@@ -407,19 +411,23 @@ module frondelite_ct #(
   ct_ring #(
     .DROP_SOURCES (BANKS + 1)
   ) u_ring (
-    .ring_clk     (ring_clk),
-    .ring_reset   (ring_reset),
-    .clk          (clk),
-    .core_reset   (core_reset),
-    .scan_en      (scan_en),
-    .ring_in      (ring_in),
-    .ring_out     (ring_out),
-    .class_strict (class_strict),
-    .resume       (resume),
-    .hold         (hold),
-    .drop_pulse   ({bank_drop, ack_drop}),
-    .issue_pulse  (issue_pulse),
-    .cpl_pulse    (cpl_pulse)
+    .ring_clk      (ring_clk),
+    .ring_reset    (ring_reset),
+    .clk           (clk),
+    .core_reset    (core_reset),
+    .scan_en       (scan_en),
+    .ring_in       (ring_in),
+    .ring_out      (ring_out),
+    .class_strict  (class_strict),
+    .resume        (resume),
+    .hold          (hold),
+    .drop_pulse    ({bank_drop, ack_drop}),
+    .issue_pulse   (issue_pulse),
+    .cpl_pulse     (cpl_pulse),
+    .depth_request (depth_request),
+    .depth_queue   (depth_queue),
+    .depth_valid   (depth_valid),
+    .depth_sample  (depth_sample)
   );
 
   // credit feedthrough

@@ -16,6 +16,8 @@ module ct_ring_tb;
   localparam [7:0] ISSUES_ADDRESS  = 8'h14;
   localparam [7:0] CPL_ADDRESS     = 8'h18;
   localparam [7:0] SCRATCH_ADDRESS = 8'h1C;
+  localparam [7:0] SELECT_ADDRESS  = 8'h20;
+  localparam [7:0] DEPTH_ADDRESS   = 8'h24;
 
   localparam [31:0] BLOCK_ID = 32'h4354_0001;
 
@@ -41,6 +43,10 @@ module ct_ring_tb;
   reg  [DROP_SOURCES-1:0] drop_pulse = {DROP_SOURCES{1'b0}};
   reg                     issue_pulse = 1'b0;
   reg                     cpl_pulse = 1'b0;
+  wire                    depth_request;
+  wire [8:0]              depth_queue;
+  reg                     depth_valid = 1'b0;
+  reg  [20:0]             depth_sample = 21'd0;
 
   ct_ring #(
     .DROP_SOURCES (DROP_SOURCES)
@@ -56,8 +62,12 @@ module ct_ring_tb;
     .resume       (resume),
     .hold         (hold),
     .drop_pulse   (drop_pulse),
-    .issue_pulse  (issue_pulse),
-    .cpl_pulse    (cpl_pulse)
+    .issue_pulse   (issue_pulse),
+    .cpl_pulse     (cpl_pulse),
+    .depth_request (depth_request),
+    .depth_queue   (depth_queue),
+    .depth_valid   (depth_valid),
+    .depth_sample  (depth_sample)
   );
 
   // errors
@@ -170,6 +180,36 @@ module ct_ring_tb;
     end
   endtask
 
+  // depth sampler stand-in
+  // a request is answered a few cycles later with the queue and model_depth,
+  // or held while depth_stall is set. a newer request replaces a waiting one.
+  reg  [11:0] model_depth = 12'd0;
+  reg         depth_stall = 1'b0;
+  reg         depth_waiting = 1'b0;
+  reg  [8:0]  depth_waiting_queue;
+  integer     depth_delay = 0;
+  integer     depth_requests = 0;
+
+  always @(negedge clk) begin
+    depth_valid = 1'b0;
+    if (core_reset)
+      depth_waiting = 1'b0;
+    else if (depth_request === 1'b1) begin
+      depth_requests = depth_requests + 1;
+      depth_waiting = 1'b1;
+      depth_waiting_queue = depth_queue;
+      depth_delay = 2 + depth_requests % 4;
+    end else if (depth_waiting && !depth_stall) begin
+      if (depth_delay > 0)
+        depth_delay = depth_delay - 1;
+      else begin
+        depth_valid = 1'b1;
+        depth_sample = {depth_waiting_queue, model_depth};
+        depth_waiting = 1'b0;
+      end
+    end
+  end
+
   // outputs of the core side
   integer resume_count = 0;
 
@@ -195,8 +235,8 @@ module ct_ring_tb;
   // edge of its own clock and dated to the rising edge before it.
   realtime   config_changed = 0;
   realtime   status_changed = 0;
-  reg [4:0]  config_seen;
-  reg [96:0] status_seen;
+  reg [14:0]  config_seen;
+  reg [118:0] status_seen;
 
   always @(negedge ring_clk) begin
     if (dut.config_word !== config_seen)
@@ -527,7 +567,8 @@ module ct_ring_tb;
       ring_write(DROPS_ADDRESS, 32'h1234_5678);
       ring_write(ISSUES_ADDRESS, 32'h1234_5678);
       ring_write(CPL_ADDRESS, 32'h1234_5678);
-      ring_write(8'h20, 32'hFFFF_FFFF);
+      ring_write(DEPTH_ADDRESS, 32'hFFFF_FFFF);
+      ring_write(8'h28, 32'hFFFF_FFFF);
       ring_write(8'h1D, 32'h0BAD_0BAD);
       ring_write(8'h9C, 32'h0BAD_0BAD);
       ring_write(8'hA8, 32'h0000_0000);
@@ -537,7 +578,9 @@ module ct_ring_tb;
       expect_read(DROPS_ADDRESS, 32'd0);
       expect_read(ISSUES_ADDRESS, 32'd0);
       expect_read(CPL_ADDRESS, 32'd0);
-      expect_read(8'h20, 32'd0);
+      expect_read(SELECT_ADDRESS, 32'd0);
+      expect_read(DEPTH_ADDRESS, 32'd0);
+      expect_read(8'h28, 32'd0);
       expect_read(8'h3C, 32'd0);
       expect_read(8'h88, 32'd0);
       expect_read(8'hFC, 32'd0);
@@ -926,6 +969,98 @@ module ct_ring_tb;
     end
   endtask
 
+  // queue depth sampling against the stand-in
+  integer requests_before;
+
+  task expect_no_requests(input [8*24-1:0] when);
+    begin
+      ring_idle(latency_limit + 2);
+      requests_before = depth_requests;
+      ring_idle(2 * age_limit);
+      checks = checks + 1;
+      if (depth_requests != requests_before || dut.u_core.depth_held !== 22'd0) begin
+        $display("error: %0d depth requests, held sample %h %0s at %0t", depth_requests - requests_before,
+                 dut.u_core.depth_held, when, $time);
+        note_error;
+      end
+    end
+  endtask
+
+  task expect_sample(input [8:0] queue, input [11:0] depth);
+    begin
+      ring_idle(latency_limit + 2 * age_limit);
+      expect_read(DEPTH_ADDRESS, {1'b1, 6'd0, queue, 4'd0, depth});
+    end
+  endtask
+
+  task test_queue_depth;
+    begin
+      // select and enable, reserved bits read as zero
+      expect_no_requests("while disabled");
+      model_depth = 12'd37;
+      ring_write(SELECT_ADDRESS, 32'h8000_01A5);
+      expect_read(SELECT_ADDRESS, 32'h8000_01A5);
+      expect_sample(9'h1A5, 12'd37);
+      model_depth = 12'hFFF;
+      ring_write(SELECT_ADDRESS, 32'hFFFF_FE0C);
+      expect_read(SELECT_ADDRESS, 32'h8000_000C);
+      expect_sample(9'h00C, 12'hFFF);
+      checks = checks + 1;
+      if (depth_queue !== 9'h00C) begin
+        $display("error: depth_queue %h, expected 00c", depth_queue);
+        note_error;
+      end
+
+      // a clear shows at once, and the core drops its sample and stops asking
+      ring_write(SELECT_ADDRESS, 32'h7FFF_FE0C);
+      expect_read(DEPTH_ADDRESS, 32'd0);
+      expect_read(SELECT_ADDRESS, 32'h0000_000C);
+      expect_no_requests("after a clear");
+
+      // a sample that comes back after the clear is not taken
+      depth_stall = 1'b1;
+      ring_write(SELECT_ADDRESS, 32'h8000_0003);
+      ring_idle(latency_limit + 2 * age_limit);
+      ring_write(SELECT_ADDRESS, 32'h0000_0003);
+      ring_idle(latency_limit + 2);
+      depth_stall = 1'b0;
+      expect_no_requests("after a late sample");
+
+      // the first sample after ENABLE sets VALID
+      model_depth = 12'd5;
+      ring_write(SELECT_ADDRESS, 32'h8000_0100);
+      expect_sample(9'h100, 12'd5);
+
+      // a core reset clears VALID, and sampling waits for the next configuration write
+      core_reset_cycles = 4;
+      expect_no_requests("after a core reset");
+      expect_read(DEPTH_ADDRESS, 32'd0);
+      expect_read(SELECT_ADDRESS, 32'h8000_0100);
+      resumes_before = resume_count;
+      ring_write(CTRL_ADDRESS, 32'h0000_0001);
+      expect_resume(resumes_before + 1, frame_start + 5, latency_limit);
+      expect_sample(9'h100, 12'd5);
+
+      // a ring reset returns both registers at once and ends sampling
+      @(negedge ring_clk);
+      ring_reset = 1'b1;
+      ring_idle(4);
+      send_frame(READ_HEADER, DEPTH_ADDRESS, 32'h0000_0000, 1'b1);
+      ring_idle(1);
+      frame_data(frame_start, value);
+      checks = checks + 1;
+      if (value !== 32'd0) begin
+        $display("error: QUEUE_DEPTH read in the first cycle after ring reset gave %h", value);
+        note_error;
+      end
+      model_class = 4'hF;
+      model_scratch = 32'd0;
+      expect_read(SELECT_ADDRESS, 32'd0);
+      expect_read(DEPTH_ADDRESS, 32'd0);
+      expect_no_requests("after a ring reset");
+    end
+  endtask
+
   // watchdog
   initial begin
     #(400_000_000);
@@ -968,6 +1103,7 @@ module ct_ring_tb;
     test_ring_reset;
     test_core_reset;
     test_frame_after_ring_reset;
+    test_queue_depth;
 
     $display("ct_ring_tb: ring %0d ps, core %0d ps, seed %0d, %0d checks, %0d errors, worst latency %0d ring cycles",
              ring_period, core_period, seed, checks, errors, worst_latency);
