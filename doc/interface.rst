@@ -410,7 +410,7 @@ copy keeps the previous sample. ``QUEUE_DEPTH.QUEUE`` names the queue of the
 sample shown, so software can tell when a new selection has taken effect.
 ``VALID`` is set by the first sample after ``ENABLE`` is set and is cleared
 when ``ENABLE`` is cleared, by a ring reset (which clears ``ENABLE``) and by a
-core reset.
+core reset. While ``ENABLE`` is clear, ``QUEUE_DEPTH`` reads 0.
 
 The value is defined for a queue at rest. When no transfer has taken place at
 the issue, descriptor, acknowledgment and completion ports for 4,096 ``clk``

@@ -335,16 +335,23 @@ into the next status word. A queue holds at most 2,048 operations, so the
 Each table is a two-port macro, and the sampler uses only the read ports.
 It reads in a cycle in which neither the tail macro nor the head table of the
 queue's parity is read by the append pipeline or the walker, and a request
-waits until such a cycle comes. It never stalls a pipeline, so it costs no
-issue or acknowledgment slot, and under traffic that reads a table on every
-cycle a request may wait without end. A newer request replaces a waiting
-one. The sampler does not forward writes in flight. A value is defined only
-for a queue at rest, when no append, report, chase or table write of it is in
-flight, and the table words and the pending bit are then final. Under
-traffic the value is a snapshot of words that may be in the middle of an
-update. The sampler's request, waiting request and result are cleared by a
-core reset, and the ring core drops its held sample when ``ENABLE`` is
-cleared.
+waits until such a cycle comes. The append pipeline reads its tail macro in
+every cycle in which its first stage holds an append, also while the second
+stage stalls, and a walker reads its head table in the cycle in which it
+takes a report. A pipeline uses the read data only in the cycle after its own
+read, so a sampler read never changes data that a pipeline uses. The
+sampler never stalls a pipeline, so it costs no issue or acknowledgment
+slot, and under traffic that reads a table on every cycle a request may wait
+without end. A newer request replaces a waiting one. The pending bit is taken
+at the edge of the table read. The sampler does not forward writes in
+flight. A value is defined only for a queue at rest, when no append, report,
+chase or table write of it is in flight, and the table words and the pending
+bit are then final. Under traffic the value is a snapshot of words that may
+be in the middle of an update. The sampler's request, waiting request and result are cleared by a
+core reset. The ring core drops its held sample when ``ENABLE`` is cleared
+and takes no sample that returns while it is clear. The ring node reads
+``QUEUE_DEPTH`` as zero while its own ``ENABLE`` is clear, so that a clear or
+a ring reset shows at once and not only after the core has seen it.
 
 Hazards
 ~~~~~~~
