@@ -380,12 +380,48 @@ unused address changes nothing, and a read of an unused address gives zero.
      - read, write
      - 0
      - free for software
+   * - 0x20
+     - ``QUEUE_SELECT``
+     - read, write
+     - 0
+     - bits 8:0 ``QUEUE``: queue number ``{destination, class}``; bit 31 ``ENABLE``: sample the depth of that queue
+   * - 0x24
+     - ``QUEUE_DEPTH``
+     - read
+     - 0
+     - bits 11:0 ``DEPTH``: operations held by the sampled queue; bits 24:16 ``QUEUE``: the queue sampled; bit 31 ``VALID``: a sample has been taken since the core reset
 
-A write to ``CTRL`` or ``CLASS_MODE`` reaches the core within 16 ``ring_clk``
-cycles of the frame's last byte. The read-only registers are copies taken
-from the core at least every 16 ``ring_clk`` cycles, so a read shows the core
-as it was at most that long ago. A core reset returns the core's counters to
-zero; the ring node's copies follow with the next copy.
+A write to ``CTRL``, ``CLASS_MODE`` or ``QUEUE_SELECT`` reaches the core
+within 16 ``ring_clk`` cycles of the frame's last byte. The read-only
+registers are copies taken from the core at least every 16 ``ring_clk``
+cycles, so a read shows the core as it was at most that long ago. A core
+reset returns the core's counters to zero; the ring node's copies follow with
+the next copy.
+
+Queue depth
+~~~~~~~~~~~
+
+``QUEUE_DEPTH`` is a debug view of one queue. While ``QUEUE_SELECT.ENABLE``
+is set, the core samples the selected queue for every status copy, in a
+cycle in which its queue tables are not read for issue or acknowledgment
+traffic, so sampling never costs an issue or acknowledgment slot. Under
+traffic that keeps the tables busy on every cycle a sample may wait, and the
+copy keeps the previous sample. ``QUEUE_DEPTH.QUEUE`` names the queue of the
+sample shown, so software can tell when a new selection has taken effect.
+``VALID`` is set by the first sample after ``ENABLE`` is set and is cleared
+when ``ENABLE`` is cleared, by a ring reset (which clears ``ENABLE``) and by a
+core reset. While ``ENABLE`` is clear, ``QUEUE_DEPTH`` reads 0.
+
+The value is defined for a queue at rest. When no transfer has taken place at
+the issue, descriptor, acknowledgment and completion ports for 4,096 ``clk``
+cycles, with ``desc_ready`` and ``cpl_ready`` high throughout, ``DEPTH`` of any queue equals the number of its operations taken
+at issue from its oldest operation not yet acknowledged to its newest, and 0
+when every operation of the queue has been acknowledged. Under traffic the
+value is a snapshot of table words that may be in the middle of an update,
+and it is not defined.
+
+A core reset clears sampling in the core, and sampling starts again with the
+next write to ``CTRL``, ``CLASS_MODE`` or ``QUEUE_SELECT``.
 
 Test mode
 ---------

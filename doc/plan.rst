@@ -173,6 +173,7 @@ holds the queues of its own destination parity.
      - zero
 
 A queue holds issue count minus retire count operations, modulo 4096. The
+counts are read only by the depth sampler (Queue depth read). The
 pending bit of a queue is set while it holds any operation. A parked head is
 the oldest operation of its queue, not yet acknowledged; its link is not kept
 in the head half, because the acknowledgment's report brings it.
@@ -220,7 +221,7 @@ Acknowledgment
 ~~~~~~~~~~~~~~
 
 The ack unit drops an acknowledgment whose bank is ``BANKS`` or more. It sends
-the others on the ack bus only while the bank has a credit (four a bank);
+the others on the ack bus only while the bank has a credit (six a bank);
 ``ack_ready`` falls when the skid buffer fills behind a bank without credit.
 
 The bank reads the record and the link word of the slot, and in the
@@ -258,7 +259,11 @@ writes still in flight stands in front of the table). A report retires its
 tag only if, after the chase results of that cycle are applied, the tag is
 the parked head of its queue; otherwise the tag lies further down the list and
 the chase will find its done bit, so the report is dropped. A relaxed report
-gives its completion on arrival in any case.
+gives its completion on arrival in any case. The walker keeps no check of
+its own against a reused tag, because the bank's reservation and report
+rules (Issue, Acknowledgment) already ensure that a report carries its own
+operation's link word and that its tag is not given out again before the
+walker has taken it.
 
 A head hit sends the completion of a strict tag at once from the report, and
 starts a chase step at the link word's next tag. A chase step on a tag reads
@@ -309,6 +314,44 @@ directly. Each walker holds 32 completion credits, one for each entry of its
 queue, and gets one back when its word leaves on ``cpl_data``; when it has
 none it stops retiring and taking reports, the banks' reports back up, the ack
 credits run out and ``ack_ready`` falls.
+
+Queue depth read
+~~~~~~~~~~~~~~~~
+
+The issue count of the tail half and the retire count of the head half are
+read only by the depth sampler, a small unit in the walk unit beside the
+append pipeline. The ring core holds the selected queue and the enable bit
+of ``QUEUE_SELECT``, which reach it with the configuration word. At every
+status take with the enable set, the ring core pulses ``depth_request`` with
+the queue, and the sampler reads that queue's tail half from the tail macro
+of its destination bit 0, and its head half from the head table of the
+walker of the same parity, at the word address ``{destination[6:1],
+class[1]}``. It also reads the queue's pending bit from the flops. The
+result, ``pending ? (issue count - retire count) mod 4096 : 0``, returns with
+the queue number on ``depth_valid``, and the ring core puts the newest one
+into the next status word. A queue holds at most 2,048 operations, so the
+12-bit difference never wraps.
+
+Each table is a two-port macro, and the sampler uses only the read ports.
+It reads in a cycle in which neither the tail macro nor the head table of the
+queue's parity is read by the append pipeline or the walker, and a request
+waits until such a cycle comes. The append pipeline reads its tail macro in
+every cycle in which its first stage holds an append, also while the second
+stage stalls, and a walker reads its head table in the cycle in which it
+takes a report. A pipeline uses the read data only in the cycle after its own
+read, so a sampler read never changes data that a pipeline uses. The
+sampler never stalls a pipeline, so it costs no issue or acknowledgment
+slot, and under traffic that reads a table on every cycle a request may wait
+without end. A newer request replaces a waiting one. The pending bit is taken
+at the edge of the table read. The sampler does not forward writes in
+flight. A value is defined only for a queue at rest, when no append, report,
+chase or table write of it is in flight, and the table words and the pending
+bit are then final. Under traffic the value is a snapshot of words that may
+be in the middle of an update. The sampler's request, waiting request and result are cleared by a
+core reset. The ring core drops its held sample when ``ENABLE`` is cleared
+and takes no sample that returns while it is clear. The ring node reads
+``QUEUE_DEPTH`` as zero while its own ``ENABLE`` is clear, so that a clear or
+a ring reset shows at once and not only after the core has seen it.
 
 Hazards
 ~~~~~~~
@@ -382,7 +425,7 @@ are one cycle. Credits start full after reset.
      - from the input register at T, station T+1, SRAM read T+2
    * - bank, ack
      - ``ack_credit``
-     - 4 a bank, returned when the acknowledgment leaves the bank's queue
+     - 6 a bank, returned when the acknowledgment leaves the bank's queue
    * - bank, walk
      - ``report_valid``, ``report_data``
      - report at T+3; 2 credits a bank
@@ -419,6 +462,12 @@ are one cycle. Credits start full after reset.
    * - ring, issue
      - ``class_strict[3:0]``, ``resume``
      - after the crossing
+   * - ring, walk
+     - ``depth_request``, ``depth_queue[8:0]``
+     - a pulse at a status take while sampling is enabled
+   * - walk, ring
+     - ``depth_valid``, ``depth_sample[20:0]``
+     - queue and depth, two cycles after the read
    * - core, ring
      - ``hold``, drop, issue and completion pulses
      - counted on the core side of the crossing
@@ -454,9 +503,9 @@ Clocks and crossings
 
 ``clk`` enters at the middle of the south edge and ``ring_clk`` next to it.
 ``ring_clk`` drives only the ring node. The ring node exchanges a
-configuration word (class modes and the resume request) with the core, and
-the core returns a status word (hold, drop count, issue and completion
-counts). Each transfer is a request and acknowledge handshake through
+configuration word (class modes, the resume request and the queue selection)
+with the core, and the core returns a status word (hold, drop count, issue
+and completion counts, and the newest depth sample). Each transfer is a request and acknowledge handshake through
 ``ct_sync``; the held data word is loaded only while the synchronized request
 (or acknowledge) says it is stable.
 
@@ -510,7 +559,7 @@ Sizing
 ------
 
 The bank count is the sizing parameter. The first synthesis of the full RTL
-(gatesyn, slow corner, registers kept) gave these counts.
+(slow corner, registers kept) gave these counts.
 
 .. list-table::
    :header-rows: 1

@@ -41,7 +41,12 @@ module ct_walk #(
 
   output [1:0]            cpl_valid,
   output [117:0]          cpl_data,
-  input  [1:0]            cpl_credit
+  input  [1:0]            cpl_credit,
+
+  input                   depth_request,
+  input  [8:0]            depth_queue,
+  output                  depth_valid,
+  output [20:0]           depth_sample
 );
 
   genvar walker;
@@ -57,19 +62,20 @@ module ct_walk #(
   wire [1:0]   head_ready;
   wire         stage_valid;
   wire [8:0]   stage_queue;
-  wire [8:0]   inflight_valid;
-  wire [107:0] inflight_tag;
   wire         last_link_valid;
   wire [11:0]  last_link_tag;
   wire [1:0]   offer_valid;
   wire [145:0] offer_report;
-  wire [1:0]   offer_stale;
-  wire [1:0]   offer_trusted;
   wire [1:0]   offer_take;
   wire [1:0]   release_head_valid;
   wire [23:0]  release_head_tag;
   wire [1:0]   release_park_valid;
   wire [23:0]  release_park_tag;
+  wire [1:0]   tail_busy;
+  wire [127:0] tail_data;
+  wire [127:0] head_data;
+  wire [1:0]   sample_read;
+  wire [6:0]   sample_address;
 
   // append pipeline and tail tables
   ct_walk_append #(
@@ -98,10 +104,29 @@ module ct_walk #(
     .head_ready       (head_ready),
     .stage_valid      (stage_valid),
     .stage_queue      (stage_queue),
-    .inflight_valid   (inflight_valid),
-    .inflight_tag     (inflight_tag),
     .last_link_valid  (last_link_valid),
-    .last_link_tag    (last_link_tag)
+    .last_link_tag    (last_link_tag),
+    .tail_busy        (tail_busy),
+    .tail_data        (tail_data),
+    .sample_read      (sample_read),
+    .sample_address   (sample_address)
+  );
+
+  // depth sampler on the tables' idle read ports
+  ct_walk_depth u_depth (
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .depth_request  (depth_request),
+    .depth_queue    (depth_queue),
+    .depth_valid    (depth_valid),
+    .depth_sample   (depth_sample),
+    .table_busy     (tail_busy | offer_take),
+    .sample_read    (sample_read),
+    .sample_address (sample_address),
+    .pending        (pending),
+    .tail_data      (tail_data),
+    .head_data      (head_data)
   );
 
   // report fifos
@@ -114,16 +139,8 @@ module ct_walk #(
     .report_valid  (report_valid),
     .report_data   (report_data),
     .report_credit (report_credit),
-    .retire_valid  (retire_valid),
-    .retire_tag    (retire_tag),
-    .stage_valid   (stage_valid),
-    .stage_tag     (inflight_tag[107:96]),
-    .initial_valid (link_write_valid[0]),
-    .initial_tag   (link_write_tag[11:0]),
     .offer_valid   (offer_valid),
     .offer_report  (offer_report),
-    .offer_stale   (offer_stale),
-    .offer_trusted (offer_trusted),
     .offer_take    (offer_take)
   );
 
@@ -144,8 +161,6 @@ module ct_walk #(
       .scan_en               (scan_en),
       .offer_valid           (offer_valid[walker]),
       .offer_report          (offer_report[walker*73 +: 73]),
-      .offer_stale           (offer_stale[walker]),
-      .offer_trusted         (offer_trusted[walker]),
       .offer_take            (offer_take[walker]),
       .pending               (walker_pending),
       .head_in_valid         (head_valid),
@@ -155,14 +170,15 @@ module ct_walk #(
       .head_in_ready         (head_ready[walker]),
       .stage_valid           (stage_valid),
       .stage_queue           (stage_queue),
-      .inflight_valid        (inflight_valid),
-      .inflight_tag          (inflight_tag),
       .tail_write_valid      (link_write_valid[1]),
       .tail_write_tag        (link_write_tag[23:12]),
       .last_tail_write_valid (last_link_valid),
       .last_tail_write_tag   (last_link_tag),
       .clear_valid           (clear_valid[walker]),
       .clear_queue           (clear_queue[walker*9 +: 9]),
+      .sample_read           (sample_read[walker]),
+      .sample_address        (sample_address),
+      .head_data             (head_data[walker*64 +: 64]),
       .step_valid            (step_valid[walker]),
       .step_tag              (step_tag[walker*12 +: 12]),
       .step_grant            (step_grant),

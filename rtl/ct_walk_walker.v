@@ -8,8 +8,6 @@ module ct_walk_walker #(
 
   input                     offer_valid,
   input      [72:0]         offer_report,
-  input                     offer_stale,
-  input                     offer_trusted,
   output                    offer_take,
 
   input      [255:0]        pending,
@@ -20,14 +18,15 @@ module ct_walk_walker #(
   output                    head_in_ready,
   input                     stage_valid,
   input      [8:0]          stage_queue,
-  input      [8:0]          inflight_valid,
-  input      [107:0]        inflight_tag,
   input                     tail_write_valid,
   input      [11:0]         tail_write_tag,
   input                     last_tail_write_valid,
   input      [11:0]         last_tail_write_tag,
   output                    clear_valid,
   output     [8:0]          clear_queue,
+  input                     sample_read,
+  input      [6:0]          sample_address,
+  output     [63:0]         head_data,
 
   output                    step_valid,
   output     [11:0]         step_tag,
@@ -86,8 +85,6 @@ module ct_walk_walker #(
   // report stage
   reg         r1_valid;
   reg  [72:0] r1_report;
-  reg         r1_stale;
-  reg         r1_trusted;
   reg  [4:0]  chases;
   wire [4:0]  order_used;
 
@@ -159,18 +156,7 @@ module ct_walk_walker #(
   wire       retire_room = retiring_count <= 3'd1;
 
   // r0 takes a report and reads its head half
-  wire [11:0] offer_tag = offer_report[20:9];
-  reg         offer_appending;
-
-  // hold a report whose tag is still in the append path, because the tag is not linked into its queue yet
-  always @* begin
-    offer_appending = 1'b0;
-    for (index = 0; index < 9; index = index + 1)
-      if (inflight_valid[index] && inflight_tag[index*12 +: 12] == offer_tag)
-        offer_appending = 1'b1;
-  end
-
-  assign offer_take = offer_valid & order_room & chase_room & retire_room & |(offer_at & bank_spare) & !offer_appending;
+  assign offer_take = offer_valid & order_room & chase_room & retire_room & |(offer_at & bank_spare);
 
   wire report_clk;
 
@@ -182,11 +168,8 @@ module ct_walk_walker #(
     .gated_clk   (report_clk)
   );
 
-  always @(posedge report_clk) begin
+  always @(posedge report_clk)
     r1_report <= offer_report;
-    r1_stale <= offer_stale;
-    r1_trusted <= offer_trusted;
-  end
 
   always @(posedge clk)
     if (reset)
@@ -201,9 +184,7 @@ module ct_walk_walker #(
   reg         last_valid;
   reg  [7:0]  last_queue;
   reg  [24:0] last_half;
-  /* verilator lint_off UNUSEDSIGNAL */
   wire [63:0] head_read;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // new heads wait behind parks for the write port, oldest in slot 0: {tag, queue}
   localparam [2:0] FRESH_DEPTH = 3'd4;
@@ -217,10 +198,11 @@ module ct_walk_walker #(
   wire [7:0]  head_write_queue = park_valid ? park_queue : fresh_entry[7:0];
   wire [24:0] head_write_half = park_valid ? park_half : {1'b1, 12'd0, fresh_entry[19:8]};
 
+  // the depth sampler reads only in a cycle without a report taken
   ct_regfile_128x64 u_head_table (
     .clk          (clk),
-    .read_enable  (offer_take),
-    .read_addr    ({offer_report[8:3], offer_report[1]}),
+    .read_enable  (offer_take | sample_read),
+    .read_addr    (offer_take ? {offer_report[8:3], offer_report[1]} : sample_address),
     .read_data    (head_read),
     .write_enable (head_write_valid),
     .write_addr   ({head_write_queue[7:2], head_write_queue[1]}),
@@ -244,7 +226,7 @@ module ct_walk_walker #(
   wire [7:0]  r1_lane = {r1_queue[8:3], r1_queue[1:0]};
   wire [11:0] r1_tag = r1_report[20:9];
   wire        r1_strict = r1_report[21];
-  wire        r1_linked = r1_report[38] & r1_trusted;
+  wire        r1_linked = r1_report[38];
   wire [11:0] r1_next = r1_report[37:26];
   wire [24:0] table_half = r1_queue[0] ? head_read[56:32] : head_read[24:0];
   wire        park_match = park_valid & park_queue == r1_lane;
@@ -273,8 +255,8 @@ module ct_walk_walker #(
         r1_chased = 1'b1;
   end
 
-  wire r1_hit = r1_valid & !r1_stale & pending[r1_lane] & head_half[24] & head_half[11:0] == r1_tag & !r1_chased;
-  wire r1_match = r1_valid & !r1_stale & s2_valid & s2_tag == r1_tag;
+  wire r1_hit = r1_valid & pending[r1_lane] & head_half[24] & head_half[11:0] == r1_tag & !r1_chased;
+  wire r1_match = r1_valid & s2_valid & s2_tag == r1_tag;
   wire r1_complete = r1_valid & (!r1_strict | r1_hit | r1_match);
 
   // a hit whose link word is known good retires its tag now and steps on to the next one
@@ -445,6 +427,7 @@ module ct_walk_walker #(
     retire_read <= retire_next[12];
   end
 
+  assign head_data = head_read;
   assign clear_valid = s2_empty;
   assign clear_queue = s2_full_queue;
 
