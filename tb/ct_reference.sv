@@ -537,6 +537,14 @@ package ct_reference;
       total_resets++;
     endfunction
 
+    // operations from the oldest not yet acknowledged to the newest, as a queue at rest shows them
+    function int depth(int queue_id);
+      foreach (waiting[queue_id][i])
+        if (!waiting[queue_id][i].acked)
+          return waiting[queue_id].size() - i;
+      return 0;
+    endfunction
+
     function ct_op find(bit [31:0] cookie);
       if (by_cookie.exists(cookie))
         return by_cookie[cookie];
