@@ -6,6 +6,7 @@ module frondelite_ct_tb;
 
   localparam int WHEEL = 1024;
   localparam int STOP_AFTER = 20;
+  localparam longint REST_CYCLES = 4096;
 
   localparam bit [7:0] ID = 8'h00;
   localparam bit [7:0] CTRL = 8'h04;
@@ -15,6 +16,8 @@ module frondelite_ct_tb;
   localparam bit [7:0] ISSUE_COUNT = 8'h14;
   localparam bit [7:0] CPL_COUNT = 8'h18;
   localparam bit [7:0] SCRATCH = 8'h1C;
+  localparam bit [7:0] QUEUE_SELECT = 8'h20;
+  localparam bit [7:0] QUEUE_DEPTH = 8'h24;
   localparam bit [31:0] ID_VALUE = 32'h4354_0001;
 
   localparam int SOURCE_OFF = 0;
@@ -161,6 +164,7 @@ module frondelite_ct_tb;
   longint ack_idle_total = 0;
   longint issue_stall_total = 0;
   longint ack_stall_total = 0;
+  longint last_busy = 0;
 
   // resets as the ports see them
   int core_low = 0;
@@ -202,6 +206,7 @@ module frondelite_ct_tb;
   longint ring_last_edge = 0;
   bit [3:0] reg_class_mode = 4'hF;
   bit [31:0] reg_scratch = '0;
+  bit [31:0] reg_queue_select = '0;
 
   function automatic void fail(string what);
     model.fail(what);
@@ -347,6 +352,8 @@ module frondelite_ct_tb;
       ack_stall_total++;
     if (!ack_valid)
       ack_idle_total++;
+    if (issue_fired || desc_fired || ack_fired || cpl_fired || !desc_ready || !cpl_ready)
+      last_busy = cycle;
 
     follow_core_reset();
     if (core_low == 3) begin
@@ -623,6 +630,7 @@ module frondelite_ct_tb;
     end
     reg_class_mode = 4'hF;
     reg_scratch = 0;
+    reg_queue_select = 0;
     model.mode_unknown(4'hF, cycle);
     ring_tick(4);
 
@@ -683,6 +691,85 @@ module frondelite_ct_tb;
     ring_check(ISSUE_COUNT, model.issues, "ISSUE_COUNT");
     ring_check(CPL_COUNT, model.completions, "CPL_COUNT");
     ring_check(ACK_DROPS, model.drops, "ACK_DROPS");
+  endtask
+
+  // queue depth
+
+  task automatic select_queue(int queue_id, bit enable);
+    reg_queue_select = {enable, 22'h0, 9'(queue_id)};
+    ring_write(QUEUE_SELECT, reg_queue_select);
+  endtask
+
+  // the selection reaches the core within 16 ring_clk cycles and the next copy within 16 more
+  task automatic wait_sample();
+    wait_ring_until(ring_last_edge + 16);
+    ring_tick(17);
+  endtask
+
+  task automatic wait_at_rest();
+    longint waited = 0;
+    while (cycle - last_busy < REST_CYCLES) begin
+      tick();
+      if (++waited > 5 * REST_CYCLES) begin
+        fail("bench: the ports did not come to rest");
+        break;
+      end
+    end
+  endtask
+
+  function automatic bit at_rest();
+    return cycle - last_busy >= REST_CYCLES;
+  endfunction
+
+  function automatic string depth_fields(bit [31:0] value);
+    return $sformatf("%08h (VALID %b, QUEUE %0d, DEPTH %0d)", value, value[31], value[24:16], value[11:0]);
+  endfunction
+
+  // a sample shown for a queue at rest must hold its depth
+  function automatic bit depth_matches(bit [31:0] value);
+    return !at_rest() || int'(value[11:0]) == model.depth(int'(value[24:16]));
+  endfunction
+
+  task automatic check_depth(int queue_id, string when);
+    bit [31:0] value;
+    ring_read(QUEUE_DEPTH, value);
+    if (value[31] !== 1'b1 || int'(value[24:16]) != queue_id)
+      fail($sformatf("QUEUE_DEPTH reads %s %s, expected a sample of queue %0d", depth_fields(value), when, queue_id));
+    else if (!depth_matches(value))
+      fail($sformatf("QUEUE_DEPTH reads %s %s, the queue holds %0d operations from its oldest not acknowledged",
+                     depth_fields(value), when, model.depth(queue_id)));
+  endtask
+
+  task automatic check_depth_invalid(string when);
+    bit [31:0] value;
+    ring_read(QUEUE_DEPTH, value);
+    if (value[31] !== 1'b0)
+      fail($sformatf("QUEUE_DEPTH reads %s %s, VALID must be clear", depth_fields(value), when));
+  endtask
+
+  // Selects a queue at rest and checks the read straight after the write, which may still show the previous
+  // sample, and the read once a copy has followed.
+  task automatic sample_queue(int queue_id, string state);
+    bit [31:0] previous;
+    bit [31:0] value;
+    string when;
+    previous = reg_queue_select;
+    select_queue(queue_id, 1);
+    when = $sformatf("straight after QUEUE_SELECT went from %08h to %08h", previous, reg_queue_select);
+    ring_read(QUEUE_DEPTH, value);
+    if (!previous[31]) begin
+      if (value[31] === 1'b1 && int'(value[24:16]) != queue_id)
+        fail($sformatf("QUEUE_DEPTH reads %s %s, VALID must stay clear until the first sample", depth_fields(value),
+                       when));
+    end else if (value[31] !== 1'b1 || (int'(value[24:16]) != queue_id && value[24:16] != previous[8:0])) begin
+      fail($sformatf("QUEUE_DEPTH reads %s %s, expected a sample of either queue", depth_fields(value), when));
+    end
+    if (value[31] === 1'b1 && !depth_matches(value))
+      fail($sformatf("QUEUE_DEPTH reads %s %s, the queue holds %0d", depth_fields(value), when,
+                     model.depth(int'(value[24:16]))));
+    wait_sample();
+    check_depth(queue_id, $sformatf("for the %s queue %0d", state, queue_id));
+    ring_check(QUEUE_SELECT, reg_queue_select, "QUEUE_SELECT while sampling");
   endtask
 
   task automatic traffic(int source, int delay_min, int delay_max, bit in_order);
@@ -1754,6 +1841,142 @@ module frondelite_ct_tb;
     $display("FIGURE cycles %0d", cycle);
   endtask
 
+  function automatic void ack_each(bit [31:0] cookies[$], int indices[$]);
+    foreach (indices[i])
+      ack_op(cookies[indices[i]]);
+  endfunction
+
+  task automatic ring_depth_at_rest();
+    bit [31:0] partial_relaxed[$];
+    bit [31:0] partial_strict[$];
+    bit [31:0] long_queue[$];
+    bit [31:0] settled[$];
+    bit [31:0] again[$];
+    ct_op behind_head[$];
+    int queue_relaxed;
+    int queue_strict;
+    int queue_long;
+    int queue_settled;
+    int queue_empty;
+
+    // QUEUE_SELECT read back with sampling off
+    ring_check(QUEUE_DEPTH, 32'h0, "QUEUE_DEPTH before any sample");
+    for (int i = 0; i < 4; i++) begin
+      select_queue(rng_ring.below(512), 0);
+      ring_check(QUEUE_SELECT, reg_queue_select, "QUEUE_SELECT");
+    end
+    ring_write(QUEUE_DEPTH, rng_ring.next());
+    wait_sample();
+    ring_check(QUEUE_DEPTH, 32'h0, "QUEUE_DEPTH after a write to it, with ENABLE never set");
+    ring_check(QUEUE_SELECT, reg_queue_select, "QUEUE_SELECT after a write to QUEUE_DEPTH");
+
+    // queues in different states, classes 0 and 2 strict
+    set_class_mode(4'b0101);
+    queue_relaxed = 4 * 100 + 1;
+    queue_strict = 4 * 101 + 0;
+    queue_long = 4 * 102 + 2;
+    queue_settled = 4 * 103 + 3;
+    queue_empty = 4 * 104 + 0;
+    for (int i = 0; i < 6; i++) begin
+      partial_relaxed.push_back(issue_op(100, 1));
+      partial_strict.push_back(issue_op(101, 0));
+    end
+    for (int i = 0; i < 300; i++)
+      long_queue.push_back(issue_op(102, 2));
+    for (int i = 0; i < 5; i++)
+      settled.push_back(issue_op(103, 3));
+    wait_described(settled[4], 1000);
+
+    ack_each(partial_relaxed, '{2, 5, 4});
+    ack_each(partial_strict, '{3, 1, 0});
+    for (int i = 1; i < 300; i++)
+      behind_head.push_back(op_of(long_queue[i]));
+    shuffle(behind_head);
+    foreach (behind_head[i])
+      ack_op(behind_head[i].cookie);
+    ack_each(settled, '{4, 3, 2, 1, 0});
+    wait_directed_acks();
+    wait_at_rest();
+
+    sample_queue(queue_empty, "empty");
+    sample_queue(queue_relaxed, "partly acknowledged relaxed");
+    sample_queue(queue_strict, "partly acknowledged strict");
+    sample_queue(queue_long, "300 deep, all but the oldest acknowledged,");
+    sample_queue(queue_settled, "fully acknowledged");
+
+    // VALID follows ENABLE
+    select_queue(queue_settled, 0);
+    wait_sample();
+    check_depth_invalid("after ENABLE was cleared");
+    ring_check(QUEUE_SELECT, reg_queue_select, "QUEUE_SELECT with ENABLE cleared");
+    sample_queue(queue_strict, "partly acknowledged strict");
+
+    // the long queue retires in one chase, then takes two operations and the newer is acknowledged
+    ack_op(long_queue[0]);
+    ack_each(partial_relaxed, '{1, 0, 3});
+    ack_each(partial_strict, '{5, 2, 4});
+    wait_directed_acks();
+    wait_completed(long_queue[299], 2000);
+    again.push_back(issue_op(102, 2));
+    again.push_back(issue_op(102, 2));
+    wait_described(again[1]);
+    ack_op(again[1]);
+    wait_directed_acks();
+    wait_at_rest();
+    sample_queue(queue_long, "emptied and given two operations");
+    sample_queue(queue_relaxed, "fully acknowledged relaxed");
+    sample_queue(queue_strict, "fully acknowledged strict");
+
+    ack_op(again[0]);
+    wait_completed(again[1]);
+  endtask
+
+  // Sampling must cost no issue or acknowledgment slot while both pipelines read the tables on every cycle.
+  task automatic ring_sampling_rates(output int issue_rate, output int ack_rate);
+    bit [31:0] value;
+    int selected;
+    int reads = 0;
+    bit finished = 0;
+
+    set_class_mode(4'hF);
+    selected = 4 * 90 + 1;
+    sample_queue(selected, "idle");
+
+    source_dest = 90;
+    source_class = 1;
+    ack_paused = 1;
+    traffic(SOURCE_QUEUE, 60, 60, 1);
+    tick(300);
+    ack_paused = 0;
+    tick(300);
+    fork
+      begin
+        measure(2000, issue_rate, ack_rate);
+        finished = 1;
+      end
+      begin
+        while (!finished) begin
+          ring_read(QUEUE_DEPTH, value);
+          reads++;
+          if (value[31] !== 1'b1 || int'(value[24:16]) != selected)
+            fail($sformatf("QUEUE_DEPTH reads %s under traffic, expected a sample of the selected queue %0d",
+                           depth_fields(value), selected));
+        end
+      end
+    join
+    $display("note: %0d reads of QUEUE_DEPTH in the window", reads);
+    if (issue_rate < 100 || ack_rate < 100)
+      fail($sformatf("issue rate %0d and acknowledgment rate %0d per 100 cycles with sampling enabled, both must be 100",
+                     issue_rate, ack_rate));
+
+    drain();
+    wait_at_rest();
+    check_depth(selected, "at rest after the traffic");
+    select_queue(selected, 0);
+    wait_sample();
+    check_depth_invalid("after ENABLE was cleared");
+  endtask
+
   task automatic test_ring();
     bit [31:0] written[8];
     bit [31:0] value;
@@ -1769,6 +1992,8 @@ module frondelite_ct_tb;
     int low_max = 0;
     int high_max = 0;
     int each = 0;
+    int sampling_issue;
+    int sampling_ack;
 
     startup(1);
     auto_ack = 0;
@@ -1796,7 +2021,7 @@ module frondelite_ct_tb;
     ring_check(CPL_COUNT, model.completions, "CPL_COUNT after a write");
     ring_check(SCRATCH, written[7], "SCRATCH");
     for (int i = 0; i < 6; i++) begin
-      address = 8'(4 * rng_ring.range(8, 63));
+      address = 8'(4 * rng_ring.range(10, 63));
       ring_write(address, rng_ring.next());
       ring_check(address, 32'h0, "unused address");
     end
@@ -1851,10 +2076,18 @@ module frondelite_ct_tb;
 
     drain();
     check_counters();
+
+    // queue depth at rest and sampling under traffic
+    ring_depth_at_rest();
+    ring_sampling_rates(sampling_issue, sampling_ack);
+    check_counters();
+
     $display("FIGURE issue_latency_cycles %0d", issue_max);
     $display("FIGURE ack_latency_low_bank_cycles %0d", low_max);
     $display("FIGURE ack_latency_high_bank_cycles %0d", high_max);
     $display("note: lowest bank seen %0d, highest %0d", low_bank, high_bank);
+    $display("FIGURE ring_sampling_issue_rate_pct %0d", sampling_issue);
+    $display("FIGURE ring_sampling_ack_rate_pct %0d", sampling_ack);
     $display("FIGURE cycles %0d", cycle);
   endtask
 
@@ -2350,7 +2583,7 @@ module frondelite_ct_tb;
       cycle_limit = 30000;
       test_resets();
     end else if (test_name == "ring") begin
-      cycle_limit = 20000;
+      cycle_limit = 60000;
       test_ring();
     end else if (test_name == "hazards") begin
       cycle_limit = 80000;
