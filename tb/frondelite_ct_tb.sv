@@ -1698,6 +1698,8 @@ module frondelite_ct_tb;
     bit [31:0] first;
     bit [31:0] second;
     logic [15:0] stale;
+    bit [31:0] dropped_ops[$];
+    int selected;
     ct_op op;
     longint issues;
     longint released;
@@ -1711,10 +1713,15 @@ module frondelite_ct_tb;
     set_class_mode(4'b0110);
     scratch = rng_test.next();
     ring_write(SCRATCH, scratch);
+    selected = 4 * 118 + 2;
+    sample_queue(selected, "idle");
 
-    // core reset alone in mid-traffic
+    // core reset alone in mid-traffic, with operations of the sampled queue outstanding
     traffic(SOURCE_ALL, 10, 120, 0);
     tick(800);
+    for (int i = 0; i < 3; i++)
+      dropped_ops.push_back(issue_op(118, 2));
+    wait_described(dropped_ops[2]);
     stale = 16'h0;
     foreach (model.by_cookie[cookie])
       if (model.by_cookie[cookie].described && !model.by_cookie[cookie].retired)
@@ -1753,9 +1760,20 @@ module frondelite_ct_tb;
     ring_check(ISSUE_COUNT, 0, "ISSUE_COUNT during the issue hold");
     ring_check(CPL_COUNT, 0, "CPL_COUNT during the issue hold");
     ring_check(ACK_DROPS, model.drops, "ACK_DROPS during the issue hold");
+    check_depth_invalid("during the issue hold");
+    ring_check(QUEUE_SELECT, reg_queue_select, "QUEUE_SELECT after the core reset");
     if (model.drops == 0)
       fail("bench: no acknowledgment of a dropped operation was sent during the hold");
+
+    // The write that ends the hold starts sampling again. Issue stays off until the ports have been at rest
+    // long enough for the depth to be defined.
+    source_mode = SOURCE_OFF;
     resume();
+    wait_sample();
+    check_depth(selected, "after CTRL.RESUME");
+    wait_at_rest();
+    check_depth(selected, "at rest after the core reset");
+    source_mode = SOURCE_ALL;
 
     // the core takes CLASS_MODE again with the write that ends the hold
     head = issue_op(116, 0);
@@ -1774,6 +1792,8 @@ module frondelite_ct_tb;
     tick(800);
 
     // ring reset alone in mid-traffic, with class 0 relaxed until the defaults reach the core
+    selected = 4 * 120 + 0;
+    sample_queue(selected, "idle");
     auto_ack = 1;
     head = issue_op(120, 0);
     later = issue_op(120, 0);
@@ -1792,6 +1812,7 @@ module frondelite_ct_tb;
     model.mode_change(4'hF, cycle);
     reg_class_mode = 4'hF;
     reg_scratch = 0;
+    reg_queue_select = 0;
     released = ring_cycle + 1;
     if (issue_total == issues)
       fail("no operation was taken during the ring reset");
@@ -1799,12 +1820,16 @@ module frondelite_ct_tb;
 
     // a frame from the cycle after the third edge, queued behind the last two reset bytes
     ring_check(CLASS_MODE, 32'hF, "CLASS_MODE right after the ring reset");
+    check_depth_invalid("right after the ring reset");
+    ring_check(QUEUE_SELECT, 32'h0, "QUEUE_SELECT after the ring reset");
     ring_check(SCRATCH, 32'h0, "SCRATCH after the ring reset");
     ring_check(ID, ID_VALUE, "ID after the ring reset");
     wait_ring_until(released + 16);
     model.mode_settled(cycle);
     ack_op(head);
     wait_completed(head);
+    ring_tick(17);
+    check_depth_invalid("once the core has taken the defaults after the ring reset");
 
     // every class strict again
     head = issue_op(121, 0);
@@ -1822,6 +1847,8 @@ module frondelite_ct_tb;
 
     // both resets again, ring released first
     startup(1);
+    ring_check(QUEUE_SELECT, 32'h0, "QUEUE_SELECT after both resets");
+    ring_check(QUEUE_DEPTH, 32'h0, "QUEUE_DEPTH after both resets");
     traffic(SOURCE_ALL, 10, 120, 0);
     tick(500);
     drain();
@@ -2580,7 +2607,7 @@ module frondelite_ct_tb;
       cycle_limit = 30000;
       test_errors();
     end else if (test_name == "resets") begin
-      cycle_limit = 30000;
+      cycle_limit = 40000;
       test_resets();
     end else if (test_name == "ring") begin
       cycle_limit = 60000;
