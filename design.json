@@ -24,6 +24,7 @@
     "rtl/ct_sync.v",
     "rtl/ct_walk.v",
     "rtl/ct_walk_append.v",
+    "rtl/ct_walk_depth.v",
     "rtl/ct_walk_order.v",
     "rtl/ct_walk_release.v",
     "rtl/ct_walk_report.v",
