@@ -222,9 +222,17 @@ foreach bus $buses {
       set where [string map {\\ {}} [$net getName]]
     }
   }
+  set repeaters 0
+  foreach net [lsort -unique $nets($bus)] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [is_repeater [$iterm getInst]]} {
+        incr repeaters
+      }
+    }
+  }
   item [expr {[llength $nets($bus)] && $longest <= $longest_run}] "$bus unbuffered run" \
-    [format "%.1f um on %s, of %d nets (plan %.0f)" $longest $where [llength [lsort -unique $nets($bus)]] \
-      $longest_run]
+    [format "%.1f um on %s, of %d nets and %d repeaters (plan %.0f)" $longest $where \
+      [llength [lsort -unique $nets($bus)]] $repeaters $longest_run]
 }
 
 # layers of the routed wires, runs east-west on M4 and M6 and drops on M5;

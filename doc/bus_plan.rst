@@ -13,7 +13,9 @@ Buses
 
 Places are shares of the core length, counted from its west edge: west is
 0 to 0.25, middle 0.375 to 0.625 and east 0.75 to 1. Every register of a
-station must lie in its window.
+station must lie in its window. The floorplan holds the registers there with
+placement regions, one for each window, that span the middle 80% of the
+window just below the middle of the logic band.
 
 .. list-table::
    :header-rows: 1
@@ -79,8 +81,14 @@ which is 125 um on M4 and 169 um on M6. Every net of a bus must therefore
 reach its farthest load within 125 um of its driver, measured as Manhattan
 distance between pins. The M4 figure is used for all nets, because the layer
 is not known before routing. At this spacing an M4 run costs about 0.8 ps/um,
-so a station hop of half the core (220 um) takes about 175 ps of the 1,176 ps
+so a station hop of half the core (230 um) takes about 185 ps of the 1,176 ps
 cycle.
+
+The layout's repairs insert the repeaters. They cut every net whose estimated
+wire is longer than 120 um, the 125 um spacing less 5 um for the pin offsets
+that the estimate leaves out (``max_wire_length`` in the flow settings). The
+chase bus is repeated like the others: with the repeaters the chase loop
+closes in the routed layout, so it needs no rule of its own.
 
 Layers
 ------
