@@ -1958,6 +1958,47 @@ module frondelite_ct_tb;
     wait_completed(again[1]);
   endtask
 
+  // The head half keeps the retire count from the last park. Queues of both walkers and both halves of a head
+  // word park after an odd number of retirements, first through acknowledgments of the head one at a time and
+  // then through a chase, so that the low bit of each retire count is read back.
+  task automatic ring_depth_odd_retired();
+    bit [31:0] parked[4][$];
+    int destination[4] = '{110, 110, 111, 111};
+    int class_id[4] = '{0, 1, 2, 3};
+
+    for (int q = 0; q < 4; q++)
+      for (int i = 0; i < 8; i++)
+        parked[q].push_back(issue_op(destination[q], class_id[q]));
+    for (int q = 0; q < 4; q++)
+      wait_described(parked[q][7], 200);
+
+    // three retirements, one acknowledgment at a time
+    for (int i = 0; i < 3; i++) begin
+      for (int q = 0; q < 4; q++)
+        ack_op(parked[q][i]);
+      wait_directed_acks();
+      tick(20);
+    end
+    wait_at_rest();
+    for (int q = 0; q < 4; q++)
+      sample_queue(4 * destination[q] + class_id[q], "parked after three retirements");
+
+    // five retirements, the last two in one chase
+    for (int q = 0; q < 4; q++)
+      ack_each(parked[q], '{4, 3});
+    wait_directed_acks();
+    wait_at_rest();
+    for (int q = 0; q < 4; q++)
+      sample_queue(4 * destination[q] + class_id[q], "parked after five retirements");
+
+    for (int q = 0; q < 4; q++)
+      ack_each(parked[q], '{7, 6, 5});
+    for (int q = 0; q < 4; q++)
+      wait_completed(parked[q][7]);
+    select_queue(4 * destination[0] + class_id[0], 0);
+    wait_sample();
+  endtask
+
   // Sampling must cost no issue or acknowledgment slot while both pipelines read the tables on every cycle.
   task automatic ring_sampling_rates(output int issue_rate, output int ack_rate);
     bit [31:0] value;
@@ -2107,6 +2148,8 @@ module frondelite_ct_tb;
     // queue depth at rest and sampling under traffic
     ring_depth_at_rest();
     ring_sampling_rates(sampling_issue, sampling_ack);
+    check_counters();
+    ring_depth_odd_retired();
     check_counters();
 
     $display("FIGURE issue_latency_cycles %0d", issue_max);
