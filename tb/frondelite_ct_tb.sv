@@ -1408,7 +1408,85 @@ module frondelite_ct_tb;
 
     drain();
     check_counters();
+
+    // walker releases of tags with bit 5 set
+    fence_parks_high_slots();
+    drain();
+    check_counters();
     $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // Fences of even destinations behind pending operations, on slots from 32 up, so that bit 5 of the tag
+  // released by the walker that parks on them is set. A fence of an odd queue and, every fourth round, a
+  // fence to an empty queue are released close to them.
+  task automatic fence_parks_high_slots();
+    bit [31:0] background[$];
+    bit [31:0] first[3];
+    bit [31:0] second[3];
+    bit [31:0] fenced[3];
+    bit [31:0] empty_fence;
+    int destination[3] = '{64, 66, 69};
+    ct_op op;
+    int high = 0;
+
+    for (int i = 0; i < 256; i++)
+      background.push_back(issue_op(96 + i % 12, 3));
+    wait_described(background[255], 400);
+
+    for (int round = 0; round < 24; round++) begin
+      for (int q = 0; q < 3; q++) begin
+        first[q] = issue_op(destination[q], round % 4);
+        second[q] = issue_op(destination[q], round % 4);
+        fenced[q] = issue_op(destination[q], round % 4, 1);
+      end
+      for (int q = 0; q < 3; q++)
+        wait_described(second[q]);
+      tick(12);
+      for (int q = 0; q < 3; q++)
+        expect_held(fenced[q], "the earlier operations of its queue are not acknowledged");
+
+      // rounds alternate between a release on the last acknowledgment and one at the end of a chase
+      if (round % 2 == 0) begin
+        for (int q = 0; q < 3; q++)
+          ack_op(first[q]);
+        wait_directed_acks();
+        tick(round % 3);
+        for (int q = 0; q < 3; q++)
+          ack_op(second[q]);
+      end else begin
+        for (int q = 0; q < 3; q++)
+          ack_op(second[q]);
+        wait_directed_acks();
+        tick(round % 3);
+        for (int q = 0; q < 3; q++)
+          ack_op(first[q]);
+      end
+      if (round % 4 == 3)
+        empty_fence = issue_op(70, round % 4, 1);
+      for (int q = 0; q < 3; q++)
+        wait_described(fenced[q], 60);
+      for (int q = 0; q < 3; q++) begin
+        op = op_of(fenced[q]);
+        if (op != null && q < 2 && op.tag[5])
+          high++;
+        ack_op(fenced[q]);
+      end
+      if (round % 4 == 3) begin
+        wait_described(empty_fence, 60);
+        ack_op(empty_fence);
+        wait_completed(empty_fence);
+      end
+      for (int q = 0; q < 3; q++)
+        wait_completed(fenced[q]);
+    end
+
+    $display("note: %0d fences of even destinations released by a park on a slot with bit 5 set", high);
+    if (high < 24)
+      fail($sformatf("bench: only %0d fences of even destinations on a slot with bit 5 set", high));
+    foreach (background[i])
+      ack_op(background[i]);
+    foreach (background[i])
+      wait_completed(background[i]);
   endtask
 
   task automatic test_modes();
