@@ -2650,6 +2650,61 @@ module frondelite_ct_tb;
     drain(8000);
   endtask
 
+  // With cpl_ready low one completion waits at the port and one at the head of its walker's queue, so
+  // depth + 2 completions of one walker leave depth words queued behind them. Odd patterns add completions
+  // of the other walker.
+  task automatic hazard_cpl_backlog();
+    int depths[12] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 12, 20, 28};
+    bit [31:0] even_ops[$];
+    bit [31:0] odd_ops[$];
+    longint completed;
+    int waited;
+
+    for (int pattern = 0; pattern < 4; pattern++)
+      foreach (depths[d]) begin
+        even_ops.delete();
+        odd_ops.delete();
+        for (int i = 0; i < depths[d] + 2; i++)
+          even_ops.push_back(issue_op(56 + 2 * (d % 2), 1));
+        if (pattern % 2 == 1)
+          for (int i = 0; i < 3; i++)
+            odd_ops.push_back(issue_op(57, 3));
+        wait_described(even_ops[even_ops.size() - 1]);
+        foreach (odd_ops[i])
+          wait_described(odd_ops[i]);
+
+        cpl_ready_pct = 0;
+        completed = cpl_total;
+        foreach (even_ops[i])
+          ack_op(even_ops[i]);
+        wait_directed_acks();
+        tick(40);
+        foreach (odd_ops[i])
+          ack_op(odd_ops[i]);
+        wait_directed_acks();
+        tick(pattern % 2 == 1 ? 2 : 20);
+
+        // release in single cycles, in pairs, at random or at once
+        waited = 0;
+        while (cpl_total - completed < longint'(even_ops.size() + odd_ops.size()) && waited < 2000) begin
+          case (pattern)
+            0: cpl_ready_pct = 100;
+            1: cpl_ready_pct = waited % 2 == 0 ? 100 : 0;
+            2: cpl_ready_pct = waited % 4 < 2 ? 100 : 0;
+            default: cpl_ready_pct = 50;
+          endcase
+          tick();
+          waited++;
+        end
+        cpl_ready_pct = 100;
+        foreach (even_ops[i])
+          wait_completed(even_ops[i], 100);
+        foreach (odd_ops[i])
+          wait_completed(odd_ops[i], 100);
+        tick(10);
+      end
+  endtask
+
   task automatic test_hazards();
     startup(0);
     auto_ack = 0;
@@ -2672,7 +2727,9 @@ module frondelite_ct_tb;
       hazard_report_backlog();
     if (hazard_case == 0 || hazard_case == 9)
       hazard_parked_counts();
-    if (hazard_case < 0 || hazard_case > 9)
+    if (hazard_case == 0 || hazard_case == 10)
+      hazard_cpl_backlog();
+    if (hazard_case < 0 || hazard_case > 10)
       fail($sformatf("no hazard case %0d", hazard_case));
     drain();
     check_counters();
