@@ -163,7 +163,7 @@ export EQUIV_TOP EQUIV_CLOCKS EQUIV_HOLD EQUIV_CUT_OUTPUTS
 
 .PHONY: check-flow check-flow-bad equiv equiv-bad check-scan check-scan-bad check-xprop check-xprop-bad \
   check-views check-views-bad check-targets check-targets-bad check-latency check-latency-bad \
-  check-bus-plan check-bus-plan-bad ci
+  check-bus-plan check-bus-plan-bad check-congestion ci
 
 # A check prints its own lines from its log, and its exit status decides.
 check = mkdir -p $(dir $(2)); $(1) > $(2) 2>&1; status=$$?; \
@@ -275,6 +275,10 @@ check-bus-plan-bad: $(BUS_DB)
 	@mkdir -p $(CASES_DIR)
 	CHECK_DB=$(BUS_DB) CASE_DB=$(CASES_DIR)/station.odb $(LAYOUT) tests/cases/checks/moved_station.tcl > $(CASES_DIR)/station.log 2>&1
 	@$(call expect_fail,CHECK_DB=$(CASES_DIR)/station.odb $(LAYOUT) checks/bus_plan.tcl,$(CASES_DIR)/bus_plan.log,check-bus-plan,issue u_station_append)
+
+# global-route overflow, from the router's congestion report of the route stage
+check-congestion: $(BUILD_DIR)/route.odb
+	@python3 flow/congestion_map.py $(BUILD_DIR)/reports/route.congestion.rpt
 
 ci:
 	@checks/ci.sh

@@ -26,7 +26,7 @@ step layout make eco reports
 step views make check-views
 # three cores keep the run within the machine's memory at this size
 step signoff signoff run signoff/frondelite_ct.toml -j 3 --record --out build/signoff/frondelite_ct
-step checks make -k check-scan check-xprop check-targets check-latency check-bus-plan
+step checks make -k check-scan check-xprop check-targets check-latency check-bus-plan check-congestion
 step handoff make views check-handoff readme-picture
 
 echo "$passed passed, $failed failed"

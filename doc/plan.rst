@@ -535,13 +535,14 @@ utilization at the first synthesis and frozen at RTL freeze.
    * - bank tile
      - ``fakeram_256x64`` mirrored so its pins face east, a logic channel, ``fakeram7_256x32`` with its pins facing west
    * - queue tables
-     - two facing pairs around a channel at mid-length, the walk unit south of them
+     - two facing pairs at mid-length, each pair's pins in an 18 um channel between its macros, the walk unit south of them
    * - logic band
      - issue and completion at the west end, ack and descriptor port at the east end, stations at mid-length, the ring node and clock entry at mid-south, credit stages along the south side
 
 Placement starts every unit's registers at a home place and goes on from
-there: each bank's under its own tile, the walk unit's under the queue tables
-and for half their span on either side, issue and completion at the west end,
+there: each bank's under its own tile, each walker's under its own pair of
+queue tables and the rest of the walk unit's under all four, for half their
+span on either side, issue and completion at the west end,
 ack and the descriptor port at the east end, and the ring node at mid-south.
 Started from nothing, the placer had put the vectors of banks 0 and 1 under
 banks 6 and 7. The bus stations and the credit stages are held by placement
@@ -645,6 +646,47 @@ Pins
 The lower half of an edge is 57.9 um, which holds over 1,000 M4 tracks and
 over 800 M6 tracks, so 188 pins need a pitch of under a third of a micron on
 either layer.
+
+Power grid
+~~~~~~~~~~
+
+Rails on M1 and M2 under every row carry VDD and VSS. Straps on M3, M6 and
+M7 lift them to M8 and M9, where the adapter top continues the grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch of each net (um)
+   * - M3
+     - vertical
+     - 0.090
+     - 6
+   * - M6
+     - horizontal
+     - 0.288
+     - 12
+   * - M7
+     - vertical
+     - 0.544
+     - 12
+   * - M8
+     - horizontal
+     - 1.6
+     - 24
+   * - M9
+     - vertical
+     - 1.6
+     - 24
+
+The first straps are on M3 because the block is bound by east-west routing.
+From M3 the rails need only single vias. Straps on M5 needed a via stack
+through M3 and M4 in every row at every strap, which took an M4 track there
+and left the global routes over capacity along each strap. M5 straps remain
+over the macros, where they pick up the M4 supply bars. The M3 straps take
+about 3% of the vertical tracks, which the routes can spare.
 
 Port budgets
 ~~~~~~~~~~~~

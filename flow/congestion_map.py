@@ -19,7 +19,7 @@ for direction, x, y in entries:
     count[int(float(x) // bin_x), int(float(y) // bin_y)] += 1
 directions = collections.Counter(direction.lower() for direction, _, _ in entries)
 
-print(f"{len(entries)} gcell edges over adjusted capacity ("
+print(f"{'FAIL' if entries else 'PASS'} overflow {len(entries)} gcell edges over adjusted capacity at the first global route ("
       + ", ".join(f"{number} {direction}" for direction, number in sorted(directions.items())) + ")")
 if not entries:
     sys.exit(0)
@@ -27,3 +27,4 @@ columns = range(0, max(column for column, _ in count) + 1)
 print("y \\ x " + "".join(f"{int(column * bin_x):>5}" for column in columns))
 for row in range(max(row for _, row in count), -1, -1):
     print(f"{int(row * bin_y):>5} " + "".join(f"{count.get((column, row), 0) or '.':>5}" for column in columns))
+sys.exit(1)

@@ -21,11 +21,17 @@ add_pdn_stripe -grid core -layer M9 -width $top_strap_width -pitch $top_strap_pi
   -offset [expr {$top_strap_pitch / 4}]
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-# wider via arrays here break the V6 and V8 spacing rules of the deck
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid core -layers {M7 M8}
+set lower M2
+foreach layer $strap_layers {
+  # wider via arrays here break the V6 and V8 spacing rules of the deck
+  if {$layer eq "M7"} {
+    add_pdn_connect -grid core -layers [list $lower $layer] -cut_pitch {0.34 0.08}
+  } else {
+    add_pdn_connect -grid core -layers [list $lower $layer]
+  }
+  set lower $layer
+}
+add_pdn_connect -grid core -layers [list $lower M8]
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The macros' supply pins are M4 bars across their width, so M5 straps

@@ -45,8 +45,15 @@ set split [expr {$core_bottom + $band_split * ($row_bottom - $core_bottom)}]
 set walk_reach [expr {$tables_east - $tables_west}]
 
 # unit, name pattern and home box {x0 y0 x1 y1}
+# The walkers' order buffers are the densest logic of the block, so each
+# walker starts on the side of its own head table.
+set walk_west [expr {$tables_west - $walk_reach / 2}]
+set walk_middle [expr {($tables_west + $tables_east) / 2}]
+set walk_east [expr {$tables_east + $walk_reach / 2}]
 set homes [list \
-  walk u_walk.* [list [expr {$tables_west - $walk_reach / 2}] $core_bottom [expr {$tables_east + $walk_reach / 2}] $row_bottom] \
+  walker0 {u_walk.g_walker\[0\].*} [list $walk_west $core_bottom $walk_middle $row_bottom] \
+  walker1 {u_walk.g_walker\[1\].*} [list $walk_middle $core_bottom $walk_east $row_bottom] \
+  walk u_walk.* [list $walk_west $core_bottom $walk_east $row_bottom] \
   issue {u_issue.*} [list $core_left $core_bottom [expr {$core_left + 0.2 * $core_length}] $split] \
   cpl {u_cpl.*} [list $core_left $core_bottom [expr {$core_left + 0.1 * $core_length}] $row_bottom] \
   ack {u_ack.*} [list [expr {$core_right - 0.1 * $core_length}] $core_bottom $core_right $split] \
@@ -76,6 +83,17 @@ foreach {unit pattern box} $homes {
   }
   puts [format "home %-6s %5d cells in (%.1f %.1f) to (%.1f %.1f)" $unit $count $x0 $y0 $x1 $y1]
 }
+
+# The walkers' order buffers are wide multiplexers whose wires overran the
+# global routes' capacity at the placer's density, so their registers get
+# extra sites on either side.
+set padded {}
+foreach inst [$block getInsts] {
+  if {[string match $padded_cells [string map {\\ {}} [$inst getName]]]} {
+    lappend padded [$inst getName]
+  }
+}
+set_placement_padding -instances [get_cells $padded] -left $padding_sites -right $padding_sites
 
 global_placement -incremental -timing_driven -density $place_density {*}$global_placement_options
 

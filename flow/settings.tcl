@@ -41,7 +41,7 @@ set aspect_ratio 4
 set core_margin 2.16
 set macro_halo 1.0
 set bank_channel 6.0
-set table_channel 6.0
+set table_channel 18.0
 # abutted, the FIFO macros leave their meeting supply bars without vias
 set fifo_gap 0.96
 set site asap7sc7p5t
@@ -75,13 +75,19 @@ set max_wire_length 120
 
 # power grid
 set rail_width 0.018
-set strap_layers {M5 M6 M7}
-set strap_width(M5) 0.216
+# The first straps are on M3, so the rails join them with single vias. Via
+# stacks from the rails up to M5 straps took an M4 track in every row at each
+# strap and held the global routes over capacity along every strap.
+set strap_layers {M3 M6 M7}
+set strap_width(M3) 0.090
 set strap_width(M6) 0.288
 set strap_width(M7) 0.544
-set strap_pitch(M5) 6.0
+set strap_pitch(M3) 6.0
 set strap_pitch(M6) 12.0
 set strap_pitch(M7) 12.0
+# M5 straps over the macros reach their M4 supply bars
+set strap_width(M5) 0.216
+set strap_pitch(M5) 6.0
 set top_strap_width 1.6
 set top_strap_pitch 24.0
 
@@ -94,6 +100,8 @@ set ring_chain 15
 # placement
 set place_density 0.60
 set global_placement_options {}
+set padded_cells {u_walk.g_walker*}
+set padding_sites 3
 set port_buffer BUFx4_ASAP7_75t_R
 
 # corners: slow for setup, fast for hold, typical for clock slew
