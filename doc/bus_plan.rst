@@ -99,3 +99,81 @@ north-south length on M5 is reported but not judged.
 
 ``make check-bus-plan`` holds the latest layout database to this plan. Before
 routing it judges places and spacing only.
+
+As routed
+---------
+
+Run r04 measured the routed, repaired database with ``make check-bus-plan``
+(repeaters are the buffers and inverters on a bus's nets, including those
+that fan a register's output out).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - stations, share of the length
+     - nets
+     - repeaters
+     - longest unrepeated run (um)
+     - east-west on M4 and M6
+     - north-south on M5
+   * - issue
+     - ``u_station_desc`` 0.40 to 0.59, ``u_station_alloc`` 0.40 to 0.59, ``u_station_unhold`` 0.40 to 0.58, ``u_station_append`` 0.41 to 0.57
+     - 1,820
+     - 1,476
+     - 117.1
+     - 96% of 29,141 um
+     - 54%
+   * - descriptor credit
+     - ``u_station_desc_credit`` 0.53
+     - 7
+     - 5
+     - 74.9
+     - 100% of 108 um
+     - 100%
+   * - ack
+     - ``u_station_ack`` 0.40 to 0.57
+     - 235
+     - 201
+     - 116.7
+     - 97% of 4,695 um
+     - 44%
+   * - completion
+     - ``g_cpl_station[0]`` 0.04 to 0.17, ``g_cpl_station[1]`` 0.03 to 0.19
+     - 932
+     - 692
+     - 104.1
+     - 93% of 10,231 um
+     - 56%
+   * - completion credit
+     - ``g_cpl_station[0]`` 0.19, ``g_cpl_station[1]`` 0.18
+     - 7
+     - 3
+     - 65.6
+     - 100% of 140 um
+     - 100%
+   * - credit feedthrough
+     - east 0.78 to 0.97, middle 0.41 to 0.59, west 0.11 to 0.22, all below 0.30 of the height
+     - 836
+     - 644
+     - 116.7
+     - 93% of 9,891 um
+     - 44%
+   * - report
+     - none
+     - 2,075
+     - 1,523
+     - 118.7
+     - 96% of 22,575 um
+     - 71%
+   * - chase
+     - none
+     - 410
+     - 90
+     - 119.2
+     - 100% of 7,145 um
+     - 16%
+
+The two one-bit credit returns are kept to M4 to M6 by the route stage,
+because left free the router put 37% of the descriptor credit's east-west
+length on M2 and M3.

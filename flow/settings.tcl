@@ -132,6 +132,8 @@ set eco_repair_options {}
 
 # routing
 set clock_layers M4-M7
+set bus_layers M4-M6
+set credit_station_pattern {*station*credit*}
 set routing_adjustment 0.25
 set router_seed 1
 set pin_via_keepout(outside) 0.036

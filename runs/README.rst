@@ -46,3 +46,21 @@ decided something.
      - 515
      - 0
      - 17,584
+   * - ``r04_floorplan_closure``
+     - see the record (4:1 die, home places, M3 straps)
+     - ECO on the routed design, GDS
+     - +11.1
+     - 0
+     - +10.1 (SS)
+     - 133 at the first global route, 122 after the repairs
+     - 0
+     - see the whole run
+   * - ``r05_ack_rate``
+     - simulation only
+     - testbench runs, seeds 1 to 4
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not laid out
