@@ -258,7 +258,7 @@ had 63% of its east-west length on those layers against the plan's 70%. The
 floorplan check passes with the pins, including ``clk`` and ``ring_clk`` on
 M5 tracks at mid-south. The grid with M3 straps, in run U with the same
 floorplan, dropped 1.42% on VDD and 1.90% on VSS in the sign-off drop
-analysis (0.94% and 1.66% in r03 with M5 straps; 1.38% and 2.46% with M5
+analysis (1.66% and 0.94% in r03 with M5 straps; 1.38% and 2.46% with M5
 straps at 12 um).
 
 .. image:: r04_final.png
