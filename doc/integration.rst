@@ -8,18 +8,19 @@ its ports. This guide gives what the top needs to place, route, power and
 time it. The behaviour at the ports is specified in the interface
 specification, and the internal structure in the plan.
 
-Every figure marked *to be filled from the released run* depends on the
-layout that is released with the final outline, and is read from that run's
-views. All other figures name the run they come from.
+The released layout is that of run r04 at commit 23f75df. Its figures are
+read from the routed, repaired database of that run and from the views made
+of it. The power and IR-drop figures come from the whole sign-off run of
+that commit, run r06.
 
 Views
 -----
 
 ``make views`` writes the views from the routed, repaired database
-(``eco.odb`` with its SPEF and GDS) into ``build/frondelite_ct/views``. It
-reads the database as it stands and never starts the layout flow; ``make
-eco`` comes first where the database is to be rebuilt. A view is written
-again only when the content of one of its inputs changes.
+(``eco.odb`` with its SPEF and GDS) into ``build/frondelite_ct/views``. The
+database is a prerequisite of the views, so where an input of the layout flow
+has changed, make rebuilds the database first. A view is written again only
+when the content of one of its inputs changes.
 
 .. list-table::
    :header-rows: 1
@@ -72,15 +73,17 @@ typical SRAM timing and is an estimate at SS and FF.
 Outline and placement
 ---------------------
 
+The outline of run r04, as its abstract and database give it:
+
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
    * - die
-     - *to be filled from the released run* (planned 463.32 x 115.83 um)
+     - 463.32 x 115.83 um (53,666 um2)
    * - core inside the die
-     - *to be filled from the released run*
+     - 459.00 x 111.51 um, from (2.16, 2.16) to (461.16, 113.67), 413 rows of 8,500 sites
    * - origin
      - the south-west corner of the die, at (0, 0) of the abstract
    * - orientation
@@ -91,9 +94,11 @@ Outline and placement
 The north edge carries no pins and is meant to abut the neighbouring block.
 The north macro row of the block is flush with its core's north edge, so
 nothing of the top may reach into the die from that side. The signal pins are
-on the lower half of the west and east edges and around the middle of the
-south edge. R0 is the only orientation that keeps the transmit scheduler and
-the completion engine on the west and the clock entry on the south.
+on the lower half of the west edge (29.328 to 57.900 um from the south-west
+corner) and of the east edge (28.908 to 41.488 um), and around the middle of
+the south edge (201.708 to 261.648 um). R0 is the only orientation that keeps
+the transmit scheduler and the completion engine on the west and the clock
+entry on the south.
 
 The abstract blocks M1 to M7 over the whole die. M8 carries the block's
 horizontal supply straps, which the abstract gives as obstructions, and M9
@@ -111,18 +116,22 @@ written again for each released abstract.
 Clocks
 ------
 
-``clk`` enters at the middle of the south edge on M5 and ``ring_clk`` 1 um
-east of it. Each drives its own tree inside the block, so the top delivers
-each clock to its pin only.
+``clk`` enters at the middle of the south edge on M5 (x = 231.660 um) and
+``ring_clk`` 1.008 um east of it, also on M5 (x = 232.668 um). Each drives
+its own tree inside the block, so the top delivers each clock to its pin
+only.
 
 The top balances its own registers against the block's registers. The block's
 port budgets count from the mean arrival of the clock at its registers, so
 that mean is the insertion that the top balances against. It is written into
 the top's SDC of each corner as ``set_clock_latency -source``, and the model
 gives the spread through its ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on each clock pin. The figures come from the
-routed block in func mode, midway between the early and late arrival at each
-register clock pin, without memories and clock gates (``clocks.CORNER.rpt``).
+``max_clock_tree_path`` arcs on each clock pin. The figures below are those
+of run r04 (``clocks.CORNER.rpt``), from the routed block in func mode,
+midway between the early and late arrival at each register clock pin,
+without memories and clock gates. They count from the clock pin. The flow's
+own timing reports put the SDC's driving cell on the clock ports and so read
+7 to 23 ps later.
 
 .. list-table::
    :header-rows: 1
@@ -134,39 +143,76 @@ register clock pin, without memories and clock gates (``clocks.CORNER.rpt``).
      - skew (ps)
    * - ``clk``
      - SS
-     - *to be filled from the released run*
-     - *to be filled from the released run*
-     - *to be filled from the released run*
+     - 268.1
+     - 250.5 to 292.4
+     - 42.0
    * - ``clk``
      - TT
-     - *to be filled from the released run*
-     - *to be filled from the released run*
-     - *to be filled from the released run*
+     - 200.5
+     - 184.9 to 222.4
+     - 37.5
    * - ``clk``
      - FF
-     - *to be filled from the released run*
-     - *to be filled from the released run*
-     - *to be filled from the released run*
+     - 162.8
+     - 148.6 to 185.5
+     - 36.9
    * - ``ring_clk``
      - SS
-     - *to be filled from the released run*
-     - *to be filled from the released run*
-     - *to be filled from the released run*
+     - 136.1
+     - 134.5 to 139.5
+     - 5.1
    * - ``ring_clk``
      - TT
-     - *to be filled from the released run*
-     - *to be filled from the released run*
-     - *to be filled from the released run*
+     - 100.7
+     - 98.5 to 104.4
+     - 5.9
    * - ``ring_clk``
      - FF
-     - *to be filled from the released run*
-     - *to be filled from the released run*
-     - *to be filled from the released run*
+     - 81.0
+     - 78.4 to 84.3
+     - 5.9
+
+The model's clock tree arcs of run r04, for a rising edge at zero input
+slew, are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - ``min_clock_tree_path`` (ps)
+     - ``max_clock_tree_path`` (ps)
+   * - ``clk``
+     - SS
+     - 241.92
+     - 300.02
+   * - ``clk``
+     - TT
+     - 179.37
+     - 231.66
+   * - ``clk``
+     - FF
+     - 144.62
+     - 193.73
+   * - ``ring_clk``
+     - SS
+     - 128.77
+     - 142.92
+   * - ``ring_clk``
+     - TT
+     - 95.16
+     - 105.49
+   * - ``ring_clk``
+     - FF
+     - 76.08
+     - 85.42
 
 The specification bounds the insertion at 350 ps and the skew at 80 ps at
-every corner. A top that balances to an earlier layout of the block (a
-placed or clock-tree database) can miss hold against the routed one, so the
-balancing is done with the released views.
+every corner. In run r04, counted with the driving cell and over the memory
+clock pins too (``make check-targets``), the latest arrival is 314.8 ps and
+the largest skew 41.9 ps, both for ``clk`` at SS. A top that balances to an
+earlier layout of the block (a placed or clock-tree database) can miss hold
+against the routed one, so the balancing is done with the released views.
 
 Port budgets
 ------------
@@ -234,9 +280,10 @@ setup and hold arcs hold the block's derates but no uncertainty, and its
 delay tables are nominal, so the top adds its own uncertainty and derates as
 for any cell. ``scan_out`` keeps its clock-to-output arcs in the func model,
 although func mode does not time it, because the writer leaves out the
-exceptions with ``-to``. The two resets carry a setup arc against their
-clock that stands for the block's ``set_max_delay`` bound, and the top times
-them as asynchronous inputs by the bound above.
+exceptions with ``-to``. ``cpl_data[63:59]`` are tied to zero and have no
+arcs, and neither has ``scan_in`` in the func model. The two resets carry a
+setup arc against their clock that stands for the block's ``set_max_delay``
+bound, and the top times them as asynchronous inputs by the bound above.
 
 ``check-handoff`` compares each arc of each model, at zero slew and the
 SDC's load of 4 fF, with the worst path that ``report_checks`` gives at the
@@ -245,8 +292,9 @@ SDC. The tolerance at a port is 0.007 ps for printed figures, the error bound
 of the linear interpolation along the load axis of the table, taken from the
 curvature of its neighbouring entries, and 0.25% of the figure. The last term
 covers the derate: flat timing derates every stage of a path, where the top
-derates a model arc as one cell. On the development database the difference
-stayed within 0.18% on outputs and 0.05% on inputs.
+derates a model arc as one cell. On the views of run r04 every arc of the
+three models is within its tolerance, and the nearest to it is the late clock
+to output of ``ring_out[4]`` at FF (0.275 ps against 0.505 ps).
 
 Credit feedthrough
 ------------------
@@ -304,8 +352,8 @@ Power
 -----
 
 The block has one supply, VDD, with VSS as its ground. Power at the workload
-comes from sign-off's power run on r03, at TT, with the memories at their
-stated power.
+comes from sign-off's power run on the released layout, at TT, with the
+memories at their stated power.
 
 .. list-table::
    :header-rows: 1
@@ -315,13 +363,13 @@ stated power.
      - current at 0.7 V
      - static IR drop
    * - VDD
-     - 56.1 mW
-     - 80 mA
-     - 1.66%
+     - *from run r06*
+     - *from run r06*
+     - *from run r06*
    * - VSS
      - return of the same current
-     - 80 mA
-     - 0.94%
+     - *from run r06*
+     - *from run r06*
 
 .. list-table::
    :header-rows: 1
@@ -355,10 +403,57 @@ Supply grid
 The block's grid ends in straps of 1.6 um on M8 (horizontal) and M9
 (vertical) that the top continues. On each layer the straps alternate VSS
 and VDD 12 um apart, so each net repeats every 24 um. The first strap is VSS,
-its centre 6 um (a quarter pitch) from the core's south-west corner. The
-supply pins are the M9 straps. The grid under them runs rails on M1 and M2,
-straps on M5 (0.216 um every 6 um), M6 (0.288 um every 12 um) and M7
-(0.544 um every 12 um), and M5 straps over each memory.
+its centre 6 um (a quarter pitch) from the core's south-west corner and
+8.16 um from the die's. The supply pins are the M9 straps.
+
+Under them, rails of 0.018 um on M1 and M2 follow every row, and straps on
+M3, M6 and M7 lift the rails to M8. On every strap layer the straps alternate
+VSS and VDD at half the pitch of a net, and the first is VSS, a quarter of
+that pitch from the core's south-west corner at (2.16, 2.16). The positions
+below are strap centres in um from the south-west corner of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch of each net (um)
+     - first VSS strap
+     - first VDD strap
+   * - M3
+     - vertical
+     - 0.090
+     - 6
+     - x 3.66
+     - x 6.66
+   * - M6
+     - horizontal
+     - 0.288
+     - 12
+     - y 5.16
+     - y 11.16
+   * - M7
+     - vertical
+     - 0.544
+     - 12
+     - x 5.16
+     - x 11.16
+   * - M8
+     - horizontal
+     - 1.6
+     - 24
+     - y 8.16
+     - y 20.16
+   * - M9
+     - vertical
+     - 1.6
+     - 24
+     - x 8.16
+     - x 20.16
+
+Over each memory, vertical M5 straps of 0.216 um, 1.5 um apart for each net,
+pick up the macro's M4 supply bars and meet the M6 straps.
 
 The top places the block so that each of its strap centres falls on a strap
 of the same net in the top's grid. The strap table of the Pins section gives
@@ -377,8 +472,9 @@ own straps on those layers continue the block's.
 Latencies
 ---------
 
-The latencies are measured on the routed netlist in the testbench's ring run
-(``make check-latency``), with the ready inputs high and no other traffic.
+The latencies are measured on the routed netlist of run r04 (commit
+23f75df) in the testbench's ring run with seed 1 (``make check-latency``),
+with the ready inputs high and no other traffic.
 
 .. list-table::
    :header-rows: 1
@@ -390,19 +486,19 @@ The latencies are measured on the routed netlist in the testbench's ring run
    * - issue transfer to descriptor transfer
      - T+4
      - T+6
-     - *to be filled from the released run*
+     - T+4
    * - oldest acknowledgment to completion, lowest bank
      - T+8
      - T+9
-     - *to be filled from the released run*
+     - T+8
    * - oldest acknowledgment to completion, highest bank
      - T+8
      - T+9
-     - *to be filled from the released run*
+     - T+8
    * - credit feedthrough
      - T+3
      - exactly T+3
-     - *to be filled from the released run*
+     - T+3, no miss in 41,782 cycles
 
 Estimates and what was not run
 ------------------------------
@@ -414,8 +510,4 @@ Estimates and what was not run
   served a top run.
 * The abstract has no antenna figures, since the kit has no antenna rules.
 * No timing model is written for shift mode.
-* On the development database the clock pins ``clk`` and ``ring_clk`` reach
-  0.24 um below the die, and ``check-handoff`` fails on them (``pins
-  inside``). The floorplan now places them inside the die, which takes
-  effect at the next floorplan.
-* Power and IR drop are sign-off's figures of r03, on the frozen outline.
+* The latencies were measured with one seed of the ring run.
