@@ -19,8 +19,8 @@ DESIGN = "frondelite_ct"
 # and a flat figure sums four printed times.
 PRINT_PS = 0.005 + 4 * 0.0005
 # The model's delay tables are nominal and the top derates each arc as one
-# cell, where flat timing derates every stage; on the development database
-# the two differed by at most 0.18%, and constraint arcs by 0.05%.
+# cell, where flat timing derates every stage, so a share of each figure is
+# allowed for the difference.
 SHARE = 0.0025
 
 failed = 0
