@@ -261,6 +261,42 @@ floorplan, dropped 1.42% on VDD and 1.90% on VSS in the sign-off drop
 analysis (1.66% and 0.94% in r03 with M5 straps; 1.38% and 2.46% with M5
 straps at 12 um).
 
+The maps below count the entries of the router's congestion report in bins
+of 20 x 10 um (``make check-congestion``; the report merges some edges, so
+its counts lie below the router's own). Before, in r03:
+
+.. code-block:: text
+
+   FAIL overflow 594 gcell edges over adjusted capacity at the first global route (592 horizontal, 2 vertical)
+   y \ x     0   20   40   60   80  100  120  140  160  180  200  220  240  260  280  300  320  340  360  380  400
+     110     .    .    .    .    .    .    .    .    .    .    .    4    .    .    .    .    .    .    .    .    .
+     100     .    .    .    .    .    .    .    .    .    .    .    1    .    .    .    .    .    .    .    .    .
+      90     .    .    .    .    .    .    .    .    .    9    1    2    .    .    .    .    .    .    .    .    .
+      80     .    .    .    .    .    .    .    .    .   12    2   20    4    .    .    .   23    .    .    .    .
+      70     .    .    .    .    .    .    .    .    .   33   14   71    7    .    .    .   24    .    .    .    .
+      60     .    .    .    .    5    .    .    .    .   64   49   77    2    .    .    .   15    .    .    .    .
+      50     .    .    .    .    3    .    .    .    .   40   23   50    1    .    3    .    .    .    .    .    .
+      40     .    .    .    2    2    .    .    .    .   12    2   11    .    .    .    .    .    .    .    .    1
+      30     .    .    .    .    .    .    .    .    .    2    .    .    .    .    .    .    .    .    .    .    .
+      20     .    .    .    .    .    .    .    .    .    .    2    .    .    .    .    .    .    .    .    .    .
+      10     .    .    .    .    .    .    .    .    .    .    1    .    .    .    .    .    .    .    .    .    .
+       0     .    .    .    .    .    .    .    .    .    .    .    .    .    .    .    .    .    .    .    .    .
+
+After, in r04:
+
+.. code-block:: text
+
+   FAIL overflow 119 gcell edges over adjusted capacity at the first global route (119 horizontal)
+   y \ x     0   20   40   60   80  100  120  140  160  180  200  220  240  260  280  300  320  340
+      70     .    .    .    .    .    .    .    2    .    .    1    .    .    .    .    .    .    .
+      60     .    .    .    .    .    .    .    .    .    .    8    3    .    4    .    .    .    .
+      50     .    .    .    .    .    .    .    .    .    .   18    2    .   10    .    .    .    .
+      40     .    .    .    .    .    .    .    .    .    3   11    5    3   13    2    .    .    .
+      30     .    .    1    .    .    .    .    .    .    9    2    5    5    4    1    .    .    1
+      20     .    .    .    .    .    .    .    .    .    3    .    2    .    .    .    .    .    .
+      10     .    .    .    .    .    .    .    .    .    .    .    1    .    .    .    .    .    .
+       0     .    .    .    .    .    .    .    .    .    .    .    .    .    .    .    .    .    .
+
 .. image:: r04_final.png
    :alt: r04 layout, macros named, cells by unit and the main buses
 
