@@ -251,6 +251,12 @@ The r04 layout, from the flow's own reports at SS in func mode:
    eco     32 cells new or resized; worst slack max 11.1, worst slack min 10.1
    clk     20895 registers, 272.9 / 290.6 / 314.8 ps first / mean / last at SS, skew 41.9 ps
 
+The worst setup path at SS is now the chase loop from bank 7's link SRAM to
+bank 4's forwarding register (+11.1 ps in the flow), and the next is a
+report of bank 6 into walker 1's head table (+18.4 ps). r03's worst path, the
+bank's reservation compare, is no longer among them. Hold at FF is closest
+inside the banks (+10.1 ps), at the repair's margin.
+
 Every item of ``make check-bus-plan`` passes on the routed, repaired
 database (29 of 29; the table is in the bus plan's As routed section). Before
 the two one-bit credit returns were kept to M4 to M6, the descriptor credit
