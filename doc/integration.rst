@@ -363,13 +363,13 @@ memories at their stated power.
      - current at 0.7 V
      - static IR drop
    * - VDD
-     - *from run r06*
-     - *from run r06*
-     - *from run r06*
+     - 56.7 mW (run r06)
+     - 81 mA
+     - 1.46%, 10.2 mV (run r06)
    * - VSS
      - return of the same current
-     - *from run r06*
-     - *from run r06*
+     - 81 mA
+     - 1.58%, 11.1 mV (run r06)
 
 .. list-table::
    :header-rows: 1

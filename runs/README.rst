@@ -64,3 +64,16 @@ decided something.
      - not routed
      - not routed
      - not laid out
+   * - ``r06_signoff``
+     - 23f75df
+     - whole ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +15.8 (sign-off, SS)
+     - 0
+     - +9.1 (sign-off, FF)
+     - 133 at the first global route
+     - 0
+     - 17,913
+
+``signoff.csv`` holds the figures of the recorded whole run; the sign-off
+command writes it (``signoff run ... --record``), and it is committed as
+written.
