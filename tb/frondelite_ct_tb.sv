@@ -1413,6 +1413,11 @@ module frondelite_ct_tb;
     fence_parks_high_slots();
     drain();
     check_counters();
+
+    // four releases within two cycles
+    fence_release_bursts();
+    drain();
+    check_counters();
     $display("FIGURE cycles %0d", cycle);
   endtask
 
@@ -1483,6 +1488,94 @@ module frondelite_ct_tb;
     $display("note: %0d fences of even destinations released by a park on a slot with bit 5 set", high);
     if (high < 24)
       fail($sformatf("bench: only %0d fences of even destinations on a slot with bit 5 set", high));
+    foreach (background[i])
+      ack_op(background[i]);
+    foreach (background[i])
+      wait_completed(background[i]);
+  endtask
+
+  // Four fences on slots from 32 up are released close together: a fence behind one operation in an odd and
+  // in an even queue, released when their walkers park after the two acknowledgments, and fences to an empty
+  // odd and even queue, released at append. The issues are swept against the acknowledgments. Where the odd
+  // pair is released in one cycle and the even pair in the next, the even park release is third in line.
+  // With at most four fences held, a release can be no further back than that.
+  task automatic fence_release_bursts();
+    bit [31:0] background[$];
+    bit [31:0] odd_first;
+    bit [31:0] odd_fence;
+    bit [31:0] even_first;
+    bit [31:0] even_fence;
+    bit [31:0] odd_empty;
+    bit [31:0] even_empty;
+    ct_op park;
+    ct_op empty;
+    int park_latency[$];
+    int empty_latency[$];
+    int gap[$];
+    bit high[$];
+    int alone;
+    int third = 0;
+
+    for (int i = 0; i < 256; i++)
+      background.push_back(issue_op(96 + i % 12, 3));
+    wait_described(background[255], 400);
+
+    // tags come round every fourth burst, so each offset is run in all four classes
+    for (int offset = -4; offset <= 6; offset++)
+      for (int class_id = 0; class_id < 4; class_id++) begin
+        odd_first = issue_op(75, class_id);
+        odd_fence = issue_op(75, class_id, 1);
+        even_first = issue_op(76, class_id);
+        even_fence = issue_op(76, class_id, 1);
+        wait_described(odd_first);
+        wait_described(even_first);
+        tick(12);
+
+        if (offset >= 0) begin
+          ack_op(odd_first);
+          ack_op(even_first);
+          tick(offset);
+          odd_empty = issue_op(77, class_id, 1);
+          even_empty = issue_op(78, class_id, 1);
+        end else begin
+          odd_empty = issue_op(77, class_id, 1);
+          even_empty = issue_op(78, class_id, 1);
+          tick(-offset);
+          ack_op(odd_first);
+          ack_op(even_first);
+        end
+        wait_described(odd_fence, 60);
+        wait_described(even_fence, 60);
+        wait_described(odd_empty, 60);
+        wait_described(even_empty, 60);
+
+        park = op_of(even_fence);
+        empty = op_of(even_empty);
+        if (park != null && empty != null) begin
+          high.push_back(park.tag[5]);
+          park_latency.push_back(latency(op_of(even_first).ack_edge, park.desc_edge));
+          empty_latency.push_back(latency(empty.issue_edge, empty.desc_edge));
+          gap.push_back(latency(empty.desc_edge, park.desc_edge));
+        end
+        ack_op(odd_fence);
+        ack_op(even_fence);
+        ack_op(odd_empty);
+        ack_op(even_empty);
+        wait_completed(odd_fence);
+        wait_completed(even_fence);
+        wait_completed(odd_empty);
+        wait_completed(even_empty);
+      end
+
+    // the park release waited two cycles in line behind the odd park and the even append release
+    alone = park_latency.min()[0];
+    foreach (park_latency[i]) begin
+      if (high[i] && park_latency[i] == alone + 2 && empty_latency[i] == 11 && gap[i] == 1)
+        third++;
+    end
+    $display("note: %0d even park releases on a slot with bit 5 set were third in the release line", third);
+    if (third < 1)
+      fail($sformatf("bench: only %0d even park releases third in the release line", third));
     foreach (background[i])
       ack_op(background[i]);
     foreach (background[i])
