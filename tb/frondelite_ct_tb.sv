@@ -1513,6 +1513,7 @@ module frondelite_ct_tb;
     int empty_latency[$];
     int gap[$];
     bit high[$];
+    int class_id;
     int alone;
     int third = 0;
 
@@ -1520,9 +1521,10 @@ module frondelite_ct_tb;
       background.push_back(issue_op(96 + i % 12, 3));
     wait_described(background[255], 400);
 
-    // tags come round every fourth burst, so each offset is run in all four classes
+    // tags come round every fourth burst, so each offset is run twice in all four classes
     for (int offset = -4; offset <= 6; offset++)
-      for (int class_id = 0; class_id < 4; class_id++) begin
+      for (int round = 0; round < 8; round++) begin
+        class_id = round % 4;
         odd_first = issue_op(75, class_id);
         odd_fence = issue_op(75, class_id, 1);
         even_first = issue_op(76, class_id);
@@ -1530,6 +1532,8 @@ module frondelite_ct_tb;
         wait_described(odd_first);
         wait_described(even_first);
         tick(12);
+        expect_held(odd_fence, "the oldest operation of its queue is not acknowledged");
+        expect_held(even_fence, "the oldest operation of its queue is not acknowledged");
 
         if (offset >= 0) begin
           ack_op(odd_first);
@@ -1574,7 +1578,7 @@ module frondelite_ct_tb;
         third++;
     end
     $display("note: %0d even park releases on a slot with bit 5 set were third in the release line", third);
-    if (third < 1)
+    if (third < 2)
       fail($sformatf("bench: only %0d even park releases third in the release line", third));
     foreach (background[i])
       ack_op(background[i]);
