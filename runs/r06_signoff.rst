@@ -57,10 +57,13 @@ Sign-off
 
 Survivors of the mutation run: bit 2 of walker 0's completion-queue count in
 ``count != 0`` (equivalent, see the testbench's Mutants section) and bit 5 of
-source 1's tag in the fence release line. The second survives although the
-``fences`` run catches the same bit forced at the input of the line (every position at once); the
-mutation touches only one of the line's multiplexers, which the stimulus of
-this commit does not reach. It is a listed miss.
+source 1's tag on one multiplexer of the fence release line. After this run
+the ``fences`` run gained release bursts that catch that fault on each of the
+first three places of the line (commit 10c88f2); a later ``--only
+bench,mutants`` run with them passed 13 of 13 bench items and still kept the
+mutant alive, so it sits on the fourth or fifth place, which a tag of that
+source cannot reach (the testbench's Mutants section). It is taken as
+equivalent by that argument, without a formal proof.
 
 Own checks
 ----------
@@ -98,6 +101,6 @@ and the commit is not tagged v1.0.
 Not run
 -------
 
-The mutation survivor of the fence release line has no test yet. The
-``--release`` run is described above. The DRC deck judged a sample of the
+The equivalence of the fence-release survivor rests on an argument from the
+RTL, not on a proof. The ``--release`` run is described above. The DRC deck judged a sample of the
 windows, as the sign-off command draws them.
