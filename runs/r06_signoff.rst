@@ -92,11 +92,19 @@ block is not signed off only because of those two rows.
 Release
 -------
 
-The release run (``signoff run signoff/frondelite_ct.toml --release``) was
-started on the same checkout after the whole run and had not ended when this
-record was written. The release goes on from this layout as not signed off,
-with the two open rows of ``signoff/pending`` and the surviving mutant above,
-and the commit is not tagged v1.0.
+The release run (``signoff run signoff/frondelite_ct.toml --release -j 3``)
+on the same checkout, after the whole run, ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6279 s
+   PASS  mutants      2 of 2 items passed, 6380 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       37 of 37 items passed, 0 s
+   SIGNOFF PASS frondelite_ct: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release goes on from this layout as not signed off, with the two open
+rows of ``signoff/pending``, and the commit is not tagged v1.0.
 
 Not run
 -------
