@@ -110,5 +110,5 @@ Not run
 -------
 
 The equivalence of the fence-release survivor rests on an argument from the
-RTL, not on a proof. The ``--release`` run is described above. The DRC deck judged a sample of the
+RTL, not on a proof. The DRC deck judged a sample of the
 windows, as the sign-off command draws them.
