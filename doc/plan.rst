@@ -266,10 +266,35 @@ operation's link word and that its tag is not given out again before the
 walker has taken it.
 
 A head hit sends the completion of a strict tag at once from the report, and
-starts a chase step at the link word's next tag. A chase step on a tag reads
-its link word (one cycle) and its done bit (one cycle later). The next step's
-address is driven straight from the link word, so a single queue retires one
-tag a cycle. A step beyond a tag whose done bit is not known yet is
+starts a chase step at the link word's next tag.
+
+A walker takes a strict report whether or not it has room for what the report
+may start, so a completion backlog never holds a bank's report slot. Room
+means a free entry in the walker's order buffer (order room) and a free place
+among its 16 open chases (chase room), both judged when the report is taken.
+A relaxed report still waits for both, because its completion leaves on
+arrival. A strict report taken without order room sends no completion. If it
+is a head hit, it opens a chase at its own tag with the completion not sent,
+so that the step finds the tag done, retires it with a record read and goes
+on down the list. If there is no chase room either, it marks its queue
+instead. If it is a report for the tag of the step at s2 (hazard 5), it gives
+the step its done bit and the step's retirement reads the record for the
+completion. Any other strict report is dropped as before, because its done
+bit is set and the chase will find it.
+
+Each walker has a mark bit for each of its 256 queues. A marked queue is
+parked at a head that is done and whose completion has not been sent. In a
+cycle with order room and chase room the walker serves one marked queue, in
+round-robin order from the queue after the last one served. The serve takes
+that cycle's report slot and head-table read: it reads the queue's head half
+through the same bypass as a report, clears the mark and opens a chase at the
+head tag with the completion not sent. A serve waits only for room, so an
+acknowledgment backlog waits in the done vectors and the marks, and the banks'
+ports and ack credits alone bound ``ack_ready``.
+
+A chase step on a tag reads its link word (one cycle) and its done bit (one
+cycle later). The next step's address is driven straight from the link word,
+so a single queue retires one tag a cycle. A step beyond a tag whose done bit is not known yet is
 speculative; it is taken only when no report or held step waits, so a park
 costs no slot that a report needs. A tag found not done parks the queue
 there: the head half is written, and if the tag is fenced the fence is
@@ -311,9 +336,13 @@ it hold bits 58:46 (32 entries a walker). The output register takes the two
 queue heads in turn, and a word goes straight into it when its walker has
 nothing stored. ``cpl_ready`` drives the output register's load enable
 directly. Each walker holds 32 completion credits, one for each entry of its
-queue, and gets one back when its word leaves on ``cpl_data``; when it has
-none it stops retiring and taking reports, the banks' reports back up, the ack
-credits run out and ``ack_ready`` falls.
+queue, and gets one back when its word leaves on ``cpl_data``. When it has
+none its order buffer stops draining and the walker stops retiring. It still
+takes strict reports, which leave their tags done in the bank and their head
+hits as open chases or marks (Walk), so ``ack_ready`` stays high behind a
+completion backlog of strict classes while ``cpl_data`` carries one word a
+cycle. A relaxed report waits for order room, so a backlog that fills the
+order buffer also holds the relaxed reports of that walker.
 
 Queue depth read
 ~~~~~~~~~~~~~~~~
@@ -338,7 +367,7 @@ queue's parity is read by the append pipeline or the walker, and a request
 waits until such a cycle comes. The append pipeline reads its tail macro in
 every cycle in which its first stage holds an append, also while the second
 stage stalls, and a walker reads its head table in the cycle in which it
-takes a report. A pipeline uses the read data only in the cycle after its own
+takes a report or serves a mark. A pipeline uses the read data only in the cycle after its own
 read, so a sampler read never changes data that a pipeline uses. The
 sampler never stalls a pipeline, so it costs no issue or acknowledgment
 slot, and under traffic that reads a table on every cycle a request may wait
@@ -383,6 +412,14 @@ Hazards
      - walker 0 first, walker 1 repeats
    * - 11, a repeated acknowledgment in the check window
      - no window: check and done set are one edge
+   * - 12, a report for a marked queue
+     - cannot hit: the head is done and its report was taken; later tags are dropped and found by the chase that the serve opens
+   * - 13, a chase racing a marked head
+     - no race: a queue is marked only on a head hit, which needs no step of the queue in flight or waiting, and its next step is the serve's
+   * - 14, a fence on a marked head
+     - released when the tag became the head, before its descriptor left; the serve's step finds the tag done and releases nothing
+   * - 15, a core reset with marks set
+     - marks and the round-robin pointer are cleared with the pending bits
 
 Internal interfaces
 -------------------
@@ -428,7 +465,7 @@ are one cycle. Credits start full after reset.
      - 6 a bank, returned when the acknowledgment leaves the bank's queue
    * - bank, walk
      - ``report_valid``, ``report_data``
-     - report at T+3; 2 credits a bank
+     - report at T+3; 2 credits a bank; the walker takes a strict report without completion room
    * - walk, bank
      - ``report_credit``
      -
@@ -484,7 +521,7 @@ reset. A core reset therefore acts from the third ``clk`` edge after
 be low for at least four ``clk`` cycles. In ``scan_mode`` each synchronized
 reset is replaced by its pin.
 
-A core reset alone empties every queue (pending bits cleared), frees every tag
+A core reset alone empties every queue (pending bits and marks cleared), frees every tag
 (free vectors set, done vectors cleared), drops in-flight operations without
 completions and sets the issue hold. The ring node keeps running and keeps
 its registers. The credit feedthrough has no reset.
