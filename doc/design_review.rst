@@ -222,3 +222,82 @@ queue's last transfer.
      - minor
      - ``VALID`` is cleared with ``ENABLE``, by a ring reset and by a core reset.
      - ``ring`` run, ``resets`` run
+
+Acknowledgment intake
+---------------------
+
+In run r05 the one-class rate stayed at 99 because a walker without
+completion credits stopped taking reports, so the banks' report slots and ack
+credits filled and ``ack_ready`` fell. The plan was changed so that a walker
+takes strict reports without completion room and leaves their head hits as
+open chases or marks. The changed plan was reviewed once before its RTL by a
+reader who had no part in it and got only the requirements and the plan. The
+reader worked the chase racing a marked head, a core reset with marks set, a
+fence on a marked head, a dropped report whose tag the chase must still find
+done, and the further cases below. The findings refer to the first draft of
+the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A strict head hit with order room but without chase room had no rule. Sending its completion and marking the queue would complete the head twice, and sending it without a chase would leave the queue stuck.
+     - serious
+     - Room means both order room and chase room. A strict report without either sends no completion, and a head hit without chase room marks its queue.
+     - walk model (``MARKS``); ``one_class`` and ``hazards`` case 13
+   * - M2
+     - The draft did not say what a chase does while a retirement waits for an order entry. A step behind a held retirement could park the queue and release a fence, and a later head hit could complete ahead of the held tag.
+     - serious
+     - Stated that a step is issued only with order room, counting every report, serve and step in flight, so a retirement never waits; chases wait as held steps before their next step.
+     - walk model (completions checked in issue order, once each); ``one_class``
+   * - M3
+     - A serve takes the report slot. With every acknowledgment on one walker and about 100 marks, serves in every cycle would starve the reports, and ``ack_ready`` would fall.
+     - serious
+     - A serve goes ahead of a report except in the cycle after a serve, so reports keep every other slot. The plan states that the rate holds with acknowledgments spread over both walkers and one queue alone, and that a one-walker backlog of many marked queues can lower ``ack_ready`` until the marks are served.
+     - ``one_class`` and ``one_queue`` on seeds 1 to 4; the one-walker case is a listed limitation
+   * - M4
+     - Room judged when a report is taken and used a cycle later could be counted twice by takes in adjacent cycles.
+     - moderate
+     - Every report, serve and step in flight counts against order room and chase room (hazard 16).
+     - walk unit assertions on the order buffer and the held-step list; ``one_class``
+   * - M5
+     - A relaxed report behind a full order buffer holds its bank's report slots and then its ack credits, which can stop every acknowledgment, not only that walker's relaxed ones.
+     - moderate
+     - Stated in Completion as a limitation of mixed traffic under a completion backlog; relaxed completions still leave on arrival.
+     - ``workload`` (classes 1 and 3 relaxed) rate 100
+   * - M6
+     - Read in the order written, a report for the tag of the step at s2 could be taken as a head hit as well as the step's done bit, completing and freeing the tag twice.
+     - moderate
+     - The report is checked against the step at s2 first and is then never a head hit. With room its completion comes from the report, without room from the step's record read.
+     - ``hazards`` (acknowledgment of a queue's second entry at offsets against the chase); walk model
+   * - M7
+     - A status write-back might not reach the record before the new record reads of a chase at the report's own tag.
+     - moderate
+     - Stated that writes go ahead of reads at the record port, as the bank already does.
+     - ``hazards`` case 13 (non-zero statuses under a backlog)
+   * - M8
+     - The draft only implied that a speculative step is dropped when the tag before it parks.
+     - minor
+     - Stated in Walk.
+     - walk model
+   * - M9
+     - The reset list left out held steps, the serve and report stages and the order buffer.
+     - minor
+     - Listed in hazard 15.
+     - ``resets`` (core reset under a completion backlog)
+   * - M10
+     - The plan did not say that a queue's counts restart when it empties, so a depth after a core reset looked wrong.
+     - minor
+     - Stated with the head half: an append to an empty queue starts the issue count at 1 and a new head the retire count at 0.
+     - ``ring`` run, ``resets``
+   * - M11
+     - "Parked head, not yet acknowledged" was false for a marked queue, and s1, s2 and held steps were not defined.
+     - minor
+     - Terms defined in the head half's description and in Walk.
+     - none needed

@@ -172,11 +172,16 @@ holds the queues of its own destination parity.
      - zero
      - zero
 
-A queue holds issue count minus retire count operations, modulo 4096. The
+A queue holds issue count minus retire count operations, modulo 4096. An
+append to an empty queue starts the issue count at 1, and the head half
+written for a new head starts the retire count at 0, so both restart whenever
+a queue empties, also after a core reset. The
 counts are read only by the depth sampler (Queue depth read). The
 pending bit of a queue is set while it holds any operation. A parked head is
-the oldest operation of its queue, not yet acknowledged; its link is not kept
-in the head half, because the acknowledgment's report brings it.
+the oldest operation of its queue, where the chase stopped because the tag
+was not done. It stays parked, now done, while its report is on its way and
+while its queue is marked (Walk). Its link is not kept in the head half,
+because the acknowledgment's report brings it.
 
 Operation
 ---------
@@ -235,7 +240,8 @@ handles its acknowledgments one at a time, a repeat is always seen as done
 sets the done bit and sends a report to the walk unit: queue, tag, strict
 flag, status, link word, cookie and operation. For a strict tag with a
 non-zero status it also writes the record back with that status, so a later
-retirement by the chase reads the right status.
+retirement by the chase reads the right status. Writes go ahead of reads at
+the record port, so every read finds every earlier write-back.
 
 The report's link read takes the newest word for its slot from the bank's
 link write buffer, like a chase read.
@@ -269,34 +275,53 @@ A head hit sends the completion of a strict tag at once from the report, and
 starts a chase step at the link word's next tag.
 
 A walker takes a strict report whether or not it has room for what the report
-may start, so a completion backlog never holds a bank's report slot. Room
+may start, so a completion backlog does not hold a bank's report slot. Room
 means a free entry in the walker's order buffer (order room) and a free place
-among its 16 open chases (chase room), both judged when the report is taken.
-A relaxed report still waits for both, because its completion leaves on
-arrival. A strict report taken without order room sends no completion. If it
-is a head hit, it opens a chase at its own tag with the completion not sent,
-so that the step finds the tag done, retires it with a record read and goes
-on down the list. If there is no chase room either, it marks its queue
-instead. If it is a report for the tag of the step at s2 (hazard 5), it gives
-the step its done bit and the step's retirement reads the record for the
-completion. Any other strict report is dropped as before, because its done
-bit is set and the chase will find it.
+among its 16 open chases (chase room). Every report, serve and step in flight
+counts against both when room is judged, so the room found when a report is
+taken is still there a cycle later when the report uses it (hazard 16). A
+relaxed report still waits for both, because its completion leaves on
+arrival.
+
+A strict report taken without room, that is without order room or without
+chase room, sends no completion and retires nothing. The walker first checks
+it against the step at s2: a report for that step's tag is never a head hit,
+and gives the step its done bit (hazard 5). The completion then comes from the
+report if the report was taken with room, and otherwise from the record read
+of the step's retirement. A head hit taken without room opens a chase at its
+own tag with the completion not sent if there is chase room, and marks its
+queue if there is not. The chase's first step finds the tag done, retires it
+with a record read and goes on down the list. Any other strict report is
+dropped as before, because its done bit is set and the chase will find it.
 
 Each walker has a mark bit for each of its 256 queues. A marked queue is
 parked at a head that is done and whose completion has not been sent. In a
 cycle with order room and chase room the walker serves one marked queue, in
 round-robin order from the queue after the last one served. The serve takes
-that cycle's report slot and head-table read: it reads the queue's head half
+that cycle's report slot and head-table read. It reads the queue's head half
 through the same bypass as a report, clears the mark and opens a chase at the
-head tag with the completion not sent. A serve waits only for room, so an
-acknowledgment backlog waits in the done vectors and the marks, and the banks'
-ports and ack credits alone bound ``ack_ready``.
+head tag with the completion not sent. A serve goes ahead of a report, except
+in the cycle after a serve, so reports keep at least every other slot.
 
-A chase step on a tag reads its link word (one cycle) and its done bit (one
-cycle later). The next step's address is driven straight from the link word,
-so a single queue retires one tag a cycle. A step beyond a tag whose done bit is not known yet is
-speculative; it is taken only when no report or held step waits, so a park
-costs no slot that a report needs. A tag found not done parks the queue
+A serve needs order room, so serves come no faster than completions leave.
+With acknowledgments spread over both walkers, as for one class over all
+destinations, the reports and serves of a walker fit in its slots, the
+acknowledgment backlog waits in the done vectors and the marks, and
+``ack_ready`` is bound by the banks' ports and ack credits alone. If every
+acknowledgment goes to one walker while many of its queues are marked, the
+serves can take half its slots until the marks are served, and ``ack_ready``
+can fall meanwhile. One queue alone never has more than one open chase, so it
+is never marked.
+
+A chase step on a tag reads its link word at s1 and its done bit at s2, a
+cycle later. The next step's address is driven straight from the link word,
+so a single queue retires one tag a cycle. A step is issued only with order
+room, so a retirement never waits for an order entry. When the order buffer
+is full, the chases wait in the walker's list of held steps, one place for
+each open chase, and no tag is retired. A step beyond a tag whose done bit is
+not known yet is speculative; it is taken only when no report or held step
+waits, so a park costs no slot that a report needs, and it is dropped when
+the tag before it parks. A tag found not done parks the queue
 there: the head half is written, and if the tag is fenced the fence is
 released, exactly once, since a tag becomes the head only once (hazard 7). A
 tag found done is retired: the walker frees it in its bank, and for a strict
@@ -340,9 +365,11 @@ queue, and gets one back when its word leaves on ``cpl_data``. When it has
 none its order buffer stops draining and the walker stops retiring. It still
 takes strict reports, which leave their tags done in the bank and their head
 hits as open chases or marks (Walk), so ``ack_ready`` stays high behind a
-completion backlog of strict classes while ``cpl_data`` carries one word a
-cycle. A relaxed report waits for order room, so a backlog that fills the
-order buffer also holds the relaxed reports of that walker.
+completion backlog of a strict class while ``cpl_data`` carries one word a
+cycle. A relaxed report waits for order room. While it waits it holds its
+bank's report slots, and behind them the bank's ack credits, so a backlog
+that fills the order buffer while relaxed reports arrive can still lower
+``ack_ready``.
 
 Queue depth read
 ~~~~~~~~~~~~~~~~
@@ -415,11 +442,13 @@ Hazards
    * - 12, a report for a marked queue
      - cannot hit: the head is done and its report was taken; later tags are dropped and found by the chase that the serve opens
    * - 13, a chase racing a marked head
-     - no race: a queue is marked only on a head hit, which needs no step of the queue in flight or waiting, and its next step is the serve's
+     - no race: a queue is marked only on a head hit, which needs no step of the queue in flight or held, and its next step is the serve's
    * - 14, a fence on a marked head
      - released when the tag became the head, before its descriptor left; the serve's step finds the tag done and releases nothing
    * - 15, a core reset with marks set
-     - marks and the round-robin pointer are cleared with the pending bits
+     - marks, the round-robin pointer, held steps, the serve and report stages and the order buffer are cleared with the pending bits
+   * - 16, room judged a cycle before it is used
+     - every report, serve and step in flight counts against order room and chase room
 
 Internal interfaces
 -------------------

@@ -5,9 +5,13 @@ const
   REPORT_RULE : true;
   RESERVATION_RULE : true;
   REUSE_GUARDS : false;
+  MARKS : true;
+  MARK_RULE : true;
 
 type
   tag_t : 0..TAGS-1;
+  -- room of a taken report: none, chase room only, order and chase room
+  room_t : 0..2;
   bank_t : 0..BANKS-1;
   ack_choice : 0..TAGS;
   buffer_index : 0..BUFFER-1;
@@ -27,12 +31,14 @@ type
     appended : boolean;
     written : boolean;
     done : boolean;
+    completed : boolean;
     link : link_word;
   end;
 
   stage : record
     valid : boolean;
     tag : tag_t;
+    sent : boolean;
   end;
 
   link_stage : record
@@ -47,6 +53,7 @@ type
     tag : tag_t;
     link : link_word;
     rewritten : boolean;
+    sent : boolean;
   end;
 
   report_stage : record
@@ -55,6 +62,8 @@ type
     link : link_word;
     stale : boolean;
     trusted : boolean;
+    room : room_t;
+    serve : boolean;
   end;
 
 var
@@ -66,6 +75,7 @@ var
   tail : tag_t;
   head : tag_t;
   parked : boolean;
+  marked : boolean;
 
   a0 : stage;
   a1 : stage;
@@ -132,12 +142,31 @@ begin
   buffer_count[b] := buffer_count[b] - 1;
 end;
 
+-- completions of the strict queue leave in issue order, each once
+procedure complete(t : tag_t);
+var older : boolean;
+begin
+  assert tags[t].owned & tags[t].appended & tags[t].done "completion of a tag not acknowledged";
+  assert !tags[t].completed "second completion";
+  older := true;
+  for i : tag_t do
+    if i < issue_count & issue_order[i] = t then
+      older := false;
+    end;
+    if older & i < issue_count then
+      assert tags[issue_order[i]].completed "completion out of issue order";
+    end;
+  end;
+  tags[t].completed := true;
+end;
+
 procedure retire(t : tag_t);
 var old_link : link_word;
 begin
   assert tags[t].owned & tags[t].appended "retirement of a tag not in the queue";
   assert issue_count > 0 & issue_order[0] = t "retirement out of issue order";
   assert tags[t].done "retirement of a tag not acknowledged";
+  assert tags[t].completed "retirement without completion";
   for i : tag_t do
     if i < issue_count - 1 then
       issue_order[i] := issue_order[i + 1];
@@ -162,6 +191,7 @@ begin
   tags[t].appended := false;
   tags[t].written := false;
   tags[t].done := false;
+  tags[t].completed := false;
 end;
 
 procedure clear_stage(var s : stage);
@@ -198,6 +228,7 @@ begin
     tags[t].appended := false;
     tags[t].written := false;
     tags[t].done := false;
+    tags[t].completed := false;
     if !RESERVATION_RULE then
       tags[t].link.valid := false;
       tags[t].link.next := 0;
@@ -213,6 +244,7 @@ begin
   undefine tail;
   undefine head;
   parked := false;
+  marked := false;
   clear_stage(a0);
   clear_stage(a1);
   undefine lw;
@@ -230,7 +262,7 @@ begin
 end;
 
 -- one clock cycle of the walk unit and its banks
-ruleset issue : boolean; ack : ack_choice; refuse : boolean do
+ruleset issue : boolean; ack : ack_choice; refuse : boolean; room : room_t; serve : boolean do
   rule "cycle"
     true
   ==>
@@ -258,10 +290,15 @@ ruleset issue : boolean; ack : ack_choice; refuse : boolean do
     if s2.valid then
       t := s2.tag;
       found_done := tags[t].done;
-      if !found_done then
+      if !found_done & r1.valid & !r1.serve then
         -- a report in r1 this cycle counts as the done bit
-        found_done := r1.valid & r1.tag = t & !r1.stale;
+        found_done := r1.tag = t & !r1.stale;
         if found_done then
+          -- its completion leaves now only with order room, else the record read gives it
+          if r1.room = 2 then
+            complete(t);
+            s2.sent := true;
+          end;
           r1.valid := false;
           undefine r1.tag;
           undefine r1.link;
@@ -274,10 +311,16 @@ ruleset issue : boolean; ack : ack_choice; refuse : boolean do
         clear_stage(s1);
         clear_stage(next_step);
       elsif s2.link.valid then
+        if !s2.sent then
+          complete(t);
+        end;
         retire(t);
       else
         tail_safe := !a1.valid & !lw.valid & !s2.rewritten;
         if tail_safe then
+          if !s2.sent then
+            complete(t);
+          end;
           retire(t);
           pending := false;
           undefine tail;
@@ -288,22 +331,42 @@ ruleset issue : boolean; ack : ack_choice; refuse : boolean do
           clear_stage(s1);
           next_step.valid := true;
           next_step.tag := t;
+          next_step.sent := s2.sent;
         end;
       end;
     end;
 
     -- report decision after the chase result of the cycle
-    if r1.valid then
+    if r1.valid & r1.serve then
+      -- a served mark opens a chase at the done head, its completion not sent
+      assert parked & tags[head].done & !tags[head].completed "serve of a head that is not done";
+      parked := false;
+      next_step.valid := true;
+      next_step.tag := head;
+      next_step.sent := false;
+    elsif r1.valid then
       if parked & head = r1.tag & !r1.stale then
-        parked := false;
-        if r1.link.valid & r1.trusted then
-          retire(r1.tag);
-          next_step.valid := true;
-          next_step.tag := r1.link.next;
-        else
-          -- a report link word may be old, so a tail is read again
+        if r1.room = 2 then
+          parked := false;
+          complete(r1.tag);
+          if r1.link.valid & r1.trusted then
+            retire(r1.tag);
+            next_step.valid := true;
+            next_step.tag := r1.link.next;
+            next_step.sent := false;
+          else
+            -- a report link word may be old, so a tail is read again
+            next_step.valid := true;
+            next_step.tag := r1.tag;
+            next_step.sent := true;
+          end;
+        elsif r1.room = 1 then
+          parked := false;
           next_step.valid := true;
           next_step.tag := r1.tag;
+          next_step.sent := false;
+        elsif MARK_RULE then
+          marked := true;
         end;
       end;
     end;
@@ -338,10 +401,12 @@ ruleset issue : boolean; ack : ack_choice; refuse : boolean do
       next_s2.tag := s1.tag;
       next_s2.link := link_read(s1.tag);
       next_s2.rewritten := false;
+      next_s2.sent := s1.sent;
       if next_s2.link.valid & !next_step.valid then
         -- speculative step, dropped if this tag parks
         next_step.valid := true;
         next_step.tag := next_s2.link.next;
+        next_step.sent := false;
       end;
     end;
 
@@ -365,11 +430,23 @@ ruleset issue : boolean; ack : ack_choice; refuse : boolean do
     r1 := r0;
     undefine r0;
     r0.valid := false;
-    for b : bank_t do
-      if !r0.valid & waiting[b].valid & !appending(waiting[b].tag) then
-        r0 := waiting[b];
-        undefine waiting[b];
-        waiting[b].valid := false;
+    if MARKS & marked & serve & room = 2 then
+      -- the serve takes the report slot
+      marked := false;
+      r0.valid := true;
+      r0.serve := true;
+      r0.tag := head;
+      r0.stale := false;
+      r0.trusted := false;
+      r0.room := 2;
+    else
+      for b : bank_t do
+        if !r0.valid & waiting[b].valid & !appending(waiting[b].tag) & (MARKS | room = 2) then
+          r0 := waiting[b];
+          r0.room := room;
+          undefine waiting[b];
+          waiting[b].valid := false;
+        end;
       end;
     end;
 
@@ -417,6 +494,8 @@ ruleset issue : boolean; ack : ack_choice; refuse : boolean do
         waiting[bank_of(t)].link := link_read(t);
         waiting[bank_of(t)].stale := false;
         waiting[bank_of(t)].trusted := tags[t].written | !REUSE_GUARDS;
+        waiting[bank_of(t)].serve := false;
+        waiting[bank_of(t)].room := 2;
       end;
     end;
 
@@ -432,8 +511,14 @@ invariant "pending bit"
 invariant "parked head is the oldest"
   parked -> (issue_count > 0 & issue_order[0] = head & !tags[head].done
              | issue_count > 0 & issue_order[0] = head & tags[head].done
-               & ((r0.valid & r0.tag = head) | (r1.valid & r1.tag = head)
+               & (marked | (r0.valid & r0.tag = head) | (r1.valid & r1.tag = head)
                   | exists b : bank_t do waiting[b].valid & waiting[b].tag = head end));
+
+invariant "a mark is on a done head whose completion has not left"
+  marked -> (parked & tags[head].done & !tags[head].completed);
+
+invariant "one report or serve of a marked queue at most"
+  marked -> !((r0.valid & r0.serve) | (r1.valid & r1.serve));
 
 liveness "every appended tag retires"
   issue_count = 0;
