@@ -441,9 +441,12 @@ ruleset issue : boolean; ack : ack_choice; refuse : boolean; room : room_t; serv
       r0.room := 2;
     else
       for b : bank_t do
-        if !r0.valid & waiting[b].valid & !appending(waiting[b].tag) & (MARKS | room = 2) then
+        if !r0.valid & waiting[b].valid & !appending(waiting[b].tag) then
           r0 := waiting[b];
-          r0.room := room;
+          -- without marks a report waits for room, which the step refusals already cover
+          if MARKS then
+            r0.room := room;
+          end;
           undefine waiting[b];
           waiting[b].valid := false;
         end;
