@@ -67,6 +67,7 @@ module ct_walk #(
   wire [1:0]   offer_valid;
   wire [145:0] offer_report;
   wire [1:0]   offer_take;
+  wire [1:0]   head_busy;
   wire [1:0]   release_head_valid;
   wire [23:0]  release_head_tag;
   wire [1:0]   release_park_valid;
@@ -121,7 +122,7 @@ module ct_walk #(
     .depth_queue    (depth_queue),
     .depth_valid    (depth_valid),
     .depth_sample   (depth_sample),
-    .table_busy     (tail_busy | offer_take),
+    .table_busy     (tail_busy | head_busy),
     .sample_read    (sample_read),
     .sample_address (sample_address),
     .pending        (pending),
@@ -162,6 +163,7 @@ module ct_walk #(
       .offer_valid           (offer_valid[walker]),
       .offer_report          (offer_report[walker*73 +: 73]),
       .offer_take            (offer_take[walker]),
+      .head_busy             (head_busy[walker]),
       .pending               (walker_pending),
       .head_in_valid         (head_valid),
       .head_in_queue         (head_queue),

@@ -9,6 +9,7 @@ module ct_walk_walker #(
   input                     offer_valid,
   input      [72:0]         offer_report,
   output                    offer_take,
+  output                    head_busy,
 
   input      [255:0]        pending,
   input                     head_in_valid,
@@ -82,8 +83,11 @@ module ct_walk_walker #(
   wire [11:0]  waiting_retired = waiting[31:20];
   wire         waiting_sent = waiting[32];
 
-  // report stage
+  // report stage, also carrying a serve
   reg         r1_valid;
+  reg         r1_serve;
+  reg         r1_roomy;
+  reg         r1_chase_room;
   reg  [72:0] r1_report;
   reg  [4:0]  chases;
   wire [4:0]  order_used;
@@ -155,27 +159,84 @@ module ct_walk_walker #(
   wire       chase_room = chases + {4'd0, r1_valid} < WAITING_DEPTH;
   wire       retire_room = retiring_count <= 3'd1;
 
-  // r0 takes a report and reads its head half
-  assign offer_take = offer_valid & order_room & chase_room & retire_room & |(offer_at & bank_spare);
+  // marked queues, served round-robin from the one after the last served
+  reg  [255:0] marks;
+  reg  [7:0]   last_served;
+  reg          served;
+  wire         r1_mark;
+  wire [7:0]   r1_lane;
+  reg  [7:0]   serve_lane;
+  reg          serve_found;
+  reg  [7:0]   first_lane;
+  reg          first_found;
 
-  wire report_clk;
+  always @* begin
+    serve_found = 1'b0;
+    serve_lane = 8'd0;
+    first_found = 1'b0;
+    first_lane = 8'd0;
+    for (index = 255; index >= 0; index = index - 1) begin
+      if (marks[index]) begin
+        first_found = 1'b1;
+        first_lane = index[7:0];
+      end
+      if (marks[index] && index > last_served) begin
+        serve_found = 1'b1;
+        serve_lane = index[7:0];
+      end
+    end
+    if (!serve_found) begin
+      serve_found = first_found;
+      serve_lane = first_lane;
+    end
+  end
+
+  // a serve goes ahead of a report, but not twice running while a report waits
+  wire offer_strict = offer_report[21];
+  wire offer_ok = offer_valid & retire_room & |(offer_at & bank_spare) & (offer_strict | order_room & chase_room);
+  wire serve_go = serve_found & order_room & chase_room & !(served & offer_ok);
+
+  // r0 takes a report or a serve and reads the queue's head half
+  assign offer_take = offer_ok & !serve_go;
+  assign head_busy = offer_take | serve_go;
+
+  wire [8:0]  serve_queue = {serve_lane[7:2], SIDE, serve_lane[1:0]};
+  wire [72:0] serve_report = {64'd0, serve_queue};
+  wire        report_clk;
 
   ct_clock_gate u_report_gate (
     .clk         (clk),
-    .enable      (offer_take),
+    .enable      (head_busy),
     .test_enable (scan_en),
     .reset       (reset),
     .gated_clk   (report_clk)
   );
 
-  always @(posedge report_clk)
-    r1_report <= offer_report;
+  always @(posedge report_clk) begin
+    r1_report <= serve_go ? serve_report : offer_report;
+    r1_roomy <= order_room & chase_room;
+    r1_chase_room <= chase_room;
+  end
 
   always @(posedge clk)
-    if (reset)
+    if (reset) begin
       r1_valid <= 1'b0;
-    else
-      r1_valid <= offer_take;
+      r1_serve <= 1'b0;
+      served <= 1'b0;
+      marks <= 256'd0;
+      last_served <= 8'd0;
+    end else begin
+      r1_valid <= head_busy;
+      r1_serve <= serve_go;
+      served <= serve_go;
+      if (serve_go)
+        last_served <= serve_lane;
+      for (index = 0; index < 256; index = index + 1)
+        if (serve_go && serve_lane == index[7:0])
+          marks[index] <= 1'b0;
+        else if (r1_mark && r1_lane == index[7:0])
+          marks[index] <= 1'b1;
+    end
 
   // head table and the writes not yet seen by its read
   reg         park_valid;
@@ -201,8 +262,8 @@ module ct_walk_walker #(
   // the depth sampler reads only in a cycle without a report taken
   ct_regfile_128x64 u_head_table (
     .clk          (clk),
-    .read_enable  (offer_take | sample_read),
-    .read_addr    (offer_take ? {offer_report[8:3], offer_report[1]} : sample_address),
+    .read_enable  (head_busy | sample_read),
+    .read_addr    (serve_go ? {serve_queue[8:3], serve_queue[1]} : offer_take ? {offer_report[8:3], offer_report[1]} : sample_address),
     .read_data    (head_read),
     .write_enable (head_write_valid),
     .write_addr   ({head_write_queue[7:2], head_write_queue[1]}),
@@ -223,7 +284,8 @@ module ct_walk_walker #(
 
   // r1 decision
   wire [8:0]  r1_queue = r1_report[8:0];
-  wire [7:0]  r1_lane = {r1_queue[8:3], r1_queue[1:0]};
+  assign      r1_lane = {r1_queue[8:3], r1_queue[1:0]};
+  wire        r1_take = r1_valid & !r1_serve;
   wire [11:0] r1_tag = r1_report[20:9];
   wire        r1_strict = r1_report[21];
   wire        r1_linked = r1_report[38];
@@ -255,12 +317,17 @@ module ct_walk_walker #(
         r1_chased = 1'b1;
   end
 
-  wire r1_hit = r1_valid & pending[r1_lane] & head_half[24] & head_half[11:0] == r1_tag & !r1_chased;
-  wire r1_match = r1_valid & s2_valid & s2_tag == r1_tag;
-  wire r1_complete = r1_valid & (!r1_strict | r1_hit | r1_match);
+  // a report for the tag at s2 is that step's done bit and never a head hit
+  wire r1_match = r1_take & s2_valid & s2_tag == r1_tag;
+  wire r1_hit = r1_take & pending[r1_lane] & head_half[24] & head_half[11:0] == r1_tag & !r1_chased & !r1_match;
+  wire r1_complete = r1_take & r1_roomy & (!r1_strict | r1_hit | r1_match);
 
   // a hit whose link word is known good retires its tag now and steps on to the next one
-  assign r1_jump = r1_hit & r1_linked;
+  assign r1_jump = r1_hit & r1_linked & r1_roomy;
+
+  // without room a hit opens a chase at its own tag, or marks its queue
+  wire r1_push = r1_hit & r1_chase_room | r1_serve;
+  assign r1_mark = r1_hit & !r1_chase_room;
 
   // s2 outcome
   wire [8:0] s2_full_queue = {s2_queue[7:2], SIDE, s2_queue[1:0]};
@@ -275,7 +342,7 @@ module ct_walk_walker #(
   wire   s2_reread = s2_finished & !s2_linked & tail_missed;
   wire   s2_empty = s2_finished & !s2_linked & !tail_missed;
   wire   s2_follow = s2_finished & s2_linked & !s1_speculative;
-  wire   s2_read = s2_link[14] & !s2_sent & !r1_match;
+  wire   s2_read = s2_link[14] & !s2_sent & !(r1_match & r1_roomy);
 
   // s0 step choice
   wire kill = s1_speculative & s2_park;
@@ -325,8 +392,8 @@ module ct_walk_walker #(
 
   // a continuation or new read from s2 queues ahead of a head hit
   wire        s2_push = s2_follow | s2_reread;
-  wire [32:0] s2_entry = s2_follow ? {1'b0, s2_retired + 12'd1, s2_link[11:0], s2_queue} : {s2_sent | r1_match, s2_retired, s2_tag, s2_queue};
-  wire [32:0] hit_entry = r1_jump ? {1'b0, head_half[23:12] + 12'd1, r1_next, r1_lane} : {1'b1, head_half[23:12], r1_tag, r1_lane};
+  wire [32:0] s2_entry = s2_follow ? {1'b0, s2_retired + 12'd1, s2_link[11:0], s2_queue} : {s2_sent | r1_match & r1_roomy, s2_retired, s2_tag, s2_queue};
+  wire [32:0] hit_entry = r1_jump ? {1'b0, head_half[23:12] + 12'd1, r1_next, r1_lane} : {r1_roomy & !r1_serve, head_half[23:12], head_half[11:0], r1_lane};
   wire [32:0] first_entry = s2_push ? s2_entry : hit_entry;
   wire [WAITING_DEPTH*33-1:0] shifted = waiting_go ? {33'd0, waiting[WAITING_DEPTH*33-1:33]} : waiting;
   wire [4:0]  kept = waiting_count - {4'd0, waiting_go};
@@ -350,8 +417,8 @@ module ct_walk_walker #(
       waiting_count <= 5'd0;
       chases <= 5'd0;
     end else begin
-      waiting_count <= kept + {4'd0, s2_push} + {4'd0, r1_hit};
-      chases <= chases + {4'd0, r1_hit} - {4'd0, s2_park | s2_empty};
+      waiting_count <= kept + {4'd0, s2_push} + {4'd0, r1_push};
+      chases <= chases + {4'd0, r1_push} - {4'd0, s2_park | s2_empty};
     end
 
   // parks take the head table's write port, and new heads queue behind them
@@ -426,6 +493,15 @@ module ct_walk_walker #(
     retire_tag <= retire_next[11:0];
     retire_read <= retire_next[12];
   end
+
+  // held steps, order entries and serves
+  always @(posedge clk)
+    if (!reset) begin
+      assert (waiting_count <= chases && chases <= WAITING_DEPTH);
+      assert (order_used <= 5'd16);
+      assert (!r1_serve || (head_half[24] && pending[r1_lane] && !r1_chased));
+      assert (!(r1_mark && marks[r1_lane]));
+    end
 
   assign head_data = head_read;
   assign clear_valid = s2_empty;
