@@ -2018,6 +2018,38 @@ module frondelite_ct_tb;
     tick(400);
     drain();
     check_counters();
+
+    // core reset with queues marked behind a stalled completion port, once the first serves have started
+    auto_ack = 0;
+    source_mode = SOURCE_OFF;
+    dropped_ops.delete();
+    for (int d = 0; d < 128; d++)
+      for (int c = 0; c < 4; c += 2)
+        dropped_ops.push_back(issue_op(d, c));
+    wait_described(dropped_ops[dropped_ops.size() - 1], 2000);
+    cpl_ready_pct = 0;
+    foreach (dropped_ops[i])
+      ack_op(dropped_ops[i]);
+    wait_directed_acks();
+    cpl_ready_pct = 100;
+    tick(rng_test.range(24, 60));
+    stale = {4'h5, op_of(dropped_ops[0]).tag};
+    core_reset_pulse(4 + rng_test.below(5), stale);
+    waited = 0;
+    while (!ack_queues_empty()) begin
+      tick();
+      if (++waited > 2000) begin
+        fail("acknowledgments not taken after a core reset with marks set");
+        break;
+      end
+    end
+    tick(20);
+    resume();
+    traffic(SOURCE_ALL, 10, 120, 0);
+    auto_ack = 1;
+    tick(600);
+    drain();
+    check_counters();
     reset_edges();
 
     // both resets again, ring released first
@@ -2802,6 +2834,75 @@ module frondelite_ct_tb;
       end
   endtask
 
+  // Behind a stalled completion port a walker keeps taking strict reports. Head hits without room open
+  // chases at their own tags and, once 16 chases are open, mark their queues; the marks are served when
+  // completions leave again. 256 queues take one or two operations each, so each walker sees more head
+  // hits than its order buffer, completion queue and chases hold. Round 1 acknowledges the later
+  // operations first, round 2 mixes them, and round 3 puts a fenced operation behind four of the heads.
+  task automatic hazard_marked_heads();
+    bit [31:0] heads[$];
+    bit [31:0] later[$];
+    bit [31:0] fenced[$];
+    ct_op order[$];
+    longint started;
+    int taken_in;
+
+    for (int round = 0; round < 4; round++) begin
+      heads.delete();
+      later.delete();
+      fenced.delete();
+      order.delete();
+      for (int d = 0; d < 128; d++)
+        for (int c = 1; c < 4; c += 2) begin
+          heads.push_back(issue_op(d, c));
+          if (round == 3 && d < 4 && c == 1)
+            fenced.push_back(issue_op(d, c, 1));
+          else if ((d + c + round) % 2 == 0)
+            later.push_back(issue_op(d, c));
+        end
+      wait_described(heads[heads.size() - 1], 2000);
+      foreach (later[i])
+        wait_described(later[i], 2000);
+
+      cpl_ready_pct = 0;
+      foreach (heads[i])
+        order.push_back(op_of(heads[i]));
+      shuffle(order);
+      if (round == 1)
+        foreach (later[i])
+          order.push_front(op_of(later[i]));
+      else
+        foreach (later[i])
+          order.push_back(op_of(later[i]));
+      if (round == 2)
+        shuffle(order);
+
+      // every acknowledgment is taken at one a cycle, completion port stalled or not
+      started = cycle;
+      foreach (order[i])
+        ack_op(order[i].cookie, rng_test.range(0, 15));
+      wait_directed_acks();
+      taken_in = int'(cycle - started);
+      if (taken_in > order.size() + 16)
+        fail($sformatf("%0d acknowledgments took %0d cycles behind a stalled completion port", order.size(), taken_in));
+
+      tick(rng_test.range(5, 40));
+      cpl_ready_pct = round % 2 == 0 ? 100 : 40;
+      foreach (fenced[i]) begin
+        wait_described(fenced[i], 3000);
+        ack_op(fenced[i]);
+      end
+      foreach (heads[i])
+        wait_completed(heads[i], 3000);
+      foreach (later[i])
+        wait_completed(later[i], 3000);
+      foreach (fenced[i])
+        wait_completed(fenced[i], 3000);
+      cpl_ready_pct = 100;
+      tick(20);
+    end
+  endtask
+
   task automatic test_hazards();
     startup(0);
     auto_ack = 0;
@@ -2826,7 +2927,9 @@ module frondelite_ct_tb;
       hazard_parked_counts();
     if (hazard_case == 0 || hazard_case == 10)
       hazard_cpl_backlog();
-    if (hazard_case < 0 || hazard_case > 10)
+    if (hazard_case == 0 || hazard_case == 11)
+      hazard_marked_heads();
+    if (hazard_case < 0 || hazard_case > 11)
       fail($sformatf("no hazard case %0d", hazard_case));
     drain();
     check_counters();
