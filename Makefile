@@ -283,7 +283,7 @@ check-congestion: $(BUILD_DIR)/route.odb
 ci:
 	@checks/ci.sh
 
-# protocol models, outside CI
+# protocol models and mutant proofs, outside CI
 FORMAL_BUILD := build/formal
 include formal/Makefile.inc
 
