@@ -287,6 +287,27 @@ ci:
 FORMAL_BUILD := build/formal
 include formal/Makefile.inc
 
+# programs and Python modules that make signoff runs, each module with the
+# interpreter of its step. The tool programs are taken from the commands in
+# tools/flow.mk, so a change of tools needs no change here.
+NEEDS_TOOLS = $(sort $(foreach command,SYNTHESIZE LAYOUT STREAM simulate write_cell_models, \
+  $(firstword $(filter-out %=%,$(call $(command))))))
+NEEDS = $(NEEDS_TOOLS) tclsh sta signoff python3 python3:tomllib python3:numpy python3:matplotlib \
+  $(PYTHON_EXE):klayout.db
+
+.PHONY: needs needs-bad
+needs:
+	@checks/needs.sh $(NEEDS)
+
+needs-bad:
+	@mkdir -p $(CASES_DIR)
+	@if checks/needs.sh python3 frondelite_absent python3:frondelite_absent > $(CASES_DIR)/needs.log 2>&1; then \
+	  echo "needs: passed a bad input"; exit 1; \
+	fi
+	@grep -E '^(PASS|FAIL) ' $(CASES_DIR)/needs.log
+	@test $$(grep -cE '^FAIL (python3:)?frondelite_absent ' $(CASES_DIR)/needs.log) -eq 2
+	@echo "needs: failed on the missing program and the missing module, as it must"
+
 # whole sign-off: the flow to the repaired GDS, the macro view copies, the
 # sign-off command and the project's own checks; every step runs, and the
 # last line counts the steps that failed
