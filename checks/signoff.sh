@@ -1,6 +1,7 @@
 #!/bin/sh
-# Builds every stage from the checkout to the repaired GDS, then runs the
-# sign-off command and the project's own checks, also after a failure.
+# Checks the machine, builds every stage from the checkout to the repaired
+# GDS, then runs the sign-off command and the project's own checks, also
+# after a failure.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -21,6 +22,13 @@ step() {
   fi
   echo "== $name $verdict in $(($(date +%s) - start)) s"
 }
+
+# every step's programs and modules, or a stop before the first step
+echo "== needs: make needs"
+if ! make needs; then
+  echo "== needs FAILED: the FAIL lines above name what is missing"
+  exit 1
+fi
 
 step layout make eco reports
 step views make check-views
