@@ -259,7 +259,7 @@ the change.
    * - M3
      - A serve takes the report slot. With every acknowledgment on one walker and about 100 marks, serves in every cycle would starve the reports, and ``ack_ready`` would fall.
      - serious
-     - A serve goes ahead of a report except in the cycle after a serve, so reports keep every other slot. The plan states that the rate holds with acknowledgments spread over both walkers and one queue alone, and that a one-walker backlog of many marked queues can lower ``ack_ready`` until the marks are served.
+     - A serve goes ahead of a report but never follows another serve, so reports keep every other slot. The plan states that the rate holds with acknowledgments spread over both walkers and one queue alone, and that a one-walker backlog of many marked queues can lower ``ack_ready`` until the marks are served.
      - ``one_class`` and ``one_queue`` on seeds 1 to 4; the one-walker case is a listed limitation
    * - M4
      - Room judged when a report is taken and used a cycle later could be counted twice by takes in adjacent cycles.

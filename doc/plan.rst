@@ -300,8 +300,10 @@ cycle with order room and chase room the walker serves one marked queue, in
 round-robin order from the queue after the last one served. The serve takes
 that cycle's report slot and head-table read. It reads the queue's head half
 through the same bypass as a report, clears the mark and opens a chase at the
-head tag with the completion not sent. A serve goes ahead of a report, except
-in the cycle after a serve, so reports keep at least every other slot.
+head tag with the completion not sent. A serve goes ahead of a report but
+never follows another serve, so reports keep at least every other slot. The
+choice among marked queues is registered, which keeps the 256-queue search out
+of the report stage.
 
 A serve needs order room, so serves come no faster than completions leave.
 With acknowledgments spread over both walkers, as for one class over all

@@ -56,6 +56,7 @@ module ct_walk_walker #(
   localparam [0:0] SIDE = WALKER;
 
   genvar bank;
+  genvar lane;
   integer index;
 
   // chase step registers
@@ -163,38 +164,68 @@ module ct_walk_walker #(
   reg  [255:0] marks;
   reg  [7:0]   last_served;
   reg          served;
+  reg          serve_ready;
+  reg  [7:0]   serve_lane;
   wire         r1_mark;
   wire [7:0]   r1_lane;
-  reg  [7:0]   serve_lane;
-  reg          serve_found;
-  reg  [7:0]   first_lane;
-  reg          first_found;
 
-  always @* begin
-    serve_found = 1'b0;
-    serve_lane = 8'd0;
-    first_found = 1'b0;
-    first_lane = 8'd0;
-    for (index = 255; index >= 0; index = index - 1) begin
-      if (marks[index]) begin
-        first_found = 1'b1;
-        first_lane = index[7:0];
+  function automatic [1:0] lowest_of_four(input [3:0] bits);
+    casez (bits)
+      4'b???1: lowest_of_four = 2'd0;
+      4'b??10: lowest_of_four = 2'd1;
+      4'b?100: lowest_of_four = 2'd2;
+      default: lowest_of_four = 2'd3;
+    endcase
+  endfunction
+
+  function automatic [4:0] lowest_of_sixteen(input [15:0] bits);
+    reg [3:0] group_any;
+    reg [7:0] group_low;
+    reg [1:0] group;
+    integer   quarter;
+    begin
+      for (quarter = 0; quarter < 4; quarter = quarter + 1) begin
+        group_any[quarter] = |bits[quarter*4 +: 4];
+        group_low[quarter*2 +: 2] = lowest_of_four(bits[quarter*4 +: 4]);
       end
-      if (marks[index] && index > last_served) begin
-        serve_found = 1'b1;
-        serve_lane = index[7:0];
-      end
+      group = lowest_of_four(group_any);
+      lowest_of_sixteen = {|group_any, group, group_low[group*2 +: 2]};
     end
-    if (!serve_found) begin
-      serve_found = first_found;
-      serve_lane = first_lane;
-    end
+  endfunction
+
+  // the choice is registered, so a lane served is never chosen again in the next cycle
+  wire [255:0] later_lanes;
+  wire [255:0] pool;
+  reg  [15:0]  pool_any;
+  reg  [63:0]  pool_low;
+  reg  [4:0]   pool_group;
+
+  for (lane = 0; lane < 256; lane = lane + 1) begin : g_later
+    localparam [7:0] LANE = lane;
+    assign later_lanes[lane] = LANE > last_served;
   end
 
-  // a serve goes ahead of a report, but not twice running while a report waits
+  assign pool = |(marks & later_lanes) ? marks & later_lanes : marks;
+
+  always @* begin
+    for (index = 0; index < 16; index = index + 1)
+      {pool_any[index], pool_low[index*4 +: 4]} = lowest_of_sixteen(pool[index*16 +: 16]);
+    pool_group = lowest_of_sixteen(pool_any);
+  end
+
+  always @(posedge clk)
+    if (reset) begin
+      serve_ready <= 1'b0;
+      serve_lane <= 8'd0;
+    end else begin
+      serve_ready <= pool_group[4];
+      serve_lane <= {pool_group[3:0], pool_low[pool_group[3:0]*4 +: 4]};
+    end
+
+  // a serve goes ahead of a report, never twice running
   wire offer_strict = offer_report[21];
   wire offer_ok = offer_valid & retire_room & |(offer_at & bank_spare) & (offer_strict | order_room & chase_room);
-  wire serve_go = serve_found & order_room & chase_room & !(served & offer_ok);
+  wire serve_go = serve_ready & !served & order_room & chase_room;
 
   // r0 takes a report or a serve and reads the queue's head half
   assign offer_take = offer_ok & !serve_go;
