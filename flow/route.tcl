@@ -62,7 +62,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # repair on global routes
-global_route -start_incremental
+# The router keeps the last report name for later runs, so the repair's
+# routes get a report of their own and route.congestion.rpt stays that of
+# the first global route.
+global_route -start_incremental -congestion_report_file $reports/route.repair.congestion.rpt
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
