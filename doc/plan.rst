@@ -688,6 +688,15 @@ and left the global routes over capacity along each strap. M5 straps remain
 over the macros, where they pick up the M4 supply bars. The M3 straps take
 about 3% of the vertical tracks, which the routes can spare.
 
+The M6 straps and the M3 to M6 via stacks under them take about 7% of the M6
+tracks and a few M4 tracks at each stack. Their gcell rows hold a quarter of
+the edges that the first global route leaves over capacity, but giving those
+tracks back did not lower the count, which stays set by the walk unit under
+the queue-table channels. The straps therefore stay at 0.288 um every 12 um.
+A 0.160 um M6 strap gets no via from the 0.216 um M5 straps over the macros,
+and at a 24 um pitch one or both completion FIFOs (16.8 um tall) lose their
+VDD connection to M6.
+
 Port budgets
 ~~~~~~~~~~~~
 
