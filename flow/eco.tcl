@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 # repair
 global_route -start_incremental
 repair_design -max_wire_length $max_wire_length
-repair_timing -setup_margin $setup_margin -hold_margin $eco_hold_margin {*}$eco_repair_options
+repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin {*}$eco_repair_options
 detailed_placement
 
 # nets of new and resized cells lose their wires

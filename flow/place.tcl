@@ -84,13 +84,17 @@ foreach {unit pattern box} $homes {
   puts [format "home %-6s %5d cells in (%.1f %.1f) to (%.1f %.1f)" $unit $count $x0 $y0 $x1 $y1]
 }
 
-# The walkers' order buffers are wide multiplexers whose wires overran the
-# global routes' capacity at the placer's density, so their registers get
-# extra sites on either side.
+# The walkers' order buffers and the report slots are wide multiplexers
+# whose wires overran the global routes' capacity at the placer's density, so
+# their registers get extra sites on either side.
 set padded {}
 foreach inst [$block getInsts] {
-  if {[string match $padded_cells [string map {\\ {}} [$inst getName]]]} {
-    lappend padded [$inst getName]
+  set name [string map {\\ {}} [$inst getName]]
+  foreach pattern $padded_cells {
+    if {[string match $pattern $name]} {
+      lappend padded [$inst getName]
+      break
+    }
   }
 }
 set_placement_padding -instances [get_cells $padded] -left $padding_sites -right $padding_sites

@@ -100,7 +100,8 @@ set ring_chain 15
 # placement
 set place_density 0.60
 set global_placement_options {}
-set padded_cells {u_walk.g_walker*}
+# the report slots feed both walkers' report stages through wide selects
+set padded_cells {u_walk.g_walker* u_walk.u_report.*}
 set padding_sites 3
 set port_buffer BUFx4_ASAP7_75t_R
 
@@ -128,6 +129,8 @@ set test_controls {scan_en scan_mode}
 # extraction took up to 8 ps of hold from what the global routes promised
 set hold_margin 10
 set eco_hold_margin 10
+# the ECO's own rerouting took up to 3 ps from what its repair saw
+set eco_setup_margin 10
 set eco_repair_options {}
 
 # routing

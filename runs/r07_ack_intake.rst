@@ -55,6 +55,9 @@ passes, in the cycle-based simulator, at commit 185d6e2.
      - 100
 
 No cycle is lost, so there is no table of causes. ``workload`` stays at 100.
+The reference model needed no change: it predicts which completions leave and
+in which order for each strict queue, not when, and the change moves only
+the cycle in which a completion leaves.
 
 What the runs exercise
 ----------------------
