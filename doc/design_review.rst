@@ -250,7 +250,7 @@ the change.
      - A strict head hit with order room but without chase room had no rule. Sending its completion and marking the queue would complete the head twice, and sending it without a chase would leave the queue stuck.
      - serious
      - Room means both order room and chase room. A strict report without either sends no completion, and a head hit without chase room marks its queue.
-     - walk model (``MARKS``); ``one_class`` and ``hazards`` case 13
+     - walk model (``MARKS``); ``one_class`` and ``hazards`` case 11
    * - M2
      - The draft did not say what a chase does while a retirement waits for an order entry. A step behind a held retirement could park the queue and release a fence, and a later head hit could complete ahead of the held tag.
      - serious
@@ -265,7 +265,7 @@ the change.
      - Room judged when a report is taken and used a cycle later could be counted twice by takes in adjacent cycles.
      - moderate
      - Every report, serve and step in flight counts against order room and chase room (hazard 16).
-     - walk unit assertions on the order buffer and the held-step list; ``one_class``
+     - assertions in the walker on the order buffer and the held steps, on in every testbench run; ``one_class``
    * - M5
      - A relaxed report behind a full order buffer holds its bank's report slots and then its ack credits, which can stop every acknowledgment, not only that walker's relaxed ones.
      - moderate
@@ -275,12 +275,12 @@ the change.
      - Read in the order written, a report for the tag of the step at s2 could be taken as a head hit as well as the step's done bit, completing and freeing the tag twice.
      - moderate
      - The report is checked against the step at s2 first and is then never a head hit. With room its completion comes from the report, without room from the step's record read.
-     - ``hazards`` (acknowledgment of a queue's second entry at offsets against the chase); walk model
+     - ``one_class``, where the race without room came six times on seed 1 (r07); walk model
    * - M7
      - A status write-back might not reach the record before the new record reads of a chase at the report's own tag.
      - moderate
      - Stated that writes go ahead of reads at the record port, as the bank already does.
-     - ``hazards`` case 13 (non-zero statuses under a backlog)
+     - ``hazards`` case 11 (random statuses under a backlog)
    * - M8
      - The draft only implied that a speculative step is dropped when the tag before it parks.
      - minor

@@ -73,6 +73,24 @@ decided something.
      - 133 at the first global route
      - 0
      - 17,913
+   * - ``r07_ack_intake``
+     - 185d6e2
+     - testbench runs, seeds 1 to 4; a layout of its first version
+     - -776.9 (first version, a 256-deep search)
+     - -421,907.9 (first version)
+     - +8.6 (FF, first version)
+     - 356 at the first global route
+     - 0
+     - 18,296 (first version)
+   * - ``r08_global_route``
+     - 6a6be10 (attempt 4), 185d6e2 (attempt 5)
+     - first global route, one placement a variant
+     - +18.9 (attempt 4 base, after the route stage's repair)
+     - 0
+     - +11.4 (attempt 4 base, SS)
+     - 113 to 424 over the variants and seeds
+     - not routed
+     - not laid out
 
 ``signoff.csv`` holds the figures of the recorded whole run; the sign-off
 command writes it (``signoff run ... --record``), and it is committed as
