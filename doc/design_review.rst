@@ -265,7 +265,7 @@ the change.
      - Room judged when a report is taken and used a cycle later could be counted twice by takes in adjacent cycles.
      - moderate
      - Every report, serve and step in flight counts against order room and chase room (hazard 16).
-     - assertions in the walker on the order buffer and the held steps, on in every testbench run; ``one_class``
+     - assertions in the walker on the order buffer and the held steps, checked in the testbench runs of r07, which were built with assertions on; ``one_class``
    * - M5
      - A relaxed report behind a full order buffer holds its bank's report slots and then its ack credits, which can stop every acknowledgment, not only that walker's relaxed ones.
      - moderate
