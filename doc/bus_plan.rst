@@ -2,11 +2,10 @@ Bus plan
 ========
 
 The long buses of frondelite-ct run east-west through the logic band under
-the macro row, across a core of about 440 um. A registered bus that crosses
-more than half of it in one ``clk`` cycle is broken by a station, and every
-bus is repeated at a fixed spacing so that its delay grows with length only.
-Runs go on the horizontal layers M4 and M6. Drops into the north macro row go
-on M5.
+the macro row, across a core of 459 um. A registered bus that crosses more
+than half of it in one ``clk`` cycle is broken by a station, and every bus is
+repeated at a fixed spacing so that its delay grows with length only. Runs go
+on the horizontal layers M4 and M6. Drops into the north macro row go on M5.
 
 Buses
 -----
@@ -103,9 +102,10 @@ routing it judges places and spacing only.
 As routed
 ---------
 
-Run r04 measured the routed, repaired database with ``make check-bus-plan``
-(repeaters are the buffers and inverters on a bus's nets, including those
-that fan a register's output out).
+``make check-bus-plan`` measured the routed, repaired database of run r09,
+a whole ``make signoff`` from a clean checkout of commit 0251d3c (repeaters
+are the buffers and inverters on a bus's nets, including those that fan a
+register's output out).
 
 .. list-table::
    :header-rows: 1
@@ -118,61 +118,61 @@ that fan a register's output out).
      - east-west on M4 and M6
      - north-south on M5
    * - issue
-     - ``u_station_desc`` 0.40 to 0.59, ``u_station_alloc`` 0.40 to 0.59, ``u_station_unhold`` 0.40 to 0.58, ``u_station_append`` 0.41 to 0.57
-     - 1,820
-     - 1,476
-     - 117.1
-     - 96% of 29,141 um
-     - 54%
+     - ``u_station_desc`` 0.40 to 0.59, ``u_station_alloc`` 0.41 to 0.59, ``u_station_unhold`` 0.40 to 0.57, ``u_station_append`` 0.42 to 0.58
+     - 1,964
+     - 1,620
+     - 117.8
+     - 97% of 36,237 um
+     - 66%
    * - descriptor credit
-     - ``u_station_desc_credit`` 0.53
-     - 7
-     - 5
-     - 74.9
-     - 100% of 108 um
+     - ``u_station_desc_credit`` 0.55
+     - 8
+     - 6
+     - 107.1
+     - 100% of 188 um
      - 100%
    * - ack
-     - ``u_station_ack`` 0.40 to 0.57
-     - 235
-     - 201
-     - 116.7
-     - 97% of 4,695 um
-     - 44%
+     - ``u_station_ack`` 0.42 to 0.59
+     - 243
+     - 209
+     - 109.7
+     - 97% of 4,908 um
+     - 46%
    * - completion
-     - ``g_cpl_station[0]`` 0.04 to 0.17, ``g_cpl_station[1]`` 0.03 to 0.19
-     - 932
-     - 692
-     - 104.1
-     - 93% of 10,231 um
-     - 56%
+     - ``g_cpl_station[0]`` 0.03 to 0.20, ``g_cpl_station[1]`` 0.04 to 0.20
+     - 1,055
+     - 815
+     - 118.3
+     - 95% of 12,764 um
+     - 61%
    * - completion credit
-     - ``g_cpl_station[0]`` 0.19, ``g_cpl_station[1]`` 0.18
-     - 7
-     - 3
-     - 65.6
-     - 100% of 140 um
-     - 100%
+     - ``g_cpl_station[0]`` 0.21, ``g_cpl_station[1]`` 0.16
+     - 9
+     - 5
+     - 117.2
+     - 100% of 315 um
+     - no north-south length
    * - credit feedthrough
-     - east 0.78 to 0.97, middle 0.41 to 0.59, west 0.11 to 0.22, all below 0.30 of the height
-     - 836
-     - 644
-     - 116.7
-     - 93% of 9,891 um
-     - 44%
+     - east 0.78 to 0.97, middle 0.41 to 0.59, west 0.12 to 0.22, all below 0.30 of the height
+     - 811
+     - 617
+     - 117.0
+     - 93% of 11,573 um
+     - 68%
    * - report
      - none
-     - 2,075
-     - 1,523
-     - 118.7
-     - 96% of 22,575 um
+     - 1,920
+     - 1,368
+     - 106.9
+     - 98% of 20,083 um
      - 71%
    * - chase
      - none
-     - 410
-     - 90
-     - 119.2
-     - 100% of 7,145 um
-     - 16%
+     - 391
+     - 71
+     - 118.2
+     - 100% of 7,388 um
+     - 26%
 
 The two one-bit credit returns are kept to M4 to M6 by the route stage,
 because left free the router put 37% of the descriptor credit's east-west

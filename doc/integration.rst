@@ -8,10 +8,10 @@ its ports. This guide gives what the top needs to place, route, power and
 time it. The behaviour at the ports is specified in the interface
 specification, and the internal structure in the plan.
 
-The released layout is that of run r04 at commit 23f75df. Its figures are
-read from the routed, repaired database of that run and from the views made
-of it. The power and IR-drop figures come from the whole sign-off run of
-that commit, run r06.
+The released layout is that of run r09, a whole ``make signoff`` from a
+clean checkout of commit 0251d3c. Its figures are read from the routed,
+repaired database of that run and from the views made of it, and the power
+and IR-drop figures from the power and IR checks of the same run.
 
 Views
 -----
@@ -73,7 +73,7 @@ typical SRAM timing and is an estimate at SS and FF.
 Outline and placement
 ---------------------
 
-The outline of run r04, as its abstract and database give it:
+The outline of run r09, as its abstract and database give it:
 
 .. list-table::
    :header-rows: 1
@@ -94,8 +94,8 @@ The outline of run r04, as its abstract and database give it:
 The north edge carries no pins and is meant to abut the neighbouring block.
 The north macro row of the block is flush with its core's north edge, so
 nothing of the top may reach into the die from that side. The signal pins are
-on the lower half of the west edge (29.328 to 57.900 um from the south-west
-corner) and of the east edge (28.908 to 41.488 um), and around the middle of
+on the lower half of the west edge (29.072 to 57.900 um from the south-west
+corner) and of the east edge (29.292 to 40.592 um), and around the middle of
 the south edge (201.708 to 261.648 um). R0 is the only orientation that keeps
 the transmit scheduler and the completion engine on the west and the clock
 entry on the south.
@@ -127,11 +127,11 @@ that mean is the insertion that the top balances against. It is written into
 the top's SDC of each corner as ``set_clock_latency -source``, and the model
 gives the spread through its ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on each clock pin. The figures below are those
-of run r04 (``clocks.CORNER.rpt``), from the routed block in func mode,
+of run r09 (``clocks.CORNER.rpt``), from the routed block in func mode,
 midway between the early and late arrival at each register clock pin,
 without memories and clock gates. They count from the clock pin. The flow's
 own timing reports put the SDC's driving cell on the clock ports and so read
-7 to 23 ps later.
+9 to 23 ps later.
 
 .. list-table::
    :header-rows: 1
@@ -143,36 +143,36 @@ own timing reports put the SDC's driving cell on the clock ports and so read
      - skew (ps)
    * - ``clk``
      - SS
-     - 268.1
-     - 250.5 to 292.4
-     - 42.0
+     - 260.2
+     - 243.9 to 291.0
+     - 47.0
    * - ``clk``
      - TT
-     - 200.5
-     - 184.9 to 222.4
-     - 37.5
+     - 195.3
+     - 180.5 to 219.6
+     - 39.1
    * - ``clk``
      - FF
-     - 162.8
-     - 148.6 to 185.5
-     - 36.9
+     - 159.0
+     - 144.7 to 180.2
+     - 35.6
    * - ``ring_clk``
      - SS
-     - 136.1
-     - 134.5 to 139.5
-     - 5.1
+     - 121.8
+     - 116.3 to 123.9
+     - 7.6
    * - ``ring_clk``
      - TT
-     - 100.7
-     - 98.5 to 104.4
-     - 5.9
+     - 90.4
+     - 85.4 to 93.5
+     - 8.1
    * - ``ring_clk``
      - FF
-     - 81.0
-     - 78.4 to 84.3
-     - 5.9
+     - 73.0
+     - 68.3 to 76.4
+     - 8.2
 
-The model's clock tree arcs of run r04, for a rising edge at zero input
+The model's clock tree arcs of run r09, for a rising edge at zero input
 slew, are these.
 
 .. list-table::
@@ -184,33 +184,33 @@ slew, are these.
      - ``max_clock_tree_path`` (ps)
    * - ``clk``
      - SS
-     - 241.92
-     - 300.02
+     - 236.35
+     - 299.32
    * - ``clk``
      - TT
-     - 179.37
-     - 231.66
+     - 175.41
+     - 225.32
    * - ``clk``
      - FF
-     - 144.62
-     - 193.73
+     - 140.86
+     - 189.53
    * - ``ring_clk``
      - SS
-     - 128.77
-     - 142.92
+     - 111.49
+     - 128.58
    * - ``ring_clk``
      - TT
-     - 95.16
-     - 105.49
+     - 82.29
+     - 94.99
    * - ``ring_clk``
      - FF
-     - 76.08
-     - 85.42
+     - 66.02
+     - 77.62
 
 The specification bounds the insertion at 350 ps and the skew at 80 ps at
-every corner. In run r04, counted with the driving cell and over the memory
-clock pins too (``make check-targets``), the latest arrival is 314.8 ps and
-the largest skew 41.9 ps, both for ``clk`` at SS. A top that balances to an
+every corner. In run r09, counted with the driving cell and over the memory
+clock pins too (``make check-targets``), the latest arrival is 312.9 ps and
+the largest skew 47.1 ps, both for ``clk`` at SS. A top that balances to an
 earlier layout of the block (a placed or clock-tree database) can miss hold
 against the routed one, so the balancing is done with the released views.
 
@@ -292,9 +292,9 @@ SDC. The tolerance at a port is 0.007 ps for printed figures, the error bound
 of the linear interpolation along the load axis of the table, taken from the
 curvature of its neighbouring entries, and 0.25% of the figure. The last term
 covers the derate: flat timing derates every stage of a path, where the top
-derates a model arc as one cell. On the views of run r04 every arc of the
-three models is within its tolerance, and the nearest to it is the late clock
-to output of ``ring_out[4]`` at FF (0.275 ps against 0.505 ps).
+derates a model arc as one cell. On the views of run r09 every arc of the
+three models is within its tolerance, and the nearest to it is the setup arc
+of ``ring_in[5]`` at FF (0.082 ps against 0.083 ps).
 
 Credit feedthrough
 ------------------
@@ -363,13 +363,13 @@ memories at their stated power.
      - current at 0.7 V
      - static IR drop
    * - VDD
-     - 56.7 mW (run r06)
-     - 81 mA
-     - 1.46%, 10.2 mV (run r06)
+     - TODO_R09_POWER (run r09)
+     - TODO_R09_POWER
+     - TODO_R09_IR (run r09)
    * - VSS
      - return of the same current
-     - 81 mA
-     - 1.58%, 11.1 mV (run r06)
+     - TODO_R09_POWER
+     - TODO_R09_IR (run r09)
 
 .. list-table::
    :header-rows: 1
@@ -472,8 +472,8 @@ own straps on those layers continue the block's.
 Latencies
 ---------
 
-The latencies are measured on the routed netlist of run r04 (commit
-23f75df) in the testbench's ring run with seed 1 (``make check-latency``),
+The latencies are measured on the routed netlist of run r09 (commit
+0251d3c) in the testbench's ring run with seed 1 (``make check-latency``),
 with the ready inputs high and no other traffic.
 
 .. list-table::
