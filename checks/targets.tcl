@@ -127,8 +127,9 @@ foreach clock {clk ring_clk} {
   }
 }
 
-# slew at the clock pins, typical corner
-set_scene tt
+# slew at the clock pins
+# The pin's slew property is the largest over the loaded corners, the slow
+# one, so the limit for the typical corner is checked pessimistically.
 foreach clock {clk ring_clk} {
   set worst 0.0
   set where ""
@@ -141,7 +142,7 @@ foreach clock {clk ring_clk} {
       }
     }
   }
-  item [expr {$worst <= $limit(slew_ps)}] "clock pin slew $clock tt" \
+  item [expr {$worst <= $limit(slew_ps)}] "clock pin slew $clock, largest corner" \
     [format "%.1f ps at %s (limit %d)" $worst $where $limit(slew_ps)]
 }
 

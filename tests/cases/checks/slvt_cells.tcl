@@ -7,6 +7,9 @@ set db [ord::get_db]
 # every other gate with an SLVT twin swaps to it, past the 32% bound
 set count 0
 foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    continue
+  }
   set name [[$inst getMaster] getName]
   if {![regexp {^(.*_ASAP7_75t_)[RL]$} $name -> stem]} {
     continue
