@@ -363,13 +363,13 @@ memories at their stated power.
      - current at 0.7 V
      - static IR drop
    * - VDD
-     - TODO_R09_POWER (run r09)
-     - TODO_R09_POWER
-     - TODO_R09_IR (run r09)
+     - 57.4 mW (run r09)
+     - 82 mA
+     - 1.47%, 10.3 mV (run r09)
    * - VSS
      - return of the same current
-     - TODO_R09_POWER
-     - TODO_R09_IR (run r09)
+     - 82 mA
+     - 1.60%, 11.2 mV (run r09)
 
 .. list-table::
    :header-rows: 1

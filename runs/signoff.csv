@@ -6,11 +6,11 @@ frondelite_ct,bench_cycles,7836
 frondelite_ct,bench_fence_empty_latency_cycles,10
 frondelite_ct,bench_issue_latency_cycles,4
 frondelite_ct,bench_issue_rate_pct,100
-frondelite_ct,bench_one_class_ack_rate_pct,99
-frondelite_ct,bench_one_class_in_order_ack_rate_pct,99
+frondelite_ct,bench_one_class_ack_rate_pct,100
+frondelite_ct,bench_one_class_in_order_ack_rate_pct,100
 frondelite_ct,bench_one_class_in_order_issue_rate_pct,100
 frondelite_ct,bench_one_class_issue_rate_pct,100
-frondelite_ct,bench_one_class_random_ack_rate_pct,99
+frondelite_ct,bench_one_class_random_ack_rate_pct,100
 frondelite_ct,bench_one_class_random_issue_rate_pct,100
 frondelite_ct,bench_one_queue_ack_rate_pct,100
 frondelite_ct,bench_one_queue_immediate_issue_rate_pct,100
@@ -21,16 +21,16 @@ frondelite_ct,bench_one_queue_random_ack_rate_pct,100
 frondelite_ct,bench_one_queue_random_issue_rate_pct,100
 frondelite_ct,bench_ring_sampling_ack_rate_pct,100
 frondelite_ct,bench_ring_sampling_issue_rate_pct,100
-frondelite_ct,cell_area_um2,17912.6
+frondelite_ct,cell_area_um2,18409.4
 frondelite_ct,core_area_um2,51183.1
 frondelite_ct,die_area_um2,53666.4
 frondelite_ct,excepted_endpoints,684
 frondelite_ct,exceptions,18
-frondelite_ct,hold_slack_ns,0.009098
+frondelite_ct,hold_slack_ns,0.009618
 frondelite_ct,max_delays_ns,11.176
 frondelite_ct,period_ns,1.176
-frondelite_ct,power_mw,56.7002
-frondelite_ct,setup_slack_ns,0.015777
-frondelite_ct,synth_cells,101566
-frondelite_ct,timed_endpoints,88066
-frondelite_ct,wire_length_um,1.24197e+06
+frondelite_ct,power_mw,57.4437
+frondelite_ct,setup_slack_ns,0.047864
+frondelite_ct,synth_cells,103414
+frondelite_ct,timed_endpoints,90282
+frondelite_ct,wire_length_um,1.26486e+06
