@@ -91,6 +91,15 @@ decided something.
      - 113 to 424 over the variants and seeds
      - not routed
      - not laid out
+   * - ``r09_signoff``
+     - 0251d3c
+     - whole ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +47.9 (sign-off, SS)
+     - 0
+     - +9.6 (sign-off, FF)
+     - 293 at the first global route, 215 after the repairs
+     - 0
+     - 18,409
 
 ``signoff.csv`` holds the figures of the recorded whole run; the sign-off
 command writes it (``signoff run ... --record``), and it is committed as
