@@ -658,6 +658,8 @@ At RTL freeze (commit 0b938e9) synthesis gave 99,781 cells, 20,848 of them
 registers, and 14,235 um2 of standard cells. The growth from the first
 synthesis is the deeper link, completion and chase buffers that the
 sustained rate needed.
+The walkers' marks and the depth read bring it to 103,414 cells, 21,685 of
+them registers, at commit 0251d3c (run r09).
 
 Outline
 ~~~~~~~
