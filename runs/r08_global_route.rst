@@ -112,21 +112,45 @@ report slots had no padding.
      - 6
      - 370
    * - 3 padded sites at the report slots' registers
-     - 6
+     - 6 and 8
      - 293
 
 The blockage emptied the channels and the overflow at their mouths went, but
 the cells moved into the band below and its overflow rose by more, so the
-blockage was dropped. The padding of the report slots was kept, because the
-guide count names them and it did not make things worse in its one
-placement, though one draw does not show that it helps. The layout of the
-whole run uses it; its figures are in that run's record.
+blockage was dropped. The padding of the report slots was kept for the whole
+run r09, because the guide count names them. Two more placement seeds of
+each setting were run afterwards (global placement's random seed 2 and 3, 6
+threads, to the first global route):
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - seed 1
+     - seed 2
+     - seed 3
+     - mean
+   * - report slots not padded
+     - 356
+     - 351
+     - 470
+     - 392
+   * - report slots padded (r09)
+     - 293
+     - 392
+     - 300
+     - 328
+
+The padded setting is lower on two of three seeds, but the spread within a
+setting is as large as the difference, so the padding is not shown to help.
+It does not change the result of r09, whose first global route gave 293
+edges.
 
 Not checked
 -----------
 
-Each variant of attempt 5 is one placement, and the spread between
-placements of one setting (113 to 294 edges in attempt 4) is larger than any
-effect measured. The per-layer split comes from the router's table and the
+The channel blockage of attempt 5 is one placement, and the padding three,
+while the spread between placements of one setting (113 to 294 edges in
+attempt 4, 351 to 470 here) is larger than any effect measured. The per-layer split comes from the router's table and the
 route guides, not from the report. The drop analysis was not run on a
 changed grid.
