@@ -6,8 +6,10 @@ unit of r07 laid out in the frozen outline. The machine check passed first,
 then the flow laid the block out from synthesis to the repaired GDS in 461 s,
 the sign-off command ran with ``--record`` at ``-j 3`` in 6,506 s, and the
 project's own checks, the hand-off views with their check and the README
-picture followed. The whole run took 119 minutes. The repaired DEF is
-identical to that of the layout run of the same commit in the working tree.
+picture followed. The whole run took 119 minutes. The repaired DEF, the
+abstract, the three timing models and the clock and strap reports are
+identical to those of the layout run of the same commit in the working tree,
+from which the integration guide and the bus plan were written.
 
 .. image:: r09_final.png
    :alt: r09 layout, macros named, cells by unit and the main buses
