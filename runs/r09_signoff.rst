@@ -116,4 +116,26 @@ routed-netlist latencies hold the bounds in the lowest and the highest bank.
 Release
 -------
 
-The release run follows.
+The release run (``signoff run signoff/frondelite_ct.toml --release -j 3``)
+ran on the same build after the whole run, in the checkout moved to commit
+2b30f6c, which adds the run's row of ``runs/signoff.csv`` and documents to
+0251d3c and leaves every input of the layout as it was. It took 117 minutes
+and ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6744 s
+   PASS  mutants      2 of 2 items passed, 6929 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       37 of 37 items passed, 0 s
+   SIGNOFF PASS frondelite_ct: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.1 goes out from this layout as not signed off, because
+``signoff/pending`` keeps the global-route overflow, and it is not tagged.
+
+Not run
+-------
+
+The fence-release survivor's equivalence rests on an argument, not a proof.
+The DRC deck judged the sample of windows that the sign-off command draws.
+The global routes' overflow was not brought to zero (run r08).
