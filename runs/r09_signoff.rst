@@ -119,7 +119,7 @@ Release
 The release run (``signoff run signoff/frondelite_ct.toml --release -j 3``)
 ran on the same build after the whole run, in the checkout moved to commit
 2b30f6c, which adds the run's row of ``runs/signoff.csv`` and documents to
-0251d3c and leaves every input of the layout as it was. It took 117 minutes
+0251d3c and leaves every input of the layout as it was. It took 116 minutes
 and ended:
 
 .. code-block:: text
