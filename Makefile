@@ -69,15 +69,17 @@ LAYOUT_STAGE := eco
 STREAM = klayout -zz -r flow/stream.py -rd inputs=
 TIMING := flow/timing.tcl $(FUNC_SDC) constraints/$(DESIGN).shift.sdc
 
-.PHONY: cts route final eco reports
+.PHONY: cts groute route final eco reports
 cts: $(BUILD_DIR)/cts.odb
+groute: $(BUILD_DIR)/groute.guide
 route: $(BUILD_DIR)/route.odb
 final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
 eco: $(BUILD_DIR)/eco.gds
 reports: $(BUILD_DIR)/reports/summary.rpt
 
 INPUTS_cts := $(BUILD_DIR)/place.odb $(TIMING) flow/cts.tcl $(SETTINGS)
-INPUTS_route := $(BUILD_DIR)/cts.odb $(TIMING) flow/route.tcl flow/keepout.tcl $(SETTINGS)
+INPUTS_route := $(BUILD_DIR)/cts.odb $(TIMING) flow/route.tcl flow/route_setup.tcl flow/keepout.tcl $(SETTINGS)
+INPUTS_groute := $(BUILD_DIR)/cts.odb $(TIMING) flow/groute.tcl flow/route_setup.tcl flow/keepout.tcl $(SETTINGS)
 INPUTS_final := $(BUILD_DIR)/route.odb $(TIMING) flow/final.tcl flow/stream.tcl $(SETTINGS)
 INPUTS_eco := $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(TIMING) flow/eco.tcl flow/keepout.tcl flow/stream.tcl $(SETTINGS)
 INPUTS_stream_final := $(BUILD_DIR)/final.def $(BUILD_DIR)/final.stream flow/stream.py
@@ -93,6 +95,11 @@ $(BUILD_DIR)/cts.odb $(BUILD_DIR)/cts.def &: $(BUILD_DIR)/cts.sums
 $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.def &: $(BUILD_DIR)/route.sums
 	$(call run,$(LAYOUT) flow/route.tcl,route)
 	@grep -E 'GRT-9010|violations are left' $(BUILD_DIR)/route.log | tail -2
+
+# the first global route alone, to judge a floorplan or placement
+$(BUILD_DIR)/groute.guide: $(BUILD_DIR)/groute.sums
+	$(call run,$(LAYOUT) flow/groute.tcl,groute)
+	@grep -E 'GRT-9010|^worst slack' $(BUILD_DIR)/groute.log
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(BUILD_DIR)/final.stream &: $(BUILD_DIR)/final.sums
 	$(call run,$(LAYOUT) flow/final.tcl,final)
