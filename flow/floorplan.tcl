@@ -63,29 +63,30 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # macro row
 set fifo {}
-set tables {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  set plain [string map {\\ {}} $name]
   switch [[$inst getMaster] getName] {
     fakeregfile_32x46 { lappend fifo $name }
-    fakeregfile_128x64 { lappend tables $name }
+    fakeregfile_128x64 {
+      if {[regexp {g_walker\[(\d+)\].*u_head_table} $plain -> walker]} {
+        set macro(head$walker) $name
+      } elseif {[regexp {u_tail_table_(\d+)} $plain -> table]} {
+        set macro(tail$table) $name
+      }
+    }
     fakeram_256x64 {
-      regexp {bank\\?\[(\d+)} $name -> bank
-      set record($bank) $name
+      regexp {bank\[(\d+)} $plain -> bank
+      set macro(record$bank) $name
     }
     fakeram7_256x32 {
-      regexp {bank\\?\[(\d+)} $name -> bank
-      set link($bank) $name
+      regexp {bank\[(\d+)} $plain -> bank
+      set macro(link$bank) $name
     }
   }
 }
 set fifo [lsort -dictionary $fifo]
-
-# The tables pair up by the destination parity that ends their names.
-set tables [lmap entry [lsort -index 0 [lmap name $tables { list [regsub {.*?(\d+)\D*$} $name {\1}] $name }]] {
-  lindex $entry 1
-}]
-set banks [lsort -integer [array names record]]
+set macro(fifo) [lindex $fifo 0]
 
 proc macro_size {name} {
   set master [[[ord::get_db_block] findInst $name] getMaster]
@@ -95,15 +96,13 @@ proc macro_size {name} {
 
 # Each group is a list of {instance orientation gap} placed west to east;
 # the pins are on the west edge in R0 and on the east edge in MY.
-set groups [list [list [list [lindex $fifo 0] R0 0]]]
-foreach bank [lrange $banks 0 3] {
-  lappend groups [list [list $record($bank) MY 0] [list $link($bank) R0 $bank_channel]]
-}
-foreach {first second} $tables {
-  lappend groups [list [list $first MY 0] [list $second R0 $table_channel]]
-}
-foreach bank [lrange $banks 4 end] {
-  lappend groups [list [list $record($bank) MY 0] [list $link($bank) R0 $bank_channel]]
+set groups {}
+foreach group $macro_row {
+  set members {}
+  foreach {key orientation gap} $macro_group($group) {
+    lappend members [list $macro($key) $orientation [set $gap]]
+  }
+  lappend groups $members
 }
 
 set row_width 0.0
@@ -167,7 +166,7 @@ foreach inst [$block getInsts] {
     set row_bottom [expr {min($row_bottom, [[$inst getBBox] yMin] / double($micron) - $macro_halo)}]
   }
 }
-set split [expr {$core_bottom + $band_split * ($row_bottom - $core_bottom)}]
+set split [expr {$core_bottom + $station_split * ($row_bottom - $core_bottom)}]
 
 set region_members {
   west {g_cpl_station* u_credit.credit_west*}
@@ -199,6 +198,10 @@ foreach {region patterns} $region_members {
   set rows [expr {max(2, int(ceil($area / $station_density / ($x1 - $x0) / $row_height)))}]
   set y1 [expr {$core_bottom + floor(($split - $core_bottom) / $row_height) * $row_height}]
   set y0 [expr {$y1 - $rows * $row_height}]
+  if {$y0 < $core_bottom} {
+    set y0 $core_bottom
+    set y1 [expr {$y0 + $rows * $row_height}]
+  }
   if {$y1 > $core_bottom + $credit_band * $core_height} {
     error "the $region station region reaches above the credit band"
   }

@@ -23,8 +23,6 @@ set core_right [expr {[$core xMax] / $micron}]
 set core_bottom [expr {[$core yMin] / $micron}]
 set core_length [expr {$core_right - $core_left}]
 set row_bottom 1e9
-set tables_west 1e9
-set tables_east 0.0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set box [$inst getBBox]
@@ -32,9 +30,8 @@ foreach inst [$block getInsts] {
     set row_bottom [expr {min($row_bottom, [$box yMin] / $micron)}]
   }
   set name [string map {\\ {}} [$inst getName]]
-  if {$master eq "fakeregfile_128x64"} {
-    set tables_west [expr {min($tables_west, [$box xMin] / $micron)}]
-    set tables_east [expr {max($tables_east, [$box xMax] / $micron)}]
+  if {[regexp {g_walker\[(\d+)\].*u_head_table} $name -> walker]} {
+    set head_middle($walker) [expr {([$box xMin] + [$box xMax]) / 2 / $micron}]
   } elseif {[regexp {^g_bank\[(\d+)\]} $name -> bank] && [string match fake* $master]} {
     foreach edge {xMin xMax} {
       lappend bank_edges($bank) [expr {[$box $edge] / $micron}]
@@ -42,17 +39,17 @@ foreach inst [$block getInsts] {
   }
 }
 set split [expr {$core_bottom + $band_split * ($row_bottom - $core_bottom)}]
-set walk_reach [expr {$tables_east - $tables_west}]
 
 # unit, name pattern and home box {x0 y0 x1 y1}
 # The walkers' order buffers are the densest logic of the block, so each
-# walker starts on the side of its own head table.
-set walk_west [expr {$tables_west - $walk_reach / 2}]
-set walk_middle [expr {($tables_west + $tables_east) / 2}]
-set walk_east [expr {$tables_east + $walk_reach / 2}]
+# walker starts under its own head table, and the rest of the walk unit
+# between the two.
+set walk_west [expr {min($head_middle(0), $head_middle(1))}]
+set walk_east [expr {max($head_middle(0), $head_middle(1))}]
+set reach [expr {$walker_home_width / 2}]
 set homes [list \
-  walker0 {u_walk.g_walker\[0\].*} [list $walk_west $core_bottom $walk_middle $row_bottom] \
-  walker1 {u_walk.g_walker\[1\].*} [list $walk_middle $core_bottom $walk_east $row_bottom] \
+  walker0 {u_walk.g_walker\[0\].*} [list [expr {$head_middle(0) - $reach}] $core_bottom [expr {$head_middle(0) + $reach}] $row_bottom] \
+  walker1 {u_walk.g_walker\[1\].*} [list [expr {$head_middle(1) - $reach}] $core_bottom [expr {$head_middle(1) + $reach}] $row_bottom] \
   walk u_walk.* [list $walk_west $core_bottom $walk_east $row_bottom] \
   issue {u_issue.*} [list $core_left $core_bottom [expr {$core_left + 0.2 * $core_length}] $split] \
   cpl {u_cpl.*} [list $core_left $core_bottom [expr {$core_left + 0.1 * $core_length}] $row_bottom] \

@@ -42,6 +42,15 @@ set core_margin 2.16
 set macro_halo 1.0
 set bank_channel 6.0
 set table_channel 18.0
+# macro row west to east; a group is {macro orientation gap} triples
+set no_gap 0.0
+set macro_group(fifo) {fifo R0 no_gap}
+foreach bank {0 1 2 3 4 5 6 7} {
+  set macro_group(bank$bank) [list record$bank MY no_gap link$bank R0 bank_channel]
+}
+set macro_group(pair0) {head0 MY no_gap tail0 R0 table_channel}
+set macro_group(pair1) {head1 MY no_gap tail1 R0 table_channel}
+set macro_row {fifo bank0 bank1 bank2 bank3 pair0 pair1 bank4 bank5 bank6 bank7}
 # abutted, the FIFO macros leave their meeting supply bars without vias
 set fifo_gap 0.96
 set site asap7sc7p5t
@@ -68,6 +77,7 @@ set credit_band 0.35
 # station regions lie just below this share of the logic band's height, with
 # their registers at this density; units start from home places in the band
 set band_split 0.5
+set station_split 0.5
 set station_density 0.5
 # longest unrepeated run of a net: the bus plan's repeater spacing of 125 um,
 # less 5 um for the pin offsets that the repair's wire estimate leaves out
@@ -99,6 +109,8 @@ set ring_chain 15
 
 # placement
 set place_density 0.60
+# width of each walker's home box, centred under its head table
+set walker_home_width 80.0
 set global_placement_options {}
 # the report slots feed both walkers' report stages through wide selects
 set padded_cells {u_walk.g_walker* u_walk.u_report.*}
