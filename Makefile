@@ -65,25 +65,27 @@ $(BUILD_DIR)/place.png: $(BUILD_DIR)/picture.sums
 	$(call run,$(DRAW) flow/picture.tcl,picture)
 
 # layout from the clock tree to GDS
-LAYOUT_STAGE := eco
+LAYOUT_STAGE := repair
 STREAM = klayout -zz -r flow/stream.py -rd inputs=
 TIMING := flow/timing.tcl $(FUNC_SDC) constraints/$(DESIGN).shift.sdc
 
-.PHONY: cts groute route final eco reports
+.PHONY: cts groute route final repair layout reports
 cts: $(BUILD_DIR)/cts.odb
 groute: $(BUILD_DIR)/groute.guide
 route: $(BUILD_DIR)/route.odb
 final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
-eco: $(BUILD_DIR)/eco.gds
+repair: $(BUILD_DIR)/repair.gds
+# the whole flow, synthesis to the repaired GDS
+layout: $(BUILD_DIR)/repair.gds
 reports: $(BUILD_DIR)/reports/summary.rpt
 
 INPUTS_cts := $(BUILD_DIR)/place.odb $(TIMING) flow/cts.tcl $(SETTINGS)
 INPUTS_route := $(BUILD_DIR)/cts.odb $(TIMING) flow/route.tcl flow/route_setup.tcl flow/keepout.tcl $(SETTINGS)
 INPUTS_groute := $(BUILD_DIR)/cts.odb $(TIMING) flow/groute.tcl flow/route_setup.tcl flow/keepout.tcl $(SETTINGS)
 INPUTS_final := $(BUILD_DIR)/route.odb $(TIMING) flow/final.tcl flow/stream.tcl $(SETTINGS)
-INPUTS_eco := $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(TIMING) flow/eco.tcl flow/keepout.tcl flow/stream.tcl $(SETTINGS)
+INPUTS_repair := $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(TIMING) flow/repair.tcl flow/keepout.tcl flow/stream.tcl $(SETTINGS)
 INPUTS_stream_final := $(BUILD_DIR)/final.def $(BUILD_DIR)/final.stream flow/stream.py
-INPUTS_stream_eco := $(BUILD_DIR)/eco.def $(BUILD_DIR)/eco.stream flow/stream.py
+INPUTS_stream_repair := $(BUILD_DIR)/repair.def $(BUILD_DIR)/repair.stream flow/stream.py
 INPUTS_picture_final := $(BUILD_DIR)/final.def flow/final_picture.tcl $(SETTINGS)
 INPUTS_reports := $(BUILD_DIR)/$(LAYOUT_STAGE).odb $(BUILD_DIR)/$(LAYOUT_STAGE).spef $(TIMING) \
   flow/reports.tcl flow/layout_report.tcl $(SETTINGS)
@@ -105,15 +107,15 @@ $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/
 	$(call run,$(LAYOUT) flow/final.tcl,final)
 	@grep -E '^(worst slack|tns) ' $(BUILD_DIR)/final.log
 
-$(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.def $(BUILD_DIR)/eco.v $(BUILD_DIR)/eco.spef $(BUILD_DIR)/eco.stream &: $(BUILD_DIR)/eco.sums
-	$(call run,$(LAYOUT) flow/eco.tcl,eco)
-	@grep -E '^(eco:|worst slack)' $(BUILD_DIR)/eco.log
+$(BUILD_DIR)/repair.odb $(BUILD_DIR)/repair.def $(BUILD_DIR)/repair.v $(BUILD_DIR)/repair.spef $(BUILD_DIR)/repair.stream &: $(BUILD_DIR)/repair.sums
+	$(call run,$(LAYOUT) flow/repair.tcl,repair)
+	@grep -E '^(repair:|worst slack)' $(BUILD_DIR)/repair.log
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/stream_final.sums
 	$(call run,$(STREAM)$(BUILD_DIR)/final.stream,stream_final)
 
-$(BUILD_DIR)/eco.gds: $(BUILD_DIR)/stream_eco.sums
-	$(call run,$(STREAM)$(BUILD_DIR)/eco.stream,stream_eco)
+$(BUILD_DIR)/repair.gds: $(BUILD_DIR)/stream_repair.sums
+	$(call run,$(STREAM)$(BUILD_DIR)/repair.stream,stream_repair)
 
 $(BUILD_DIR)/final.png: $(BUILD_DIR)/picture_final.sums
 	$(call run,$(DRAW) flow/final_picture.tcl,picture_final)
@@ -155,9 +157,9 @@ check-floorplan-bad: $(BUILD_DIR)/place.def
 CHECKS_DIR := $(BUILD_DIR)/checks
 CASES_DIR := $(CHECKS_DIR)/cases
 # the checks read the database that sign-off reads, the repaired one once it exists
-CHECK_DB = $(firstword $(wildcard $(BUILD_DIR)/eco.odb $(BUILD_DIR)/final.odb) $(BUILD_DIR)/place.odb)
-CHECK_NETLIST = $(firstword $(wildcard $(BUILD_DIR)/eco.v $(BUILD_DIR)/final.v) $(CHECKS_DIR)/place.v)
-BUS_DB = $(firstword $(wildcard $(BUILD_DIR)/eco.odb $(BUILD_DIR)/final.odb $(BUILD_DIR)/route.odb $(BUILD_DIR)/cts.odb) $(BUILD_DIR)/place.odb)
+CHECK_DB = $(firstword $(wildcard $(BUILD_DIR)/repair.odb $(BUILD_DIR)/final.odb) $(BUILD_DIR)/place.odb)
+CHECK_NETLIST = $(firstword $(wildcard $(BUILD_DIR)/repair.v $(BUILD_DIR)/final.v) $(CHECKS_DIR)/place.v)
+BUS_DB = $(firstword $(wildcard $(BUILD_DIR)/repair.odb $(BUILD_DIR)/final.odb $(BUILD_DIR)/route.odb $(BUILD_DIR)/cts.odb) $(BUILD_DIR)/place.odb)
 MODELS := $(sort $(wildcard models/*.v))
 TESTBENCH := tb/ct_reference.sv tb/frondelite_ct_tb.sv
 setting = $(shell echo 'source flow/settings.tcl; puts $$$(1)' | BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) tclsh)

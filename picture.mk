@@ -1,5 +1,5 @@
 # layout picture for the README, from the repaired database once it exists
-PICTURE_DB = $(firstword $(wildcard $(BUILD_DIR)/eco.odb $(BUILD_DIR)/final.odb $(BUILD_DIR)/route.odb) $(BUILD_DIR)/place.odb)
+PICTURE_DB = $(firstword $(wildcard $(BUILD_DIR)/repair.odb $(BUILD_DIR)/final.odb $(BUILD_DIR)/route.odb) $(BUILD_DIR)/place.odb)
 
 .PHONY: readme-picture
 readme-picture: $(BUILD_DIR)/readme.png

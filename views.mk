@@ -6,9 +6,9 @@ VIEWS_MODES := func shift
 # The views come from the repaired database, which make rebuilds first when
 # an input of the flow has changed.
 VIEWS_SOURCE := $(BUILD_DIR)
-INPUTS_views_layout := $(VIEWS_SOURCE)/eco.odb flow/views.tcl $(SETTINGS)
-INPUTS_views_timing := $(VIEWS_SOURCE)/eco.odb $(VIEWS_SOURCE)/eco.spef flow/views_timing.tcl $(TIMING) $(SETTINGS)
-INPUTS_views_copies := $(VIEWS_SOURCE)/eco.gds $(VIEWS_SOURCE)/eco.spef
+INPUTS_views_layout := $(VIEWS_SOURCE)/repair.odb flow/views.tcl $(SETTINGS)
+INPUTS_views_timing := $(VIEWS_SOURCE)/repair.odb $(VIEWS_SOURCE)/repair.spef flow/views_timing.tcl $(TIMING) $(SETTINGS)
+INPUTS_views_copies := $(VIEWS_SOURCE)/repair.gds $(VIEWS_SOURCE)/repair.spef
 
 VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v .pg.v) $(VIEWS_DIR)/straps.rpt
 VIEWS_TIMING := $(VIEWS_DIR)/$(DESIGN).model.sdc \
@@ -39,8 +39,8 @@ $(VIEWS_TIMING) &: $(BUILD_DIR)/views_timing.sums
 # The extraction rules hold one corner, so the flow's SPEF serves every corner.
 $(VIEWS_COPIES) &: $(BUILD_DIR)/views_copies.sums
 	@mkdir -p $(VIEWS_DIR)
-	cp $(BUILD_DIR)/eco.gds $(VIEWS_DIR)/$(DESIGN).gds
-	cp $(BUILD_DIR)/eco.spef $(VIEWS_DIR)/$(DESIGN).spef
+	cp $(BUILD_DIR)/repair.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(BUILD_DIR)/repair.spef $(VIEWS_DIR)/$(DESIGN).spef
 
 # views against each other and against flat timing of the routed block
 HANDOFF_DIR := $(CHECKS_DIR)/handoff

@@ -5,10 +5,10 @@ set_thread_count 4
 set corner $::env(HANDOFF_CORNER)
 set out [open $::env(HANDOFF_OUT) w]
 
-read_db $build_dir/eco.odb
+read_db $build_dir/repair.odb
 set mode_sdc(func) $::env(HANDOFF_SDC)
 set ::clock_tree_built 1
-load_timing [list $corner] {func} $build_dir/eco.spef
+load_timing [list $corner] {func} $build_dir/repair.spef
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]

@@ -30,7 +30,7 @@ if ! make needs; then
   exit 1
 fi
 
-step layout make eco reports
+step layout make layout reports
 step views make check-views
 # three cores keep the run within the machine's memory at this size
 step signoff signoff run signoff/frondelite_ct.toml -j 3 --record --out build/signoff/frondelite_ct

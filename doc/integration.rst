@@ -17,7 +17,7 @@ Views
 -----
 
 ``make views`` writes the views from the routed, repaired database
-(``eco.odb`` with its SPEF and GDS) into ``build/frondelite_ct/views``. The
+(``repair.odb`` with its SPEF and GDS) into ``build/frondelite_ct/views``. The
 database is a prerequisite of the views, so where an input of the layout flow
 has changed, make rebuilds the database first. A view is written again only
 when the content of one of its inputs changes.

@@ -128,10 +128,10 @@ set setup_margin 0
 set test_controls {scan_en scan_mode}
 # extraction took up to 8 ps of hold from what the global routes promised
 set hold_margin 10
-set eco_hold_margin 10
-# the ECO's own rerouting took up to 3 ps from what its repair saw
-set eco_setup_margin 10
-set eco_repair_options {}
+set repair_hold_margin 10
+# rerouting after the repair took up to 3 ps from what the repair saw
+set repair_setup_margin 10
+set repair_options {}
 
 # routing
 set clock_layers M4-M7

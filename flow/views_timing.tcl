@@ -7,11 +7,11 @@ set corner $::env(VIEWS_CORNER)
 
 # The model's SDC is the func SDC without set_driving_cell, since the model
 # would count the driver of the clock port into every arc.
-read_db $build_dir/eco.odb
+read_db $build_dir/repair.odb
 set ::clock_tree_built 1
 array set block_sdc [array get mode_sdc]
 set mode_sdc(func) $views_dir/$design.model.sdc
-load_timing [list $corner] {func} $build_dir/eco.spef
+load_timing [list $corner] {func} $build_dir/repair.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -5,7 +5,8 @@ Each row is one layout run of the flow, with the stage it reached and its
 figures at the slow corner in func mode as the flow's own reports read them.
 Sign-off figures, which come from fresh extraction, are in the records. A
 record (the file named in the first column) exists for every run that
-decided something.
+decided something. Runs up to r09 name the last layout stage ``eco`` and the
+whole flow ``make eco``, which are now the stage ``repair`` and ``make layout``.
 
 .. list-table::
    :header-rows: 1

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/frondelite_ct/synth.v"
-def = "build/frondelite_ct/eco.def"
-gds = "build/frondelite_ct/eco.gds"
+def = "build/frondelite_ct/repair.def"
+gds = "build/frondelite_ct/repair.gds"
 
 [[mode]]
 name = "func"

@@ -16,7 +16,7 @@ set reports $build_dir/reports
 file mkdir $reports
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-report_check_types -max_slew -max_capacitance -violators > $reports/eco.before.electrical.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/repair.before.electrical.rpt
 
 # Only new and resized cells may move, and only their nets are routed again.
 set block [ord::get_db_block]
@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 # repair
 global_route -start_incremental
 repair_design -max_wire_length $max_wire_length
-repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin {*}$eco_repair_options
+repair_timing -setup_margin $repair_setup_margin -hold_margin $repair_hold_margin {*}$repair_options
 detailed_placement
 
 # nets of new and resized cells lose their wires
@@ -60,27 +60,27 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets routed again"
+puts "repair: [llength $changed] cells new or resized, [dict size $nets] nets routed again"
 global_route -end_incremental
 
 # detailed route and fill
 set keepouts [add_pin_keepouts]
-detailed_route -or_seed $router_seed -output_drc $reports/eco.drc.rpt
+detailed_route -or_seed $router_seed -output_drc $reports/repair.drc.rpt
 remove_pin_keepouts $keepouts
 
 filler_placement $filler_cells
 check_placement
 global_connect
-drt::check_drc -output_file $reports/eco.drc.rpt
+drt::check_drc -output_file $reports/repair.drc.rpt
 
 # layout before extraction, as in the final stage
-write_db $build_dir/eco.odb
-write_def $build_dir/eco.def
-write_verilog -remove_cells $physical_only_cells $build_dir/eco.v
-write_stream_inputs eco
+write_db $build_dir/repair.odb
+write_def $build_dir/repair.def
+write_verilog -remove_cells $physical_only_cells $build_dir/repair.v
+write_stream_inputs repair
 
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/eco.spef
-read_spef $build_dir/eco.spef
+write_spef $build_dir/repair.spef
+read_spef $build_dir/repair.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
