@@ -511,3 +511,31 @@ Estimates and what was not run
 * The abstract has no antenna figures, since the kit has no antenna rules.
 * No timing model is written for shift mode.
 * The latencies were measured with one seed of the ring run.
+
+Known weaknesses
+----------------
+
+Since release 1.0 a walker takes strict acknowledgments without completion
+room, so a completion backlog no longer lowers ``ack_ready``. The change was
+reviewed in the plan before its RTL, added to the walk model and tested, and
+the one-class rate is 100 in every phase on seeds 1 to 4 (run r07).
+
+These weaknesses remain, each listed where it is measured:
+
+* Two mutants survive the mutation run. One of the completion queue is proven
+  equivalent by k-induction by the open model checker (``make
+  proof-mutants``). One of the fence release line is taken as equivalent by
+  an argument, without a proof, because it acts on places of the line that no
+  tag of its source can reach (run r09, the testbench's Mutants section).
+* If every acknowledgment goes to one walker while many of its queues are
+  marked, the serves can take half of its report slots and ``ack_ready`` can
+  fall until the marks are served (Plan, Walk). A relaxed report waits for
+  completion room and can hold its bank's ack credits behind a completion
+  backlog (Plan, Completion). Neither case is among the rates the
+  specification asks for.
+* The walk unit test fails one unreached coverage point (Unit tests, Listed
+  miss).
+* The SPEF serves all corners from one rule set, and the memories have a
+  typical view only, so paths through the macros and the views are
+  estimates (Estimates and what was not run).
+* Hold at FF is +9.6 ps (run r09).
