@@ -3,7 +3,7 @@
 
 usage: demand_account.py GUIDE DEF TECH_LEF [MACRO_LEF ...] [--cuts X,X,...]
            [--band YLO,YHI] [--span XLO,XHI] [--report CONGESTION_RPT]
-           [--check] [--picture PNG] [--run NAME]
+           [--hot XLO,XHI,...] [--check] [--picture PNG] [--run NAME]
 
 The guides are read once, as a stream. Every guide box on a horizontal layer
 (M2, M4, M6) adds one unit of demand to every gcell edge strictly inside it,
@@ -19,23 +19,40 @@ LEF obstructs the layer. Vias of the special nets are left out. The free
 tracks are then derated by the router's layer adjustment (0.25), so the
 capacity is (tracks - blocked) * 0.75.
 
-Every net is put in exactly one category, the first of these that applies:
+Every net is given the unit of its driver, except that clock nets (DEF USE
+CLOCK, a clknet_* name, or driven by a clkbuf_*, clkload* or macro_clock*
+buffer) are "clock" and nets with a pin on a fakeregfile_128x64 macro (head
+and tail tables) are "table pins". A net driven only by a port is "ports".
+Driver pins are the LEF output pins of the macros and, for the standard cells,
+the ASAP7 output names (Y, Q, QN, CON, SN, GCLK, H, L).
 
-  clock     DEF USE CLOCK, a clknet_* name, or driven by a clock-tree buffer
-            (clkbuf_*, clkload*, macro_clock*)
-  table     a pin on a fakeregfile_128x64 macro (head and tail tables)
-  order     a pin on u_walk.g_walker[*].u_walker.u_order* or u_walk.u_report.*
-  walk      a pin on any other u_walk.* cell
-  station   a pin on u_station_* or g_cpl_station* (credit stations excepted)
-  credit    a pin on *station*credit* or u_credit.*
-  chase     "chase" in a net name or in an endpoint's name
-  bank      a pin on g_bank[*]
-  other     the rest
+Synthesis flattened the logic, so most combinational cells and every repair
+buffer carry a generated name. These cells take the unit of the nearest named
+cell in the netlist. The cell graph joins every pair of cells on a common net,
+leaving out clock nets, supply nets and nets of more than 32 pins, because a
+wide net would put everything at distance one. The seeds are the cells with a
+hierarchical name and the ports:
 
-Buffers and inverters (BUF*, INV*, HB*) without a hierarchical name were
-inserted by synthesis or repair. Nets joined through them are classified
-together by the cells at the ends of the chain, so a repeated bus counts as
-its source.
+  unit               seed cells
+  walker k order     u_walk.g_walker[k].u_walker.u_order*
+  walker k other     the rest of u_walk.g_walker[k].*
+  report slots       u_walk.u_report.*
+  walk shared        the rest of u_walk.*
+  credit             *station*credit*, u_credit.*
+  stations           u_station_*, g_cpl_station* (credit excepted)
+  banks 0-3, 4-7     g_bank[N].*
+  issue, cpl, ack    u_issue.*, u_cpl.*, u_ack.*
+  desc, ring         u_desc_port.*, u_ring.*
+  ports              the top-level pins
+
+A breadth-first search runs from all seeds at once. A cell reached at the same
+distance from several units takes the unit with the most labelled neighbours
+at that distance, and an even count goes to the unit listed first above. The
+cut-line and row-band tables merge the units into categories (order is both
+walkers' order and the report slots, walk is the other walk cells, bank is all
+eight banks). The hot-column table keeps the units apart and gives the mean
+length of the guide segments that cross the span's gcell edges in the band's
+rows, which tells a local net from a through net.
 
 With --report, the router's congestion report is binned into a 10 um map, and
 --check compares its usage with the guide demand on the same gcell edges. The
@@ -51,9 +68,25 @@ import sys
 
 HORIZONTAL = ("M2", "M4", "M6")
 ADJUSTMENT = 0.25
-CATEGORIES = ("clock", "table", "order", "walk", "station", "credit", "chase", "bank", "other")
 CLOCK_BUFFERS = ("clkbuf_", "clkload", "macro_clock")
-REPEATER = re.compile(r"^(BUF|INV|HB)")
+TABLE_MACRO = "fakeregfile_128x64"
+MAX_PINS = 32
+
+# ASAP7 output pin names, for cells whose LEF is not given
+OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L"}
+
+UNIT_PREFIXES = (("u_issue.", "issue"), ("u_cpl.", "cpl"), ("u_ack.", "ack"),
+                 ("u_desc_port.", "desc"), ("u_ring.", "ring"))
+UNITS = ("clock", "table pins", "walker 0 order", "walker 0 other", "walker 1 order", "walker 1 other",
+         "report slots", "walk shared", "stations", "credit", "banks 0-3", "banks 4-7",
+         "issue", "cpl", "ack", "desc", "ring", "ports", "other")
+GROUPS = {"clock": ("clock",), "table": ("table pins",),
+          "order": ("walker 0 order", "walker 1 order", "report slots"),
+          "walk": ("walker 0 other", "walker 1 other", "walk shared"),
+          "station": ("stations",), "credit": ("credit",), "bank": ("banks 0-3", "banks 4-7"),
+          "issue": ("issue",), "cpl": ("cpl",), "ack": ("ack",), "desc": ("desc",), "ring": ("ring",),
+          "ports": ("ports",), "other": ("other",)}
+CATEGORIES = tuple(GROUPS)
 
 
 def unescape(name):
@@ -86,9 +119,14 @@ def read_lefs(paths):
             elif layer is not None and key == "WIDTH" and len(words) >= 3 and words[2] == ";":
                 layer.setdefault("width", float(words[1]))
             elif key == "MACRO":
-                macro = macros.setdefault(words[1], {"size": None, "obstructs": set()})
+                macro = macros.setdefault(words[1], {"size": None, "obstructs": set(), "outputs": set()})
+                pin = None
             elif macro is not None and key == "SIZE":
                 macro["size"] = (float(words[1]), float(words[3]))
+            elif macro is not None and key == "PIN" and len(words) >= 2:
+                pin = words[1]
+            elif macro is not None and pin and key == "DIRECTION" and words[1] == "OUTPUT":
+                macro["outputs"].add(pin)
             elif macro is not None and key == "OBS":
                 in_obs = True
             elif macro is not None and in_obs and key == "LAYER":
@@ -96,6 +134,8 @@ def read_lefs(paths):
             elif macro is not None and key == "END":
                 if in_obs and len(words) == 1:
                     in_obs = False
+                elif len(words) == 2 and words[1] == pin:
+                    pin = None
                 elif len(words) == 2 and words[1] in macros:
                     macro = None
     return layers, macros
@@ -114,7 +154,7 @@ def statements(lines):
 
 def read_def(path):
     design = {"tracks": collections.defaultdict(list), "rows": [], "components": {},
-              "nets": {}, "clock": set(), "wires": collections.defaultdict(list)}
+              "nets": {}, "clock": set(), "supply": set(), "wires": collections.defaultdict(list)}
     section = None
     section_lines = []
     points = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
@@ -153,6 +193,8 @@ def read_def(path):
                                             for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text)]
                     if "+ USE CLOCK" in text:
                         design["clock"].add(name)
+                    if re.search(r"\+ USE (POWER|GROUND)", text) or name in ("VDD", "VSS"):
+                        design["supply"].add(name)
             section = None
             continue
         if section == "SPECIALNETS":
@@ -175,89 +217,108 @@ def read_def(path):
     return design
 
 
-# net categories
+# units of the cells
 
-def name_category(name, master):
-    if master == "fakeregfile_128x64":
-        return "table"
-    if re.match(r"u_walk\.g_walker\[\d+\]\.u_walker\.u_order", name) or name.startswith("u_walk.u_report."):
-        return "order"
+def seed_unit(name):
+    walker = re.match(r"u_walk\.g_walker\[(\d+)\]\.u_walker\.(u_order)?", name)
+    if walker:
+        unit = f"walker {walker.group(1)} {'order' if walker.group(2) else 'other'}"
+        if unit not in UNITS:
+            sys.exit(f"error: no unit for {name}")
+        return unit
+    if name.startswith("u_walk.u_report."):
+        return "report slots"
     if name.startswith("u_walk."):
-        return "walk"
-    credit = re.search(r"station.*credit", name) or name.startswith("u_credit.")
-    if (name.startswith("u_station_") or name.startswith("g_cpl_station")) and not credit:
-        return "station"
-    if credit:
+        return "walk shared"
+    if re.search(r"station.*credit", name) or name.startswith("u_credit."):
         return "credit"
+    if name.startswith(("u_station_", "g_cpl_station")):
+        return "stations"
+    bank = re.match(r"g_bank\[(\d+)\]\.", name)
+    if bank:
+        return "banks 0-3" if int(bank.group(1)) < 4 else "banks 4-7"
+    for prefix, unit in UNIT_PREFIXES:
+        if name.startswith(prefix):
+            return unit
     return None
 
 
-def classify(design):
-    components = design["components"]
+def is_clock(design, name, pins):
+    return (name in design["clock"] or name.startswith("clknet_")
+            or any(instance.startswith(CLOCK_BUFFERS) and pin == "Y" for instance, pin in pins))
+
+
+def label_cells(design):
     nets = design["nets"]
-
-    def is_repeater(instance):
-        master = components.get(instance, ("", None))[0]
-        return (REPEATER.match(master) and "." not in instance
-                and not instance.startswith(CLOCK_BUFFERS))
-
-    category = {}
+    neighbours = collections.defaultdict(list)
     for name, pins in nets.items():
-        if (name in design["clock"] or name.startswith("clknet_")
-                or any(instance.startswith(CLOCK_BUFFERS) and pin == "Y" for instance, pin in pins)):
-            category[name] = "clock"
-
-    # join nets through repeaters
-    parent = {}
-
-    def root(name):
-        while parent.get(name, name) != name:
-            parent[name] = parent.get(parent[name], parent[name])
-            name = parent[name]
-        return name
-
-    by_repeater = collections.defaultdict(list)
-    for name, pins in nets.items():
-        if name in category:
+        if len(pins) > MAX_PINS or name in design["supply"] or is_clock(design, name, pins):
             continue
-        for instance, pin in pins:
-            if is_repeater(instance):
-                by_repeater[instance].append(name)
-    for names in by_repeater.values():
-        for name in names[1:]:
-            first, other = root(names[0]), root(name)
-            if first != other:
-                parent[other] = first
+        members = {("PIN", pin) if instance == "PIN" else instance for instance, pin in pins}
+        for member in members:
+            neighbours[member].append(members)
 
-    groups = collections.defaultdict(list)
-    for name in nets:
-        if name not in category:
-            groups[root(name)].append(name)
+    label = {}
+    for member in neighbours:
+        if isinstance(member, tuple):
+            label[member] = "ports"
+        elif "." in member:
+            found = seed_unit(member)
+            if found:
+                label[member] = found
 
-    # first rule that applies, over the chain's ends
-    rank = {name: index for index, name in enumerate(CATEGORIES)}
-    for members in groups.values():
-        best = "other"
-        chase = any("chase" in name for name in members)
-        for name in members:
-            for instance, pin in nets[name]:
-                if instance == "PIN" or is_repeater(instance):
-                    continue
-                master = components.get(instance, ("", None))[0]
-                found = name_category(instance, master)
-                if found is None:
-                    if "chase" in instance:
-                        chase = True
-                    if instance.startswith("g_bank[") and rank["bank"] < rank[best]:
-                        best = "bank"
-                elif rank[found] < rank[best]:
-                    best = found
-        if chase and rank["chase"] < rank[best]:
-            best = "chase"
-        for name in members:
-            category[name] = best
-    return category
+    # breadth-first from every seed at once
+    rank = {unit: index for index, unit in enumerate(UNITS)}
+    frontier = list(label)
+    distance = collections.Counter()
+    depth = 0
+    while frontier:
+        depth += 1
+        votes = collections.defaultdict(collections.Counter)
+        for cell in frontier:
+            reached = set()
+            for members in neighbours[cell]:
+                reached.update(member for member in members if member not in label)
+            for member in reached:
+                votes[member][label[cell]] += 1
+        for member, counts in votes.items():
+            label[member] = min(counts, key=lambda unit: (-counts[unit], rank[unit]))
+        distance[depth] = len(votes)
+        frontier = list(votes)
 
+    unnamed = [member for member in neighbours if not isinstance(member, tuple) and seed_unit(member) is None]
+    left = sum(1 for member in unnamed if member not in label)
+    return label, {"unnamed": len(unnamed), "left": left, "distance": distance}
+
+
+# net categories
+
+def classify(design, macros):
+    components = design["components"]
+    label, summary = label_cells(design)
+
+    def drives(instance, pin):
+        master = components.get(instance, ("", None))[0]
+        if master in macros:
+            return pin in macros[master]["outputs"]
+        return pin in OUTPUT_PINS
+
+    unit = {}
+    for name, pins in design["nets"].items():
+        if is_clock(design, name, pins):
+            unit[name] = "clock"
+            continue
+        if any(components.get(instance, ("", None))[0] == TABLE_MACRO for instance, _ in pins):
+            unit[name] = "table pins"
+            continue
+        drivers = [instance for instance, pin in pins if instance != "PIN" and drives(instance, pin)]
+        if drivers:
+            unit[name] = label.get(drivers[0], "other")
+        elif any(instance == "PIN" for instance, _ in pins):
+            unit[name] = "ports"
+        else:
+            unit[name] = "other"
+    return unit, summary
 
 # guide demand per gcell edge
 
@@ -290,9 +351,11 @@ def guide_gcell(path):
     return min(width for width, _ in widths.most_common(3))
 
 
-def read_guides(path, grid, category):
+def read_guides(path, grid, unit, spans=(), band_rows=()):
     size = grid.rows * grid.width
-    diff = {(layer, name): [0] * size for layer in HORIZONTAL for name in CATEGORIES}
+    diff = {(layer, name): [0] * size for layer in HORIZONTAL for name in UNITS}
+    lengths = collections.defaultdict(lambda: [0, 0])
+    band = (min(band_rows), max(band_rows) + 1) if band_rows else (0, 0)
     gcell, x0, y0 = grid.gcell, grid.x0, grid.y0
     net = None
     current = None
@@ -309,13 +372,23 @@ def read_guides(path, grid, category):
                     misaligned += 1
                 if last - first < 2:
                     continue
+                bottom, top = (ylo - y0) // gcell, min((yhi - y0) // gcell, grid.rows)
                 array = current[words[4]]
-                for row in range((ylo - y0) // gcell, min((yhi - y0) // gcell, grid.rows)):
+                for row in range(bottom, top):
                     array[row * grid.width + first + 1] += 1
                     array[row * grid.width + last] -= 1
+
+                # crossings of the hot spans, one segment per row
+                covered = min(top, band[1]) - max(bottom, band[0])
+                if covered > 0:
+                    for index, (low, high) in enumerate(spans):
+                        if first + 1 <= high and last - 1 >= low:
+                            total = lengths[index, name]
+                            total[0] += (xhi - xlo) * covered
+                            total[1] += covered
             elif len(words) == 1 and words[0] not in "()":
                 net = unescape(words[0])
-                name = category.get(net, "other")
+                name = unit.get(net, "other")
                 current = {layer: diff[layer, name] for layer in HORIZONTAL}
     if misaligned:
         print(f"warning: {misaligned} guide boxes off the {gcell} dbu gcell grid", file=sys.stderr)
@@ -323,7 +396,7 @@ def read_guides(path, grid, category):
     for key, array in diff.items():
         demand[key] = list(itertools.chain.from_iterable(
             itertools.accumulate(array[row * grid.width:(row + 1) * grid.width]) for row in range(grid.rows)))
-    return demand
+    return demand, lengths
 
 
 # track capacity
@@ -350,9 +423,13 @@ def capacity(design, layers, macros, grid, layer, boundary, rows):
     return len(tracks), blocked, (len(tracks) - blocked) * (1 - ADJUSTMENT)
 
 
-def edge_demand(demand, grid, layer, name, boundary, rows):
-    array = demand[layer, name]
+def unit_demand(demand, grid, layer, unit, boundary, rows):
+    array = demand[layer, unit]
     return sum(array[row * grid.width + boundary] for row in rows)
+
+
+def edge_demand(demand, grid, layer, name, boundary, rows):
+    return sum(unit_demand(demand, grid, layer, unit, boundary, rows) for unit in GROUPS[name])
 
 
 # router's congestion report
@@ -496,15 +573,25 @@ def main():
     layers, macros = read_lefs(options.lefs)
     design = read_def(options.def_file)
     dbu = design["dbu"]
-    category = classify(design)
+    unit, summary = classify(design, macros)
     grid = Grid(design["die"], guide_gcell(options.guide))
-    demand = read_guides(options.guide, grid, category)
-    counts = collections.Counter(category.values())
-    print(f"gcell {grid.gcell / dbu:g} um ({grid.columns} x {grid.rows}), nets per category: "
-          + ", ".join(f"{name} {counts[name]}" for name in CATEGORIES))
+    band_rows = grid.rows_in(options.band[0] * dbu + grid.y0, options.band[1] * dbu + grid.y0)
+    hot = numbers(options.hot)
+    spans = []
+    for left, right in zip(hot[::2], hot[1::2]):
+        inside = [boundary for boundary in range(1, grid.columns)
+                  if left * dbu <= grid.x0 + boundary * grid.gcell <= right * dbu]
+        spans.append((inside[0], inside[-1]))
+    demand, lengths = read_guides(options.guide, grid, unit, spans, band_rows)
+
+    counts = collections.Counter(unit.values())
+    print(f"gcell {grid.gcell / dbu:g} um ({grid.columns} x {grid.rows}), nets per unit: "
+          + ", ".join(f"{name} {counts[name]}" for name in UNITS))
+    reached = ", ".join(f"{depth}: {count}" for depth, count in sorted(summary["distance"].items()))
+    print(f"unnamed cells on signal nets {summary['unnamed']}, labelled by distance to the nearest seed ({reached}), "
+          f"left unlabelled {summary['left']} ({100 * summary['left'] / max(summary['unnamed'], 1):.2f} %)")
 
     # cut lines
-    band_rows = grid.rows_in(options.band[0] * dbu + grid.y0, options.band[1] * dbu + grid.y0)
     print(f"\ncut lines, rows y {grid.row_span(band_rows[0])[0] / dbu:.2f} to {grid.row_span(band_rows[-1])[1] / dbu:.2f} um "
           f"(demand/capacity, capacity = free tracks * {1 - ADJUSTMENT:g})")
     print(f"{'x um':>7} {'M2':>11} {'M4':>11} {'M6':>11} {'total':>13}" + "".join(f"{name:>8}" for name in CATEGORIES))
@@ -546,17 +633,25 @@ def main():
               + f" {total_demand:>6.1f}/{total_capacity:<6.1f}" + share_columns(split))
         bottom += height
 
-    # hot columns
-    hot = numbers(options.hot)
-    print("\nhot columns, rows of the cut-line band, share of the summed edge demand")
-    for left, right in zip(hot[::2], hot[1::2]):
-        boundaries = [boundary for boundary in range(1, grid.columns)
-                      if left * dbu <= grid.x0 + boundary * grid.gcell <= right * dbu]
-        split = collections.Counter({name: sum(edge_demand(demand, grid, layer, name, boundary, band_rows)
-                                               for layer in HORIZONTAL for boundary in boundaries) for name in CATEGORIES})
-        total = sum(split.values())
-        top = ", ".join(f"{name} {100 * value / total:.0f} %" for name, value in split.most_common(3))
-        print(f"  x {left:g} to {right:g} um: {top} (mean total {total / len(boundaries):.0f} per edge)")
+    # hot columns by unit
+    print(f"\nhot columns, rows of the cut-line band, share of the summed edge demand and mean length "
+          f"of the guide segments that cross them")
+    print(f"{'unit':<16}" + "".join(f"{f'x {left:g} to {right:g} um':>22}" for left, right in zip(hot[::2], hot[1::2])))
+    print(f"{'':<16}" + f"{'share %':>10}{'length um':>12}" * len(spans))
+    shares = []
+    for low, high in spans:
+        split = collections.Counter({name: sum(unit_demand(demand, grid, layer, name, boundary, band_rows)
+                                               for layer in HORIZONTAL for boundary in range(low, high + 1))
+                                     for name in UNITS})
+        shares.append((split, sum(split.values()), high - low + 1))
+    for name in UNITS:
+        cells = []
+        for index, (split, total, _) in enumerate(shares):
+            length, segments = lengths[index, name]
+            mean = f"{length / segments / dbu:.1f}" if segments else "-"
+            cells.append(f"{100 * split[name] / total:>10.1f}{mean:>12}")
+        print(f"{name:<16}" + "".join(cells))
+    print(f"{'mean per edge':<16}" + "".join(f"{total / edges:>10.0f}{'':>12}" for _, total, edges in shares))
 
     if not options.report:
         return 0
