@@ -14,7 +14,7 @@ Places are shares of the core length, counted from its west edge: west is
 0 to 0.25, middle 0.375 to 0.625 and east 0.75 to 1. Every register of a
 station must lie in its window. The floorplan holds the registers there with
 placement regions, one for each window, that span the middle 80% of the
-window just below the middle of the logic band.
+window at the south edge of the logic band.
 
 .. list-table::
    :header-rows: 1

@@ -599,30 +599,111 @@ utilization at the first synthesis and frozen at RTL freeze.
    * - region
      - content
    * - north macro row, 42 um tall, flush with the north edge
-     - west to east: completion FIFO pair (stacked), banks 0 to 3, the four queue-table macros, banks 4 to 7
+     - west to east: completion FIFO pair (stacked), banks 0 to 3, head table 0, the two tail tables back to back, head table 1, banks 4 to 7
    * - bank tile
      - ``fakeram_256x64`` mirrored so its pins face east, a logic channel, ``fakeram7_256x32`` with its pins facing west
    * - queue tables
-     - two facing pairs at mid-length, each pair's pins in an 18 um channel between its macros, the walk unit south of them
+     - at mid-length, each facing a channel of its own: head table 0 and tail table 0 face west, tail table 1 and head table 1 face east
+   * - walk unit
+     - walker 0 under and west of head table 0, walker 1 under and east of head table 1, the append, report, release and depth units between them under the tail tables
    * - logic band
-     - issue and completion at the west end, ack and descriptor port at the east end, stations at mid-length, the ring node and clock entry at mid-south, credit stages along the south side
+     - issue and completion at the west end, ack and descriptor port at the east end, the ring node and clock entry at mid-south
+   * - south rows of the band
+     - bus stations and credit stages in their bus-plan windows
 
 Placement starts every unit's registers at a home place and goes on from
-there: each bank's under its own tile, each walker's under its own pair of
-queue tables and the rest of the walk unit's under all four, for half their
-span on either side, issue and completion at the west end,
-ack and the descriptor port at the east end, and the ring node at mid-south.
-Started from nothing, the placer had put the vectors of banks 0 and 1 under
-banks 6 and 7. The bus stations and the credit stages are held by placement
-regions inside their bus-plan windows (Bus plan, Buses). Each region is a
-strip of whole rows just below the middle of the logic band, as long as 80%
-of its window and as tall as its registers need at 50% density, because the
-placer keeps every other cell out of a region.
+there: each bank's in the upper half of the band under its own tile, each
+walker's in an 80 um box centred on its own head table, with its order
+buffer in the lower half of that box, the rest of the walk unit's between the
+two head tables, issue and completion at the west end, ack and the
+descriptor port at the east end, and the ring node at mid-south. Started
+from nothing, the placer had put the vectors of banks 0 and 1 under banks 6 and 7. The bus
+stations and the credit stages are held by placement regions inside their
+bus-plan windows (Bus plan, Buses). Each region is a strip of whole rows at
+the south edge of the logic band, as long as 80% of its window and as tall as
+its registers need at 50% density, because the placer keeps every other cell
+out of a region.
 
 Macro pins are on M4 on one edge, so macros are placed only in orientations
 that keep that edge vertical and facing their logic. Pins are on the lower
 half of the west and east edges on M4 and M6, and around the middle of the
 south edge on M5 and M7. The north edge has none.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at x 231.7 um on the south edge. The tree is built on M5
+from ``BUFx8`` to ``BUFx16`` buffers under a ``BUFx24`` root, and each macro's
+clock pin is hung from the register tree after it is built, through a
+``BUFx12`` 2 um from the pin, so that macros and flops share their
+insertion. The farthest sinks are the bank and completion registers at the
+west and east ends of the band, about 220 um along the band from the root
+and up to 110 um north of it, and they set the
+insertion (312.9 ps at SS in r09, against at most 350 ps). The queue tables
+and the walkers stay within 60 um of the root, so their places do not bear
+on the insertion.
+
+Routability
+~~~~~~~~~~~
+
+The first global route must leave no gcell edge over the router's adjusted
+capacity, which holds back a quarter of the tracks of every signal layer (M2
+to M7). Detailed routing then starts from a route that fits, and the tracks
+held back stay free for later changes to the routed database, such as an
+ECO's buffers and their reroutes. The router's congestion report of the
+first global route is the measure (``make check-congestion``).
+
+The block is bound by east-west wiring in the logic band under the hub. A
+vertical cut through the band between y 20 and 70 um crosses 2,177 adjusted
+horizontal tracks (836 on M2, 784 on M4 and 558 on M6, after rails, straps
+and macro obstructions). In the r09 floorplan the cuts under the table
+channels carried 1,541 to 1,801 of them, and 293 gcell edges were over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - source, r09 first global route
+     - share at x 200 to 220 um
+     - share at x 260 to 280 um
+     - mean length across the cut
+   * - the walker's own logic (order buffers and the rest)
+     - 42%
+     - 46%
+     - 3 to 4 um
+   * - report slots
+     - 18%
+     - 23%
+     - 8 to 12 um
+   * - bus stations and credit stages
+     - 14%
+     - 14%
+     - 8 to 10 um
+   * - banks
+     - 12%
+     - 10%
+     - 9 to 20 um
+   * - clock
+     - 3%
+     - 3%
+     - 3 to 4 um
+   * - queue-table pins
+     - 0%
+     - 0%
+     -
+
+By rows, the stations' buses filled the band at y 30 to 40 um (125 of 422
+tracks), the order buffers the rows at y 40 to 70 um (200 to 244 of about
+440), and the bank logic the rows under the macros, while the rows at y 0 to
+20 um used under 40% of theirs. The table pins add nothing across the band,
+since they leave the channels vertically, so moving the tables for their own
+sake gains nothing. The stations' and credit stages' runs are through traffic
+and go to the free south rows. The walkers' own nets are short and follow
+their cells, so their order buffers start in the lower half of the band,
+where the rows had room, and each walker gets columns of its own: each head table's pins
+face away from the other's, and the tail tables, which only the shared
+append pipeline and the depth sampler use, stand between them. The walkers
+stay within the hub because the chase loop and the completion path run
+through them (Chase loop, Latencies).
 
 Sizing
 ------
@@ -751,7 +832,9 @@ M7 lift them to M8 and M9, where the adapter top continues the grid.
      - 1.6
      - 24
 
-The first straps are on M3 because the block is bound by east-west routing.
+The straps on M3, M6 and M7 are at a fixed pitch over the whole core,
+whatever the macros' places, and only the M5 straps over the macros follow
+them. The first straps are on M3 because the block is bound by east-west routing.
 From M3 the rails need only single vias. Straps on M5 needed a via stack
 through M3 and M4 in every row at every strap, which took an M4 track there
 and left the global routes over capacity along each strap. M5 straps remain
@@ -827,6 +910,14 @@ link read's address in one cycle, from any bank to any bank.
      - 110
    * - total against 1,176
      - 870
+
+The path crosses the walk unit between its two banks, so for a bank on each
+side its wire is the distance between the banks' link channels, whatever
+the walker's place. A loop that returns to its own bank is longest at bank 7
+through walker 0, whose columns begin at head table 0's pins at x 210.5 um:
+about 2 x 227 um, 16 um more than in the r09 floorplan (about 12 ps with
+repeaters). In r09 the worst chase path (bank 0's link macro to bank 7's
+forwarding register) had 47.9 ps of slack at SS.
 
 Latencies
 ~~~~~~~~~
