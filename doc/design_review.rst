@@ -301,3 +301,107 @@ the change.
      - minor
      - Terms defined in the head half's description and in Walk.
      - none needed
+
+Hub floorplan
+-------------
+
+The first global route of run r09 left 293 gcell edges over adjusted
+capacity under the queue-table channels. An account of that route's
+horizontal demand by source (Plan, Floorplan, Routability) led to a new
+floorplan of the hub: the queue tables each face a channel of their own,
+the walkers start in boxes of their own with their order buffers in the
+lower half of the band, and the bus stations and credit stages stand in the
+south rows. The changed Floorplan section, with a paragraph under Chase loop
+and a sentence under Power grid, was reviewed once before the layout by a
+reader who had no part in it and got only the requirements and the changed
+plan. The reader worked the cut-line budget with the new macro places, the
+chase loop, the issue and acknowledgment latency bounds, clock insertion and
+skew, and the drop. The findings refer to the version sent for review, in
+which the walker boxes were 80 um wide and the station regions sized at 50%
+density; both were narrowed afterwards by the placement trials of run r10,
+and the plan was corrected before the sign-off layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - The 2,177-track cut covers only y 20 to 70 um, so moving the stations south takes their share out of the budget by definition, and nothing showed that the south rows could carry it.
+     - serious
+     - The run record gives the demand of every 10 um band from the south edge up, at the hub, for r09 and for the new floorplan.
+     - r10 demand account (run record, rows table)
+   * - N2
+     - The account table summed to 89% and 96%, and the report slots got no treatment although they now sit between the walkers.
+     - moderate
+     - The table is completed with the rest of the walk unit and the smaller sources. The report slots start with the rest of the walk unit between the head tables, and the new account counts their crossings.
+     - r10 demand account
+   * - N3
+     - "200 to 244 of about 440" read as the whole of y 40 to 70 um, and the band at y 20 to 30 um was not given.
+     - moderate
+     - Stated as the mean of each 10 um band over the cut lines; the record gives every band.
+     - r10 demand account
+   * - N4
+     - Mid-south now gathers the middle stations, the middle credit stage, the ring node, the clock root, the south pins and both order buffers, and an exclusive region keeps the root and repeaters out.
+     - moderate
+     - Each region's x range and height are given. The regions were made taller (20% density, about 4 um) after the trials showed overflow at their mouths with 50%, and the plan says that the root, ring node and repeaters stand above or beside them.
+     - r10 placement trials; sign-off clocks and slack
+   * - N5
+     - The bus-plan windows were cited to another document, and the runs from a south station up to the bank registers are left to the router.
+     - moderate
+     - The windows are given in the Floorplan section. The runs keep to the bus plan's layers and repeater spacing, which the own bus-plan check measures on the routed layout.
+     - own bus-plan check, r10
+   * - N6
+     - The walker's place was given three incompatible ways, and 80 um boxes centred on head tables 53 um apart overlap over the tail tables.
+     - serious
+     - One home table gives each box's x and y range. The boxes are 50 um wide and do not overlap; the placer draws each walker towards its own table's pins.
+     - r10 placement trials (5, 8 and 15 edges over three seeds)
+   * - N7
+     - Walker 0 leaning west lands in bank 3's rows, walker 1 in bank 4's, and new crossings of the table group (walker to append pipeline, to the pending vector, the depth sampler's reads of both head tables) were not counted.
+     - moderate
+     - The banks' homes are the upper half of the band and the order buffers' the lower half. The new account counts every net that crosses the cut, by unit.
+     - r10 demand account
+   * - N8
+     - The chase paragraph added the longer same-bank loop to the slack of a different path. The longest loop is now bank 7 through walker 0, about 454 um, against 383 um between banks 0 and 7, and the step choice's place was unbounded.
+     - serious
+     - The paragraph now names the same-bank loops through the far walker (454 and 436 um) as the ones to watch, at about 50 ps more than the r09 worst path, and leaves the judgement to the sign-off timing of the new layout, with the timing-driven placer keeping the step choice near the table's pins.
+     - sign-off slack at SS, r10
+   * - N9
+     - The rows of the chase stages were not stated while the order buffers moved down.
+     - minor
+     - Only the order buffers' home moves down; the rest of the walker starts over the whole band and is placed by timing.
+     - sign-off slack, r10
+   * - N10
+     - The longest new legs, a south station to bank 0's SRAM address and a bank result to head table 1's pins, have no budget.
+     - minor
+     - Both are one registered stage, timed by sign-off at every corner; the latency bounds are counted in cycles on the routed netlist.
+     - sign-off slack; own latency check, r10
+   * - N11
+     - "Built on M5" named only a vertical layer.
+     - moderate
+     - The tree is routed on M4 to M7 and estimated with M5's wire values.
+     - sign-off clocks, r10
+   * - N12
+     - Skew was not argued, and the way macros share the register tree's insertion was undefined.
+     - moderate
+     - The tree's skew aim (40 ps), r09's skew (47.1 ps) and the macro clock rule (a buffer as a sibling of the nearest register's leaf buffer) are given.
+     - own clock check (insertion, skew, slew), r10
+   * - N13
+     - The load moves into the lower half at mid-length without a power figure.
+     - minor
+     - r09's power (57.4 mW, 34.3 mW in the memories) is given; the drop of the new layout is measured against 3% a rail.
+     - sign-off ir, r10
+   * - N14
+     - The M6 paragraph kept the reason "set by the walk unit under the queue-table channels", which the new floorplan removes.
+     - minor
+     - Restated as a result of the r09 floorplan (run r08).
+     - none needed
+   * - N15
+     - The origin, M1's use, the table and channel widths and the regions' place in their windows were not stated.
+     - minor
+     - Coordinates are the die's; M1 carries pins and rails only; the regions' x ranges are given; the macro row's gaps follow from the floorplan script.
+     - none needed

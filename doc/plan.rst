@@ -605,24 +605,53 @@ utilization at the first synthesis and frozen at RTL freeze.
    * - queue tables
      - at mid-length, each facing a channel of its own: head table 0 and tail table 0 face west, tail table 1 and head table 1 face east
    * - walk unit
-     - walker 0 under and west of head table 0, walker 1 under and east of head table 1, the append, report, release and depth units between them under the tail tables
+     - walker 0 under head table 0, leaning west to its pins, walker 1 under head table 1, leaning east, the append, report, release and depth units between them under the tail tables
    * - logic band
      - issue and completion at the west end, ack and descriptor port at the east end, the ring node and clock entry at mid-south
    * - south rows of the band
      - bus stations and credit stages in their bus-plan windows
 
+The row's groups (the FIFO pair, each bank tile, each head table and the
+two tail tables) are spread with equal gaps, 13.0 um at this outline, and the
+tail tables stand 2 um apart, so every table's pins face a channel 13.0 um
+wide that no other macro's pins share. Head table 0 spans x 210.5 to 218.9
+um, the tail tables 231.8 to 250.6 um and head table 1 263.5 to 271.9 um.
+
 Placement starts every unit's registers at a home place and goes on from
-there: each bank's in the upper half of the band under its own tile, each
-walker's in an 80 um box centred on its own head table, with its order
-buffer in the lower half of that box, the rest of the walk unit's between the
-two head tables, issue and completion at the west end, ack and the
-descriptor port at the east end, and the ring node at mid-south. Started
-from nothing, the placer had put the vectors of banks 0 and 1 under banks 6 and 7. The bus
-stations and the credit stages are held by placement regions inside their
-bus-plan windows (Bus plan, Buses). Each region is a strip of whole rows at
-the south edge of the logic band, as long as 80% of its window and as tall as
-its registers need at 50% density, because the placer keeps every other cell
-out of a region.
+there, at a target density of 50%. Started from nothing, the placer had put
+the vectors of banks 0 and 1 under banks 6 and 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - home box (x, y in um)
+   * - bank N
+     - under its own tile, the upper half of the band (y 36.9 to 71.7)
+   * - walker 0
+     - x 189.7 to 239.7, 50 um centred on head table 0, the whole band; its order buffer in the lower half (y 2.2 to 36.9)
+   * - walker 1
+     - x 242.7 to 292.7, 50 um centred on head table 1, the whole band; its order buffer in the lower half
+   * - rest of the walk unit
+     - x 214.7 to 267.7, between the two head tables' centres, the whole band
+   * - issue, completion
+     - the west end, issue in the lower half
+   * - ack, descriptor port
+     - the east end, the lower half
+   * - ring node
+     - mid-south, x 208.7 to 254.6, the lower half
+
+The walker boxes are no wider than the 53 um between the head tables'
+centres, so the two do not overlap, and the placer then draws each walker
+towards its own table's pins, walker 0 to the west and walker 1 to the east.
+The bus stations and the credit stages are held by placement regions inside
+their bus-plan windows (Bus plan, Buses: west 0 to 0.25, middle 0.375 to
+0.625 and east 0.75 to 1 of the core length). Each region is a strip of
+whole rows at the south edge of the logic band, as long as 80% of its window
+and as tall as its registers need at 20% density (west x 13.6 to 105.4 um,
+middle x 185.8 to 277.6 um, east x 357.9 to 449.7 um, about 4 um tall), so
+that their buses leave over some 15 rows. A region keeps every other cell
+out, so the clock root, the ring node and repeaters stand above or beside it.
 
 Macro pins are on M4 on one edge, so macros are placed only in orientations
 that keep that edge vertical and facing their logic. Pins are on the lower
@@ -632,11 +661,14 @@ south edge on M5 and M7. The north edge has none.
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters at x 231.7 um on the south edge. The tree is built on M5
-from ``BUFx8`` to ``BUFx16`` buffers under a ``BUFx24`` root, and each macro's
-clock pin is hung from the register tree after it is built, through a
-``BUFx12`` 2 um from the pin, so that macros and flops share their
-insertion. The farthest sinks are the bank and completion registers at the
+``clk`` enters at x 231.7 um on the south edge (coordinates here are the
+die's, with the core from 2.16 um). The tree is built from ``BUFx8`` to
+``BUFx16`` buffers under a ``BUFx24`` root, routed on M4 to M7 and estimated
+with M5's wire values, and aimed at 40 ps of skew. Each macro's clock pin is
+taken off the tree builder's sinks and, once the tree is built, given a
+``BUFx12`` of its own 2 um from the pin, driven from the net that feeds the
+leaf buffer of the nearest register, so that the macro's buffer is a sibling
+of that leaf buffer and the macro is clocked with the flops around it. In r09 the skew was 47.1 ps at SS against at most 80 ps. The farthest sinks are the bank and completion registers at the
 west and east ends of the band, about 220 um along the band from the root
 and up to 110 um north of it, and they set the
 insertion (312.9 ps at SS in r09, against at most 350 ps). The queue tables
@@ -647,8 +679,9 @@ Routability
 ~~~~~~~~~~~
 
 The first global route must leave no gcell edge over the router's adjusted
-capacity, which holds back a quarter of the tracks of every signal layer (M2
-to M7). Detailed routing then starts from a route that fits, and the tracks
+capacity, which holds back a quarter of the tracks of every routing layer
+that the router uses for signals (M2 to M7; M1 carries only the cells' pins
+and the rails). Detailed routing then starts from a route that fits, and the tracks
 held back stay free for later changes to the routed database, such as an
 ECO's buffers and their reroutes. The router's congestion report of the
 first global route is the measure (``make check-congestion``).
@@ -686,15 +719,20 @@ channels carried 1,541 to 1,801 of them, and 293 gcell edges were over.
      - 3%
      - 3%
      - 3 to 4 um
+   * - rest of the walk unit, the other walker, issue, descriptor port, ring node and ports
+     - 11%
+     - 4%
+     - 5 to 18 um
    * - queue-table pins
      - 0%
      - 0%
      -
 
-By rows, the stations' buses filled the band at y 30 to 40 um (125 of 422
-tracks), the order buffers the rows at y 40 to 70 um (200 to 244 of about
-440), and the bank logic the rows under the macros, while the rows at y 0 to
-20 um used under 40% of theirs. The table pins add nothing across the band,
+By rows, in 10 um bands averaged over the cut lines from x 180 to 290 um,
+the stations' buses filled the band at y 30 to 40 um (125 of its 422
+tracks), the order buffers each band from y 40 to 70 um (200 to 244 of
+about 440), and the bank logic the band under the macros (98), while the
+bands at y 0 to 20 um used under 40% of theirs. The table pins add nothing across the band,
 since they leave the channels vertically, so moving the tables for their own
 sake gains nothing. The stations' and credit stages' runs are through traffic
 and go to the free south rows. The walkers' own nets are short and follow
@@ -834,7 +872,11 @@ M7 lift them to M8 and M9, where the adapter top continues the grid.
 
 The straps on M3, M6 and M7 are at a fixed pitch over the whole core,
 whatever the macros' places, and only the M5 straps over the macros follow
-them. The first straps are on M3 because the block is bound by east-west routing.
+them. In r09 the block drew 57.4 mW at the workload, 34.3 mW of it in the
+memories. The floorplan of the Routability subsection moves the order
+buffers, the stations and the middle credit stage into the lower half of
+the band at mid-length, under straps of the same pitch, and the sign-off
+run of the new layout measures the drop against the 3% a rail. The first straps are on M3 because the block is bound by east-west routing.
 From M3 the rails need only single vias. Straps on M5 needed a via stack
 through M3 and M4 in every row at every strap, which took an M4 track there
 and left the global routes over capacity along each strap. M5 straps remain
@@ -842,10 +884,10 @@ over the macros, where they pick up the M4 supply bars. The M3 straps take
 about 3% of the vertical tracks, which the routes can spare.
 
 The M6 straps and the M3 to M6 via stacks under them take about 7% of the M6
-tracks and a few M4 tracks at each stack. Their gcell rows hold a quarter of
-the edges that the first global route leaves over capacity, but giving those
-tracks back did not lower the count, which stays set by the walk unit under
-the queue-table channels. The straps therefore stay at 0.288 um every 12 um.
+tracks and a few M4 tracks at each stack. In the r09 floorplan their gcell rows held a quarter of
+the edges that the first global route left over capacity, but giving those
+tracks back did not lower the count (run r08), so the straps stay at 0.288 um
+every 12 um.
 A 0.160 um M6 strap gets no via from the 0.216 um M5 straps over the macros,
 and at a 24 um pitch one or both completion FIFOs (16.8 um tall) lose their
 VDD connection to M6.
@@ -911,13 +953,22 @@ link read's address in one cycle, from any bank to any bank.
    * - total against 1,176
      - 870
 
-The path crosses the walk unit between its two banks, so for a bank on each
-side its wire is the distance between the banks' link channels, whatever
-the walker's place. A loop that returns to its own bank is longest at bank 7
-through walker 0, whose columns begin at head table 0's pins at x 210.5 um:
-about 2 x 227 um, 16 um more than in the r09 floorplan (about 12 ps with
-repeaters). In r09 the worst chase path (bank 0's link macro to bank 7's
-forwarding register) had 47.9 ps of slack at SS.
+The path runs from a bank's link macro through the walker's bank select and
+step choice to a bank's forwarding register. Between a bank on each side of
+the walker its east-west wire is the distance between the two banks' link
+channels (bank 0's at x 54 um, bank 7's at x 437.5 um), whatever the
+walker's place. A loop that returns to its own bank is longest at the far
+end from its walker: bank 7 through walker 0, whose logic leans west from
+head table 0's pins at x 210.5 um, runs about 2 x 227 = 454 um, and bank 0
+through walker 1, from head table 1's pins at x 271.9 um, about 2 x 218 =
+436 um. Against the 383 um between banks 0 and 7 that is at least 71 um
+more, about 50 ps with repeaters, so the same-bank loop through the far
+walker is the one to watch. In r09 the worst chase path, bank 0's link macro
+to bank 7's forwarding register, had 47.9 ps of slack at SS. The
+timing-driven placer keeps the step choice near the head table's pins, and
+the sign-off timing of the new layout is the measure; the 170 um legs of
+the table above are the budget that the first floorplan was drawn to, and
+r09 ran 1,128 ps of the 1,176 ps period.
 
 Latencies
 ~~~~~~~~~

@@ -31,7 +31,9 @@ foreach inst [$block getInsts] {
   }
   set name [string map {\\ {}} [$inst getName]]
   if {[regexp {g_walker\[(\d+)\].*u_head_table} $name -> walker]} {
-    set head_middle($walker) [expr {([$box xMin] + [$box xMax]) / 2 / $micron}]
+    # the walker's box leans towards the edge that carries the table's pins
+    set side [expr {[$inst getOrient] eq "R0" ? -1 : 1}]
+    set head_middle($walker) [expr {([$box xMin] + [$box xMax]) / 2 / $micron + $side * $walker_home_offset}]
   } elseif {[regexp {^g_bank\[(\d+)\]} $name -> bank] && [string match fake* $master]} {
     foreach edge {xMin xMax} {
       lappend bank_edges($bank) [expr {[$box $edge] / $micron}]
@@ -47,7 +49,10 @@ set split [expr {$core_bottom + $band_split * ($row_bottom - $core_bottom)}]
 set walk_west [expr {min($head_middle(0), $head_middle(1))}]
 set walk_east [expr {max($head_middle(0), $head_middle(1))}]
 set reach [expr {$walker_home_width / 2}]
+set order_top [expr {$core_bottom + $order_home_top * ($row_bottom - $core_bottom)}]
 set homes [list \
+  order0 {u_walk.g_walker\[0\].u_walker.u_order*} [list [expr {$head_middle(0) - $reach}] $core_bottom [expr {$head_middle(0) + $reach}] $order_top] \
+  order1 {u_walk.g_walker\[1\].u_walker.u_order*} [list [expr {$head_middle(1) - $reach}] $core_bottom [expr {$head_middle(1) + $reach}] $order_top] \
   walker0 {u_walk.g_walker\[0\].*} [list [expr {$head_middle(0) - $reach}] $core_bottom [expr {$head_middle(0) + $reach}] $row_bottom] \
   walker1 {u_walk.g_walker\[1\].*} [list [expr {$head_middle(1) - $reach}] $core_bottom [expr {$head_middle(1) + $reach}] $row_bottom] \
   walk u_walk.* [list $walk_west $core_bottom $walk_east $row_bottom] \

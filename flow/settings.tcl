@@ -48,9 +48,15 @@ set macro_group(fifo) {fifo R0 no_gap}
 foreach bank {0 1 2 3 4 5 6 7} {
   set macro_group(bank$bank) [list record$bank MY no_gap link$bank R0 bank_channel]
 }
-set macro_group(pair0) {head0 MY no_gap tail0 R0 table_channel}
-set macro_group(pair1) {head1 MY no_gap tail1 R0 table_channel}
-set macro_row {fifo bank0 bank1 bank2 bank3 pair0 pair1 bank4 bank5 bank6 bank7}
+# Each queue table faces a channel of its own. The head tables face away
+# from each other so that each walker has columns of its own, and the tail
+# tables, which only the shared append pipeline reads, stand back to back
+# between them.
+set tail_gap 2.0
+set macro_group(head0) {head0 R0 no_gap}
+set macro_group(head1) {head1 MY no_gap}
+set macro_group(tails) {tail0 R0 no_gap tail1 MY tail_gap}
+set macro_row {fifo bank0 bank1 bank2 bank3 head0 tails head1 bank4 bank5 bank6 bank7}
 # abutted, the FIFO macros leave their meeting supply bars without vias
 set fifo_gap 0.96
 set site asap7sc7p5t
@@ -74,11 +80,14 @@ set bus_window(west) {0.0 0.25}
 set bus_window(mid) {0.375 0.625}
 set bus_window(east) {0.75 1.0}
 set credit_band 0.35
-# station regions lie just below this share of the logic band's height, with
-# their registers at this density; units start from home places in the band
+# units start from home places in the band, the banks' above this share of
+# its height
 set band_split 0.5
-set station_split 0.5
-set station_density 0.5
+# The station regions stand at the south edge of the band, in rows that the
+# walk unit leaves free, and their registers are spread thin so that the
+# buses leave them over several rows.
+set station_split 0.05
+set station_density 0.2
 # longest unrepeated run of a net: the bus plan's repeater spacing of 125 um,
 # less 5 um for the pin offsets that the repair's wire estimate leaves out
 set max_wire_length 120
@@ -108,9 +117,15 @@ set core_chains 15
 set ring_chain 15
 
 # placement
-set place_density 0.60
-# width of each walker's home box, centred under its head table
-set walker_home_width 80.0
+# The walkers' own wiring is short and follows their cells, so a lower
+# density is what lowers its demand across the hub.
+set place_density 0.50
+# Each walker's home box is centred on its head table and no wider than the
+# distance between the two, and its order buffer starts in the lower half
+# of the band, whose rows had room.
+set walker_home_width 50.0
+set walker_home_offset 0.0
+set order_home_top 0.5
 set global_placement_options {}
 # the report slots feed both walkers' report stages through wide selects
 set padded_cells {u_walk.g_walker* u_walk.u_report.*}
