@@ -743,6 +743,12 @@ append pipeline and the depth sampler use, stand between them. The walkers
 stay within the hub because the chase loop and the completion path run
 through them (Chase loop, Latencies).
 
+With this floorplan the hottest cut at the hub carries 1,405 of its 2,177
+tracks and the fullest 10 um band 65% of its own, and the first global
+route leaves 5, 8 and 15 edges over three placement seeds (run r10), each
+one track over at a gcell whose capacity a strap crossing or a macro edge
+lowers. The target is not yet met.
+
 Sizing
 ------
 
