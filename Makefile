@@ -152,6 +152,13 @@ check-floorplan-bad: $(BUILD_DIR)/place.def
 	fi
 	@grep '^FAIL outline ' $(BUILD_DIR)/tests/wide_outline.log
 	@echo "check_floorplan caught the die that is not 4:1"
+	python3 tests/cases/floorplan/facing_tables.py $(BUILD_DIR)/place.def $(BUILD_DIR)/tests/facing_tables.def
+	@if python3 flow/check_floorplan.py $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/tests/facing_tables.def \
+	    > $(BUILD_DIR)/tests/facing_tables.log 2>&1; then \
+	  echo "check_floorplan passed two queue tables facing one channel"; exit 1; \
+	fi
+	@grep '^FAIL channels ' $(BUILD_DIR)/tests/facing_tables.log
+	@echo "check_floorplan caught the queue tables facing one channel"
 
 # project checks
 CHECKS_DIR := $(BUILD_DIR)/checks

@@ -199,16 +199,29 @@ def check_macros(design, settings, report):
     wanted = ["fifo"] + [f"bank {bank}" for bank in range(4)] + ["tables"] + [f"bank {bank}" for bank in range(4, 8)]
     report.item("row order", order == wanted, "west to east: " + ", ".join(order))
 
+    # record macros face east and link macros west into their bank's own
+    # channel; the western two queue tables face west and the eastern two east
     wrong = []
     tables = sorted((cell for cell in macros.values() if cell["master"] == "fakeregfile_128x64"), key=lambda cell: cell["box"][0])
     for name, cell in macros.items():
-        if cell["master"] == "fakeram_256x64" or (cell in tables and tables.index(cell) % 2 == 0):
+        if cell["master"] == "fakeram_256x64" or (cell in tables and tables.index(cell) >= len(tables) // 2):
             allowed = FACING_EAST
         else:
             allowed = FACING_WEST
         if cell["orient"] not in allowed:
             wrong.append(f"{name} {cell['orient']}")
     report.item("orientation", not wrong, "pin edges vertical and facing their channels" + (f"; wrong: {wrong[:3]}" if wrong else ""))
+
+    # two pin edges face each other only across a bank's own channel
+    row = sorted((item for item in macros.items() if item[1]["master"] != "fakeregfile_32x46"),
+                 key=lambda item: item[1]["box"][0])
+    shared = []
+    for (west_name, west), (east_name, east) in zip(row, row[1:]):
+        if west["orient"] in FACING_EAST and east["orient"] in FACING_WEST:
+            if not (west["master"] == "fakeram_256x64" and east["master"] == "fakeram7_256x32"):
+                shared.append(f"{west_name} and {east_name}")
+    report.item("channels", not shared, "every queue table's pins face a channel of their own"
+                + (f"; shared: {shared[:2]}" if shared else ""))
 
     gaps = []
     channel = float(settings["bank_channel"][0])
