@@ -58,6 +58,23 @@ if [ -n "$packages" ] && [ "$(id -u)" -eq 0 ] && command -v apt-get >/dev/null 2
   fi
 fi
 
+# A module that apt-get gave only to the system's Python is still missing
+# from an interpreter of another installation (pyenv, a venv): as root, that
+# interpreter's pip installs the same package from PyPI.
+pip_done=""
+for need in "$@"; do
+  case $need in *:*) ;; *) continue ;; esac
+  found "$need" && continue
+  [ -n "$(package "$need")" ] || continue
+  [ "$(id -u)" -eq 0 ] || continue
+  module=${need##*:}
+  module=${module%%.*}
+  echo "needs: ${need%:*} -m pip install $module"
+  if "${need%:*}" -m pip install -q --disable-pip-version-check "$module"; then
+    pip_done="$pip_done $need"
+  fi
+done
+
 # one line for each need
 failed=0
 for need in "$@"; do
@@ -80,7 +97,7 @@ for need in "$@"; do
   elif [ -z "$name" ]; then
     how="no Debian package supplies it, so the machine must provide it"
   elif [ "$install" = done ]; then
-    how="still missing after apt-get installed $name"
+    how="still missing after apt-get installed $name and the interpreter's pip ran"
   elif [ "$install" = failed ]; then
     how="apt-get could not install $name"
   else
