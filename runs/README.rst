@@ -101,6 +101,15 @@ whole flow ``make eco``, which are now the stage ``repair`` and ``make layout``.
      - 293 at the first global route, 215 after the repairs
      - 0
      - 18,409
+   * - ``r10_hub``
+     - ee8d5d6 (layout), 886a152 (sign-off run)
+     - whole ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +27.2 (sign-off, SS)
+     - 0
+     - +9.3 (sign-off, FF)
+     - 5 at the first global route, 4 after the repairs (placement seeds 2 and 3: 8 and 15)
+     - 0
+     - 18,677
 
 ``signoff.csv`` holds the figures of the recorded whole run; the sign-off
 command writes it (``signoff run ... --record``), and it is committed as
