@@ -102,10 +102,12 @@ routing it judges places and spacing only.
 As routed
 ---------
 
-``make check-bus-plan`` measured the routed, repaired database of run r09,
-a whole ``make signoff`` from a clean checkout of commit 0251d3c (repeaters
+``make check-bus-plan`` measured the routed, repaired database of run r10,
+a whole ``make signoff`` from a clean checkout of commit 886a152 (repeaters
 are the buffers and inverters on a bus's nets, including those that fan a
-register's output out).
+register's output out). In the floorplan of r10 the stations and credit
+stages stand in thin regions at the south edge of their windows (Plan,
+Floorplan), so the credit registers lie below 0.04 of the height.
 
 .. list-table::
    :header-rows: 1
@@ -118,61 +120,61 @@ register's output out).
      - east-west on M4 and M6
      - north-south on M5
    * - issue
-     - ``u_station_desc`` 0.40 to 0.59, ``u_station_alloc`` 0.41 to 0.59, ``u_station_unhold`` 0.40 to 0.57, ``u_station_append`` 0.42 to 0.58
-     - 1,964
-     - 1,620
-     - 117.8
-     - 97% of 36,237 um
-     - 66%
+     - ``u_station_desc`` 0.46 to 0.59, ``u_station_alloc`` 0.40 to 0.59, ``u_station_unhold`` 0.40 to 0.42, ``u_station_append`` 0.43 to 0.54
+     - 1,963
+     - 1,619
+     - 118.4
+     - 91% of 42,864 um
+     - 53%
    * - descriptor credit
-     - ``u_station_desc_credit`` 0.55
-     - 8
-     - 6
-     - 107.1
-     - 100% of 188 um
-     - 100%
-   * - ack
-     - ``u_station_ack`` 0.42 to 0.59
-     - 243
-     - 209
-     - 109.7
-     - 97% of 4,908 um
-     - 46%
-   * - completion
-     - ``g_cpl_station[0]`` 0.03 to 0.20, ``g_cpl_station[1]`` 0.04 to 0.20
-     - 1,055
-     - 815
-     - 118.3
-     - 95% of 12,764 um
-     - 61%
-   * - completion credit
-     - ``g_cpl_station[0]`` 0.21, ``g_cpl_station[1]`` 0.16
+     - ``u_station_desc_credit`` 0.45
      - 9
-     - 5
-     - 117.2
-     - 100% of 315 um
+     - 7
+     - 106.6
+     - 100% of 289 um
      - no north-south length
+   * - ack
+     - ``u_station_ack`` 0.45 to 0.60
+     - 293
+     - 259
+     - 113.9
+     - 96% of 6,030 um
+     - 40%
+   * - completion
+     - ``g_cpl_station[0]`` 0.05 to 0.17, ``g_cpl_station[1]`` 0.06 to 0.22
+     - 1,095
+     - 855
+     - 117.6
+     - 85% of 18,316 um
+     - 46%
+   * - completion credit
+     - ``g_cpl_station[0]`` 0.22, ``g_cpl_station[1]`` 0.17
+     - 10
+     - 6
+     - 96.1
+     - 100% of 346 um
+     - 100% of 26 um
    * - credit feedthrough
-     - east 0.78 to 0.97, middle 0.41 to 0.59, west 0.12 to 0.22, all below 0.30 of the height
-     - 811
-     - 617
-     - 117.0
-     - 93% of 11,573 um
-     - 68%
+     - east 0.80 to 0.97, middle 0.44 to 0.59, west 0.06 to 0.21, all below 0.04 of the height
+     - 798
+     - 606
+     - 111.6
+     - 80% of 16,753 um
+     - 14% of 41 um
    * - report
      - none
-     - 1,920
-     - 1,368
-     - 106.9
-     - 98% of 20,083 um
-     - 71%
+     - 2,210
+     - 1,658
+     - 111.9
+     - 96% of 30,147 um
+     - 68%
    * - chase
      - none
-     - 391
-     - 71
-     - 118.2
-     - 100% of 7,388 um
-     - 26%
+     - 358
+     - 38
+     - 119.2
+     - 100% of 8,082 um
+     - 54%
 
 The two one-bit credit returns are kept to M4 to M6 by the route stage,
 because left free the router put 37% of the descriptor credit's east-west

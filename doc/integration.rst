@@ -8,10 +8,11 @@ its ports. This guide gives what the top needs to place, route, power and
 time it. The behaviour at the ports is specified in the interface
 specification, and the internal structure in the plan.
 
-The released layout is that of run r09, a whole ``make signoff`` from a
-clean checkout of commit 0251d3c. Its figures are read from the routed,
-repaired database of that run and from the views made of it, and the power
-and IR-drop figures from the power and IR checks of the same run.
+The released layout is that of run r10, a whole ``make signoff`` from a
+clean checkout of commit 886a152 (the layout of commit ee8d5d6). Its
+figures are read from the routed, repaired database of that run and from the
+views made of it, and the power and IR-drop figures from the power and IR
+checks of the same run.
 
 Views
 -----
@@ -73,7 +74,7 @@ typical SRAM timing and is an estimate at SS and FF.
 Outline and placement
 ---------------------
 
-The outline of run r09, as its abstract and database give it:
+The outline of run r10, as its abstract and database give it:
 
 .. list-table::
    :header-rows: 1
@@ -94,9 +95,11 @@ The outline of run r09, as its abstract and database give it:
 The north edge carries no pins and is meant to abut the neighbouring block.
 The north macro row of the block is flush with its core's north edge, so
 nothing of the top may reach into the die from that side. The signal pins are
-on the lower half of the west edge (29.072 to 57.900 um from the south-west
-corner) and of the east edge (29.292 to 40.592 um), and around the middle of
-the south edge (201.708 to 261.648 um). R0 is the only orientation that keeps
+on the lower half of the west edge (2.700 to 57.900 um from the south-west
+corner) and of the east edge (2.508 to 14.316 um), and around the middle of
+the south edge (201.708 to 261.648 um). The side pins moved south in
+release 1.2 with the stations and credit stages (Change since release 1.1).
+R0 is the only orientation that keeps
 the transmit scheduler and the completion engine on the west and the clock
 entry on the south.
 
@@ -127,11 +130,11 @@ that mean is the insertion that the top balances against. It is written into
 the top's SDC of each corner as ``set_clock_latency -source``, and the model
 gives the spread through its ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on each clock pin. The figures below are those
-of run r09 (``clocks.CORNER.rpt``), from the routed block in func mode,
+of run r10 (``clocks.CORNER.rpt``), from the routed block in func mode,
 midway between the early and late arrival at each register clock pin,
 without memories and clock gates. They count from the clock pin. The flow's
 own timing reports put the SDC's driving cell on the clock ports and so read
-9 to 23 ps later.
+7 to 27 ps later.
 
 .. list-table::
    :header-rows: 1
@@ -143,36 +146,36 @@ own timing reports put the SDC's driving cell on the clock ports and so read
      - skew (ps)
    * - ``clk``
      - SS
-     - 260.2
-     - 243.9 to 291.0
-     - 47.0
+     - 270.0
+     - 250.6 to 307.7
+     - 57.0
    * - ``clk``
      - TT
-     - 195.3
-     - 180.5 to 219.6
-     - 39.1
+     - 204.9
+     - 191.5 to 244.4
+     - 52.9
    * - ``clk``
      - FF
-     - 159.0
-     - 144.7 to 180.2
-     - 35.6
+     - 168.5
+     - 154.5 to 209.8
+     - 55.4
    * - ``ring_clk``
      - SS
-     - 121.8
-     - 116.3 to 123.9
-     - 7.6
+     - 114.5
+     - 104.6 to 119.3
+     - 14.7
    * - ``ring_clk``
      - TT
-     - 90.4
-     - 85.4 to 93.5
-     - 8.1
+     - 84.7
+     - 79.1 to 87.7
+     - 8.6
    * - ``ring_clk``
      - FF
-     - 73.0
-     - 68.3 to 76.4
-     - 8.2
+     - 68.3
+     - 64.8 to 70.6
+     - 5.8
 
-The model's clock tree arcs of run r09, for a rising edge at zero input
+The model's clock tree arcs of run r10, for a rising edge at zero input
 slew, are these.
 
 .. list-table::
@@ -184,33 +187,33 @@ slew, are these.
      - ``max_clock_tree_path`` (ps)
    * - ``clk``
      - SS
-     - 236.35
-     - 299.32
+     - 243.03
+     - 317.14
    * - ``clk``
      - TT
-     - 175.41
-     - 225.32
+     - 185.66
+     - 251.45
    * - ``clk``
      - FF
-     - 140.86
-     - 189.53
+     - 150.48
+     - 215.63
    * - ``ring_clk``
      - SS
-     - 111.49
-     - 128.58
+     - 102.28
+     - 123.96
    * - ``ring_clk``
      - TT
-     - 82.29
-     - 94.99
+     - 77.32
+     - 90.98
    * - ``ring_clk``
      - FF
-     - 66.02
-     - 77.62
+     - 63.47
+     - 73.01
 
 The specification bounds the insertion at 350 ps and the skew at 80 ps at
-every corner. In run r09, counted with the driving cell and over the memory
-clock pins too (``make check-targets``), the latest arrival is 312.9 ps and
-the largest skew 47.1 ps, both for ``clk`` at SS. A top that balances to an
+every corner. In run r10, counted with the driving cell and over the memory
+clock pins too (``make check-targets``), the latest arrival is 334.2 ps and
+the largest skew 57.1 ps, both for ``clk`` at SS. A top that balances to an
 earlier layout of the block (a placed or clock-tree database) can miss hold
 against the routed one, so the balancing is done with the released views.
 
@@ -292,9 +295,9 @@ SDC. The tolerance at a port is 0.007 ps for printed figures, the error bound
 of the linear interpolation along the load axis of the table, taken from the
 curvature of its neighbouring entries, and 0.25% of the figure. The last term
 covers the derate: flat timing derates every stage of a path, where the top
-derates a model arc as one cell. On the views of run r09 every arc of the
-three models is within its tolerance, and the nearest to it is the setup arc
-of ``ring_in[5]`` at FF (0.082 ps against 0.083 ps).
+derates a model arc as one cell. On the views of run r10 every arc of the
+three models is within its tolerance, and the nearest to it is the late
+clock-to-output arc of ``cpl_data[6]`` at FF (0.410 ps against 0.683 ps).
 
 Credit feedthrough
 ------------------
@@ -363,13 +366,13 @@ memories at their stated power.
      - current at 0.7 V
      - static IR drop
    * - VDD
-     - 57.4 mW (run r09)
+     - 57.5 mW (run r10)
      - 82 mA
-     - 1.47%, 10.3 mV (run r09)
+     - 1.78%, 12.5 mV (run r10)
    * - VSS
      - return of the same current
      - 82 mA
-     - 1.60%, 11.2 mV (run r09)
+     - 1.47%, 10.3 mV (run r10)
 
 .. list-table::
    :header-rows: 1
@@ -472,8 +475,8 @@ own straps on those layers continue the block's.
 Latencies
 ---------
 
-The latencies are measured on the routed netlist of run r09 (commit
-0251d3c) in the testbench's ring run with seed 1 (``make check-latency``),
+The latencies are measured on the routed netlist of run r10 (commit
+886a152) in the testbench's ring run with seed 1 (``make check-latency``),
 with the ready inputs high and no other traffic.
 
 .. list-table::
@@ -512,6 +515,58 @@ Estimates and what was not run
 * No timing model is written for shift mode.
 * The latencies were measured with one seed of the ring run.
 
+Change since release 1.1
+------------------------
+
+Release 1.2 changes the floorplan of the hub only; the RTL, the outline, the
+edges that carry each port, the grid and the constraints are those of
+release 1.1. The queue tables each face a channel of their own, the walkers start on
+their own head tables with their order buffers in the lower half of the
+logic band, and the bus stations and credit stages stand in thin regions at
+the south edge of their windows (Plan, Floorplan). The placer puts the side
+pins next to the logic that they feed, so most of them moved south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - release 1.1 (um from the south-west corner)
+     - release 1.2
+   * - ``issue_valid``, ``issue_ready``, ``issue_data``
+     - west
+     - 31.788 to 41.676
+     - 5.648 to 13.548
+   * - ``ack_valid``, ``ack_ready``, ``ack_data``
+     - west
+     - 32.272 to 37.740
+     - 6.444 to 10.476
+   * - ``credit_out``
+     - west
+     - 33.808 to 36.624
+     - 2.700 to 5.580
+   * - ``cpl_valid``, ``cpl_ready``, ``cpl_data``
+     - west
+     - 29.072 to 57.900
+     - 45.420 to 57.900
+   * - ``desc_valid``, ``desc_ready``, ``desc_data``
+     - east
+     - 29.292 to 40.592
+     - 2.508 to 14.316
+   * - ``credit_in``
+     - east
+     - 34.832 to 37.392
+     - 3.472 to 6.060
+   * - south pins
+     - south
+     - 201.708 to 261.648
+     - 201.708 to 261.648, each within 1.6 um of its old place
+
+The clock arrives later and spreads wider than in release 1.1: the latest
+arrival of ``clk`` at SS rose from 312.9 to 334.2 ps and the skew from 47.1
+to 57.1 ps (``make check-targets``). A top built on the views of release 1.1
+is balanced again with the views of this release.
+
 Known weaknesses
 ----------------
 
@@ -538,4 +593,9 @@ These weaknesses remain, each listed where it is measured:
 * The SPEF serves all corners from one rule set, and the memories have a
   typical view only, so paths through the macros and the views are
   estimates (Estimates and what was not run).
-* Hold at FF is +9.6 ps (run r09).
+* Hold at FF is +9.3 ps (run r10).
+* The first global route leaves 5 gcell edges one track over, which
+  ``signoff/pending`` keeps open; detailed routing ends with no violation
+  (run r10).
+* The latest clock arrival of ``clk`` at SS is 334.2 ps against the bound of
+  350 ps, and the chase loop has +27.2 ps of setup slack at SS (run r10).
