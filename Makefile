@@ -5,6 +5,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export BUILD_DIR PLATFORM_DIR
 
 include tools/flow.mk
+include tools/logs.mk
 
 RTL := $(sort $(wildcard rtl/*.v))
 FUNC_SDC := constraints/$(DESIGN).func.sdc
@@ -96,12 +97,12 @@ $(BUILD_DIR)/cts.odb $(BUILD_DIR)/cts.def &: $(BUILD_DIR)/cts.sums
 
 $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.def &: $(BUILD_DIR)/route.sums
 	$(call run,$(LAYOUT) flow/route.tcl,route)
-	@grep -E 'GRT-9010|violations are left' $(BUILD_DIR)/route.log | tail -2
+	@grep -E '$(ROUTE_LOG_LINES)' $(BUILD_DIR)/route.log | tail -2
 
 # the first global route alone, to judge a floorplan or placement
 $(BUILD_DIR)/groute.guide: $(BUILD_DIR)/groute.sums
 	$(call run,$(LAYOUT) flow/groute.tcl,groute)
-	@grep -E 'GRT-9010|^worst slack' $(BUILD_DIR)/groute.log
+	@grep -E '$(OVERFLOW_LOG_LINE)|^worst slack' $(BUILD_DIR)/groute.log
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(BUILD_DIR)/final.stream &: $(BUILD_DIR)/final.sums
 	$(call run,$(LAYOUT) flow/final.tcl,final)

@@ -246,7 +246,7 @@ The r04 layout, from the flow's own reports at SS in func mode:
    outline: core 459.00 x 111.51 um, die 463.32 x 115.83 um (4.000:1), utilization 47.1%
    place   worst slack max 18.9   tns max 0.0
    cts     worst slack max 13.9   worst slack min 9.6
-   GRT-9010 133 gcell edges exceed the adjusted capacity (first global route), 122 after the repairs
+   groute  133 gcell edges over the adjusted capacity (first global route), 122 after the repairs
    router  0 violations, 0 antenna violations
    eco     32 cells new or resized; worst slack max 11.1, worst slack min 10.1
    clk     20895 registers, 272.9 / 290.6 / 314.8 ps first / mean / last at SS, skew 41.9 ps
