@@ -34,11 +34,14 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $micron / $micron}]
 
-# edges that global routing filled past its adjusted capacity
+# edges that global routing filled past its adjusted capacity: one report
+# entry for each, as the router counts them. The entry's capacity
+# and usage match the sum over the layers of its direction, so an edge over
+# on one layer can show a sum within capacity; its congestion field counts.
 set congestion [open $reports/route.congestion.rpt]
 set crowded 0
-foreach {all capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $congestion]] {
-  if {$usage > $capacity} {
+foreach {all over} [regexp -all -inline {capacity:\d+ usage:\d+ congestion:(-?\d+)} [read $congestion]] {
+  if {$over > 0} {
     incr crowded
   }
 }
