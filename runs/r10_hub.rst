@@ -298,8 +298,8 @@ What is left
 
 The first global route leaves 5 gcell edges one track over, and the repairs'
 route 4; detailed routing ends with no violation. None lies under the table
-channels. Two stand at x 162.5 and 168.7 um on the gcell row of the M6 strap
-at y 34.8 um, beside the via stacks of the grid (capacity 12 tracks in the
+channels. Two stand at x 162.5 and 168.7 um in the gcell row (y 34.8 to
+35.3 um) of the M6 strap at y 35.2 um, beside the via stacks of the grid (capacity 12 tracks in the
 router's report against 20 counted from the free tracks), one at the lower
 edge of bank 4's link macro (x 307.8 um, capacity 6), and two single ones at
 x 138.5, y 58.7 um and x 236.6, y 66.1 um. Each is a gcell whose capacity a
