@@ -581,7 +581,7 @@ These weaknesses remain, each listed where it is measured:
   equivalent by k-induction by the open model checker (``make
   proof-mutants``). One of the fence release line is taken as equivalent by
   an argument, without a proof, because it acts on places of the line that no
-  tag of its source can reach (run r09, the testbench's Mutants section).
+  tag of its source can reach (runs r09 and r10, the testbench's Mutants section).
 * If every acknowledgment goes to one walker while many of its queues are
   marked, the serves can take half of its report slots and ``ack_ready`` can
   fall until the marks are served (Plan, Walk). A relaxed report waits for
