@@ -323,7 +323,7 @@ gcell is free; only the edge at bank 4's link macro is full on the sum (7 of
 6). The flow's layout summary had counted only entries whose summed usage
 exceeds the summed capacity and so read 1 for r10 (and 246 for r09's 281
 entries); it now counts every entry, as the congestion check does (commit
-after the release run, not used by r10).
+68e09af, after the release run's checkout, not used by r10).
 
 Layout
 ------
@@ -457,9 +457,20 @@ Release
 -------
 
 The release run (``signoff run signoff/frondelite_ct.toml --release -j 3``)
-runs on the same build after the whole run, in the checkout moved to the
-commit that adds this record, which changes documents only and leaves every
-input of the layout as it was. Its result follows below when it ends.
+ran on the same build after the whole run, in the checkout moved to commit
+7c2a196, which adds this record and documents to 886a152 and leaves every
+input of the layout as it was. It took 164 minutes and ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 9666 s
+   PASS  mutants      2 of 2 items passed, 9852 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       37 of 37 items passed, 0 s
+   SIGNOFF PASS frondelite_ct: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.2 goes out from this layout as not signed off, because
+``signoff/pending`` keeps the global-route overflow, and it is not tagged.
 
 Not run
 -------
