@@ -23,6 +23,8 @@ step() {
 }
 
 step function signoff run signoff/frondelite_ct.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+step eco-function sh -c 'make eco-source eco-synth && signoff run signoff/ack_drop_sources.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco-function'
+step eco-mutants make eco-mutants eco-mutants-bad
 step flow make ci-flow report
 step equivalence make equiv
 step views make check-views
