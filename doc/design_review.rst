@@ -405,3 +405,75 @@ and the plan was corrected before the sign-off layout.
      - minor
      - Coordinates are the die's; M1 carries pins and rails only; the regions' x ranges are given; the macro row's gaps follow from the floorplan script.
      - none needed
+
+Drop sources ECO
+----------------
+
+Release 1.3 adds ``ACK_DROP_SOURCES`` and ``CTRL.DROP_CLEAR`` to the frozen
+layout as a functional ECO. The changed interface specification (register
+table, Drop sources, Where requests meet, Resets) and the plan's ECO section
+were reviewed once by a reader who had no part in them and got only the
+requirements and the two documents. The RTL patch was written at the same
+time from the same decisions, so the review came after its first version and
+not before it; no finding changed the RTL, and E3 changed a test. The reader worked a clear and a
+drop in one core cycle, a clear with ``RESUME`` after a core reset, a pair of
+reads with drops in between, each reset alone in mid-traffic, an access in
+the first cycle after each reset, two sources in one cycle, a saturated
+count, the wider words across the crossing, and the ECO's cells, clocks,
+scan chains and limits, and found no fault in the word widths, the bit order,
+the cell count or the crossing of the wider words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - Fill is taken out and placed again, so a frozen comparison that counted fill would see thousands of cells removed and added, and break the ECO's limits on cells added and removed.
+     - moderate
+     - The frozen check was run on the first ECO database before the limits were set: it counts no fill (131 cells added, none removed, resized or moved, 279 nets rerouted). The limits count logic cells, and the plan says so.
+     - sign-off frozen and goals, ECO configuration
+   * - E2
+     - "The nearest leaf below the clock's root" could put a free-running new flop on the status word's gated leaf in the same box, so its drops and clears would be lost.
+     - moderate
+     - Each new flop's clock source (port or clock gate) is taken from its clock pin in the patched netlist, and a port's tree is searched down to its clock gates and not below. The configuration word has no clock gate in the netlist.
+     - sign-off equiv and frozen clock_tree; the ECO log lists each flop's leaf
+   * - E3
+     - A read in the first ``ring_clk`` cycle after a ring reset was said to return 0, but the status handshake can be in either phase when the reset ends, so a copy can land before the read takes its value.
+     - moderate
+     - The specification gives 0 or the core's bits from a copy taken after the reset.
+     - drop_sources test, ring reset in mid-traffic
+   * - E4
+     - The pair read (sources first, count second) fails across a core or ring reset between the reads and once the count has saturated, and "both counted" fails at saturation.
+     - moderate
+     - Both outcomes now hold only while no reset falls between the reads and the count has not saturated; ``STATUS.HOLD`` shows a core reset.
+     - drop_sources test, drop bursts with reads in both orders
+   * - E5
+     - "The bits that the hold's drops set are gone" after ``RESUME`` with ``DROP_CLEAR`` is false for an acknowledgment taken just before the core takes the write, and the take cycle cannot be seen at the ports.
+     - moderate
+     - The specification gives the outcome in port terms: drops of acknowledgments before the clear's frame ends are cleared, those more than 16 ``ring_clk`` cycles after it set their bits, those in between may do either.
+     - drop_sources test, twelve clears with drops around the take
+   * - E6
+     - The overflow limit named neither the seed nor how an incremental route is measured, and allowing 5 edges would drop the zero-overflow target.
+     - moderate
+     - The target stays and its pending row is carried. The seed is the flow's only one (1); the ECO's figure counts the markers of the incremental route together with the 4 that release 1.2's repair route left, with the same adjusted capacity.
+     - own congestion check on the ECO database
+   * - E7
+     - When ``clear_request`` falls was not stated, so a later ``CLASS_MODE`` write could clear the bits again, and a ring reset during a clear in flight had no outcome.
+     - minor
+     - The request falls when the word that carries it is loaded, so each write clears once; a ring reset during a clear in flight is free.
+     - drop_sources test, writes without ``DROP_CLEAR`` keep the bits
+   * - E8
+     - Cells that connect only to new cells have no start cells to take a mean of.
+     - minor
+     - They take the mean of the new cells already placed, in up to four passes; the script stops on a cell left unplaced.
+     - ECO log (every cell placed, legalized within 7.8 um)
+   * - E9
+     - ``ID`` is unchanged, so software cannot tell a release 1.2 block (0 at 0x28, ``CTRL`` bit 1 ignored) from a release 1.3 block that has seen no drop.
+     - minor
+     - Not changed: the ECO keeps to the asked register. The specification and the integration guide say so.
+     - none

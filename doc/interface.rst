@@ -272,6 +272,16 @@ Where requests meet
      - released as soon as it is appended; its descriptor leaves six cycles later than an unfenced one (T + 10)
    * - acknowledgment that names an operation whose descriptor has not been transferred yet
      - dropped and counted for a held fenced operation; otherwise the sender must not send it, and the outcome is not defined
+   * - a ``CTRL.DROP_CLEAR`` taken by the core and a drop counted in the same core cycle
+     - the drop's bit is set after the clear, every other bit is clear; ``ACK_DROPS`` counts the drop
+   * - ``CTRL`` written with ``RESUME`` and ``DROP_CLEAR`` after a core reset
+     - the hold ends and the bits set by the hold's drops are cleared in the same core cycle; drops after that cycle set their bits
+   * - two drops from different sources in one core cycle
+     - both bits are set, and ``ACK_DROPS`` counts both until it saturates
+   * - ``ACK_DROP_SOURCES`` read, then ``ACK_DROPS`` read, with drops in between
+     - the count includes every drop whose bit was read, and may include later ones, unless it has saturated or a reset fell between the reads
+   * - a ring reset while a ``CTRL`` write with ``DROP_CLEAR`` is on its way to the core
+     - free: the bits are cleared or not; after the reset the default configuration carries no clear
    * - ``desc_ready`` or ``cpl_ready`` low
      - the word is held; the block stops taking issues or acknowledgments when its buffers fill, and loses or repeats no word
 
@@ -305,6 +315,23 @@ A ring reset alone returns the ring registers to their defaults and sends
 the idle byte on ``ring_out``. The core keeps running with its configuration,
 then takes the default configuration (every class strict) within 16
 ``ring_clk`` cycles after ``ring_rst_n`` rises.
+
+The drop sources follow the same rules (release 1.3). A core reset alone
+clears them in the core, and the ring node's copy follows with the next copy,
+so a read within 16 ``ring_clk`` cycles after the core reset ends can still
+show the bits from before it. A ``CTRL`` write taken by the core during its
+reset is lost, so a ``DROP_CLEAR`` written then clears nothing. A ring reset
+alone clears the copy, so ``ACK_DROP_SOURCES`` reads 0 until the next copy, and
+the core keeps its bits and the drops it counts in the meantime. A read whose
+frame starts in the first ``ring_clk`` cycle after the ring node leaves reset
+returns either 0 or the core's bits from a copy taken after the reset, because
+the status handshake can be in either phase when the reset ends. A ``CTRL``
+write with ``DROP_CLEAR`` in that first frame reaches the core within 16
+``ring_clk`` cycles of the frame's last byte, after the default configuration
+that follows the reset.
+
+``ID`` is unchanged in release 1.3. A release 1.2 block reads 0 at 0x28 and
+ignores ``CTRL`` bit 1, so its registers alone do not tell the releases apart.
 
 Register ring
 -------------
@@ -349,7 +376,7 @@ unused address changes nothing, and a read of an unused address gives zero.
      - ``CTRL``
      - write
      - 0
-     - bit 0 ``RESUME``: writing 1 ends the issue hold after a core reset; reads as 0
+     - bit 0 ``RESUME``: writing 1 ends the issue hold after a core reset; bit 1 ``DROP_CLEAR`` (release 1.3): writing 1 clears ``ACK_DROP_SOURCES``; both read as 0
    * - 0x08
      - ``CLASS_MODE``
      - read, write
@@ -390,6 +417,11 @@ unused address changes nothing, and a read of an unused address gives zero.
      - read
      - 0
      - bits 11:0 ``DEPTH``: operations held by the sampled queue; bits 24:16 ``QUEUE``: the queue sampled; bit 31 ``VALID``: a sample has been taken since the core reset
+   * - 0x28
+     - ``ACK_DROP_SOURCES``
+     - read
+     - 0
+     - release 1.3: bit b (0 to 7) set: bank b has dropped an acknowledgment; bit 8 set: an acknowledgment named a bank at or above ``BANKS``; sticky until a core reset or ``CTRL.DROP_CLEAR``
 
 A write to ``CTRL``, ``CLASS_MODE`` or ``QUEUE_SELECT`` reaches the core
 within 16 ``ring_clk`` cycles of the frame's last byte. The read-only
@@ -397,6 +429,44 @@ registers are copies taken from the core at least every 16 ``ring_clk``
 cycles, so a read shows the core as it was at most that long ago. A core
 reset returns the core's counters to zero; the ring node's copies follow with
 the next copy.
+
+Drop sources
+~~~~~~~~~~~~
+
+``ACK_DROP_SOURCES`` (added in release 1.3) tells software where the
+acknowledgments counted in ``ACK_DROPS`` were dropped. Each bank drops the
+acknowledgments that name its tags (a free or reserved tag, a tag already
+acknowledged, a held fenced operation), and the acknowledgment unit drops
+those that name a bank at or above ``BANKS``. Bit b is bank b's, bit 8 the
+acknowledgment unit's. A bit is set in the core cycle in which ``ACK_DROPS``
+counts the drop, and stays set, also after ``ACK_DROPS`` has saturated.
+
+The two registers are loaded into the ring node in one status copy, and a copy
+that shows a bit set shows a count that includes the drop that set it, unless
+the count has saturated. Their reads are two frames, and a copy can land
+between them. Read ``ACK_DROP_SOURCES`` first and ``ACK_DROPS`` second, so
+that the count comes from the same or a later copy and includes every drop
+whose bit was read. This holds while no reset falls between the two reads: a
+core reset returns the count to zero with the next copy (``STATUS.HOLD`` then
+reads 1), and a ring reset clears both copies.
+
+A write of 1 to ``CTRL.DROP_CLEAR`` reaches the core like any ``CTRL`` write
+and clears every bit in the cycle in which the core takes it. A drop counted
+in that cycle sets its bit again, so no drop counted after the clear is
+missing from the register. The clear leaves ``ACK_DROPS`` unchanged, and it
+acts once: a later write to ``CTRL``, ``CLASS_MODE`` or ``QUEUE_SELECT``
+without the bit clears nothing. A write with both ``RESUME`` and
+``DROP_CLEAR`` ends the hold and clears the bits in the same core cycle.
+
+The cycle in which the core takes a ``CTRL`` write cannot be seen at the
+ports, and an acknowledgment is counted as a drop a few ``clk`` cycles after
+its transfer, less than one ``ring_clk`` cycle. Seen from the ports, the drop
+of an acknowledgment transferred before the last byte of the clear's frame is
+cleared, the drop of one transferred more than 16 ``ring_clk`` cycles after
+that byte sets its bit, and one transferred in between may do either. A clear
+written together with ``RESUME`` after a core reset therefore removes every
+bit set by the hold's drops, except those of acknowledgments that arrive while
+the write is on its way.
 
 Queue depth
 ~~~~~~~~~~~

@@ -996,3 +996,129 @@ Edges are counted from the transfer at T, with no contention.
    * - credit feedthrough
      - east T, middle T+1, west T+2
      - sampled at T+3 (exactly 3)
+
+ECO: acknowledgment drop sources
+--------------------------------
+
+Release 1.3 adds ``ACK_DROP_SOURCES`` and ``CTRL.DROP_CLEAR`` (see the
+interface specification, Register ring) to the frozen layout of release 1.2
+as a functional ECO. The logic is new in the ring core and the ring
+registers only. The drop pulses of the eight banks and of the acknowledgment
+unit already reach the ring core, where they feed the drop count.
+
+Logic
+~~~~~
+
+The core registers each pulse once (``drop_seen``), so that a source bit is
+set on the ``clk`` edge on which ``drops`` counts that drop, and ORs the
+registered pulses into the sticky ``drop_sources``. A ``CTRL`` write with
+bit 1 sets ``clear_request`` in the ring registers, which rides in the
+configuration word as bit 15 like ``resume_request`` in bit 0, and falls when
+the word that carries it is loaded, so each write clears once. The core clears
+``drop_sources`` on the take of such a word, and a pulse registered in the
+same cycle stays set. The status word grows from 119 to 128 bits with
+``drop_sources`` in bits 127:119, and the ring node's copy with it. Address
+0x28 reads the copy's bits 127:120 as bits 7:0 and bit 119 (the
+acknowledgment unit) as bit 8.
+
+Cells
+~~~~~
+
+No tool derives a functional patch, so the ECO copies it from synthesis of
+the patched RTL. Register names survive synthesis and the layout flow, and
+gate and net names do not. Every register that the patched netlist has and
+the base lacks is new, and its fan-in cone is copied back to registers,
+clock gates, macros and ports, which are found in the database by name. The
+copy skips the buffers and inverter pairs of synthesis's own reset tree. A
+signal that the layout has repeated is taken from the repeated copy nearest
+the ring logic, so the long drop pulses from banks 0 and 7 get no new
+unbuffered branch. The read of 0x28 is not copied: ``read_data`` is zero at
+that address before the change, so each of the nine low bits of
+``data_shift`` takes an OR of its old input with its copy bit under one
+decode of the frame's first data byte and address 0x28. No start cell is
+removed, resized or moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - registers
+     - gates
+     - clock
+   * - registered drop pulses, with a copy of the core reset's scan-mode select
+     - 9
+     - 11
+     - ``clk`` leaf nets
+   * - sticky sources and the clear decode
+     - 9
+     - 21
+     - ``clk`` leaf nets
+   * - status word bits 127:119
+     - 9
+     - 9
+     - leaf nets of the status word's clock gate
+   * - ring copy bits 127:119, with the ring reset
+     - 9
+     - 9
+     - leaf nets of the copy's clock gate
+   * - ``clear_request`` and configuration bit 15, with the ``CTRL`` write decode
+     - 2
+     - 21
+     - ``ring_clk`` leaf nets
+   * - read of 0x28 into ``data_shift[8:0]``
+     - 0
+     - 22
+     -
+   * - total
+     - 38
+     - 93
+     -
+
+The registers are ``SDFHx1_ASAP7_75t_R`` scan flops like every other flop.
+Each cell starts at the mean of the start cells that it connects to, inside
+the box of the ring logic (x 219.7 to 270.6 um, y 6.2 to 27.0 um). A cell
+that connects only to new cells takes the mean of those already placed, in
+up to four passes. The cells are legalized with every start cell locked.
+Fill is taken out first and placed again last.
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+No clock buffer or clock gate is added. Each new flop's clock source, a
+clock port or a clock gate, is the one that its clock pin has in the patched
+netlist, and the pin joins the leaf net below that source whose driver is
+nearest. A port's tree is searched down to its clock gates and not below, so
+a free-running flop never lands on a gated leaf. That gives the ``clk`` tree
+for the core's registers, the trees below the status and copy gates for the
+status word and copy bits, and the ``ring_clk`` tree for the ring registers
+(the configuration word has no clock gate; its flops load through a
+multiplexer). Insertion delay and skew are measured again on the changed
+database. Each new flop joins the scan chain of the nearest flop on its own
+leaf net, just ahead of it, so that its shift path sees no skew between
+leaves, and takes that flop's scan enable. Each insertion lengthens its chain
+by one flop and flips the chain's inversion, and the ECO writes the changed
+chain report from which the chain flush runs.
+
+Routing
+~~~~~~~
+
+Every net with a pin of a new cell loses its wires and is routed again by an
+incremental global route and detailed routing. The other nets keep their
+wires, except where the router moves a neighbour to make room, which the
+sign-off's figure of rerouted nets shows. Timing repair runs on the new nets
+only if the changed database misses setup or hold.
+
+Limits
+~~~~~~
+
+The ECO's sign-off holds the frozen figures to these goals: no start cell
+removed or moved, at most 150 cells added (the 131 above and up to 19
+buffers from a timing repair), and at most 300 nets rerouted (the 231 nets
+with a pin of a new cell, and the neighbours that the router moves).
+
+The routability target (no gcell edge over adjusted capacity) stays, and its
+row in the pending list is carried. Release 1.2's first global route (seed 1,
+the flow's only seed) left 5 edges, and its repair stage's incremental route
+left 4 markers in the database. The ECO's incremental route adds its own
+markers to those, with the same adjusted capacity, and the ECO's congestion
+figure is the count of both, which may not exceed 5.
