@@ -325,13 +325,18 @@ needs-bad:
 	@test $$(grep -cE '^FAIL (python3:)?frondelite_absent ' $(CASES_DIR)/needs.log) -eq 2
 	@echo "needs: failed on the missing program and the missing module, as it must"
 
-# whole sign-off: the flow to the repaired GDS, the macro view copies, the
-# sign-off command and the project's own checks; every step runs, and the
-# last line counts the steps that failed
+# whole sign-off: the flow to the repaired GDS and the ECO's changed GDS, the
+# macro view copies, the sign-off command on both configurations and the
+# project's own checks; every step runs, and the last line counts the steps
+# that failed
 .PHONY: signoff
 signoff:
-	@checks/signoff.sh
+	@SIGNOFF_PARTS="$(SIGNOFF_PARTS)" checks/signoff.sh
 
 # hand-off views and their check
 include views.mk
 include picture.mk
+
+# the ECO of release 1.3: acknowledgment drop sources
+include eco/ack_drop_sources/eco.mk
+include eco/ack_drop_sources/layout.mk

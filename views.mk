@@ -4,11 +4,13 @@ VIEWS_CORNERS := ss tt ff
 VIEWS_MODES := func shift
 
 # The views come from the repaired database, which make rebuilds first when
-# an input of the flow has changed.
+# an input of the flow has changed. An ECO gives its own folder and stage.
 VIEWS_SOURCE := $(BUILD_DIR)
-INPUTS_views_layout := $(VIEWS_SOURCE)/repair.odb flow/views.tcl $(SETTINGS)
-INPUTS_views_timing := $(VIEWS_SOURCE)/repair.odb $(VIEWS_SOURCE)/repair.spef flow/views_timing.tcl $(TIMING) $(SETTINGS)
-INPUTS_views_copies := $(VIEWS_SOURCE)/repair.gds $(VIEWS_SOURCE)/repair.spef
+VIEWS_STAGE ?= repair
+export VIEWS_STAGE
+INPUTS_views_layout := $(VIEWS_SOURCE)/$(VIEWS_STAGE).odb flow/views.tcl $(SETTINGS)
+INPUTS_views_timing := $(VIEWS_SOURCE)/$(VIEWS_STAGE).odb $(VIEWS_SOURCE)/$(VIEWS_STAGE).spef flow/views_timing.tcl $(TIMING) $(SETTINGS)
+INPUTS_views_copies := $(VIEWS_SOURCE)/$(VIEWS_STAGE).gds $(VIEWS_SOURCE)/$(VIEWS_STAGE).spef
 
 VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v .pg.v) $(VIEWS_DIR)/straps.rpt
 VIEWS_TIMING := $(VIEWS_DIR)/$(DESIGN).model.sdc \
@@ -39,8 +41,8 @@ $(VIEWS_TIMING) &: $(BUILD_DIR)/views_timing.sums
 # The extraction rules hold one corner, so the flow's SPEF serves every corner.
 $(VIEWS_COPIES) &: $(BUILD_DIR)/views_copies.sums
 	@mkdir -p $(VIEWS_DIR)
-	cp $(BUILD_DIR)/repair.gds $(VIEWS_DIR)/$(DESIGN).gds
-	cp $(BUILD_DIR)/repair.spef $(VIEWS_DIR)/$(DESIGN).spef
+	cp $(BUILD_DIR)/$(VIEWS_STAGE).gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(BUILD_DIR)/$(VIEWS_STAGE).spef $(VIEWS_DIR)/$(DESIGN).spef
 
 # views against each other and against flat timing of the routed block
 HANDOFF_DIR := $(CHECKS_DIR)/handoff

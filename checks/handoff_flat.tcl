@@ -5,10 +5,11 @@ set_thread_count 4
 set corner $::env(HANDOFF_CORNER)
 set out [open $::env(HANDOFF_OUT) w]
 
-read_db $build_dir/repair.odb
+set stage [expr {[info exists ::env(VIEWS_STAGE)] ? $::env(VIEWS_STAGE) : "repair"}]
+read_db $build_dir/$stage.odb
 set mode_sdc(func) $::env(HANDOFF_SDC)
 set ::clock_tree_built 1
-load_timing [list $corner] {func} $build_dir/repair.spef
+load_timing [list $corner] {func} $build_dir/$stage.spef
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]

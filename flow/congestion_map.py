@@ -1,10 +1,15 @@
 #!/usr/bin/env python3
-"""usage: congestion_map.py CONGESTION_REPORT [BIN_X_UM BIN_Y_UM]"""
+"""usage: congestion_map.py CONGESTION_REPORT [BIN_X_UM BIN_Y_UM] [--after ROUTE]"""
 
 import collections
 import re
 import sys
 
+route = "the first global route"
+if "--after" in sys.argv:
+    at = sys.argv.index("--after")
+    route = sys.argv[at + 1]
+    del sys.argv[at:at + 2]
 if len(sys.argv) not in (2, 4):
     sys.exit(__doc__)
 text = open(sys.argv[1]).read()
@@ -19,7 +24,7 @@ for direction, x, y in entries:
     count[int(float(x) // bin_x), int(float(y) // bin_y)] += 1
 directions = collections.Counter(direction.lower() for direction, _, _ in entries)
 
-print(f"{'FAIL' if entries else 'PASS'} overflow {len(entries)} gcell edges over adjusted capacity at the first global route ("
+print(f"{'FAIL' if entries else 'PASS'} overflow {len(entries)} gcell edges over adjusted capacity at {route} ("
       + ", ".join(f"{number} {direction}" for direction, number in sorted(directions.items())) + ")")
 if not entries:
     sys.exit(0)

@@ -2,7 +2,8 @@ source flow/settings.tcl
 set_thread_count 4
 
 set views_dir $::env(VIEWS_DIR)
-read_db $build_dir/repair.odb
+set stage [expr {[info exists ::env(VIEWS_STAGE)] ? $::env(VIEWS_STAGE) : "repair"}]
+read_db $build_dir/$stage.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set micron [$block getDbUnitsPerMicron]

@@ -7,11 +7,12 @@ set corner $::env(VIEWS_CORNER)
 
 # The model's SDC is the func SDC without set_driving_cell, since the model
 # would count the driver of the clock port into every arc.
-read_db $build_dir/repair.odb
+set stage [expr {[info exists ::env(VIEWS_STAGE)] ? $::env(VIEWS_STAGE) : "repair"}]
+read_db $build_dir/$stage.odb
 set ::clock_tree_built 1
 array set block_sdc [array get mode_sdc]
 set mode_sdc(func) $views_dir/$design.model.sdc
-load_timing [list $corner] {func} $build_dir/repair.spef
+load_timing [list $corner] {func} $build_dir/$stage.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -96,3 +96,26 @@ scheme = "other"
 modes = ["shift"]
 from = ["rst_n", "ring_rst_n"]
 reason = "in scan mode the reset synchronizers are bypassed and each reset pin drives its domain directly; shift mode carries no functional data"
+
+# release 1.2's routed, repaired database, as make layout rebuilds it
+[frozen]
+start = "build/frondelite_ct/repair.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_ring.u_core.drop_seen*", "u_ring.u_core.drop_sources*", "u_ring.u_core.status_word?119?*", "u_ring.u_core.status_word?12??*", "u_ring.u_registers.status_copy?119?*", "u_ring.u_registers.status_copy?12??*", "u_ring.u_registers.clear_request*", "u_ring.u_registers.config_word?15?*"]
+reason = "the ECO adds 38 flops, which join leaf nets of the existing clock trees; no start cell or clock buffer moves"
+
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 300
