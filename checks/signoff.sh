@@ -50,7 +50,7 @@ case " $parts " in
     step eco make eco eco-reports
     step eco-signoff signoff run signoff/ack_drop_sources.toml -j 3 --record --out build/signoff/ack_drop_sources
     step eco-checks make -k eco-checks
-    step eco-handoff make eco-views
+    step eco-handoff make eco-views eco-readme-picture
     ;;
 esac
 

@@ -91,6 +91,7 @@ macros = []
 cells = []
 units = []
 links = []
+marks = []
 buses = defaultdict(list)
 with open(dump_path) as dump:
     for line in dump:
@@ -99,6 +100,8 @@ with open(dump_path) as dump:
         if kind == "cell":
             cells.append([float(value) for value in words[2:6]])
             units.append(None if words[1] in ("-", "clock") else unit_of(words[1]))
+        elif kind == "mark":
+            marks.append([float(value) for value in words[1:5]])
         elif kind == "link":
             links.append([int(value) for value in words[1:]])
         elif kind == "arc":
@@ -228,6 +231,12 @@ for bank in sorted({unit for unit in units if unit and unit.startswith("bank ")}
                                    zorder=9, bbox=dict(boxstyle="round,pad=0.15", facecolor="white",
                                                        edgecolor="none", alpha=0.75)))
 
+# marked cells, drawn over everything else
+if marks:
+    centres = np.array([((x0 + x1) / 2, (y0 + y1) / 2) for x0, y0, x1, y1 in marks])
+    layout.plot(centres[:, 0], centres[:, 1], linestyle="none", marker="s", markersize=3,
+                markerfacecolor="#111111", markeredgecolor="#111111", zorder=10)
+
 # bank names that meet move apart, south first
 renderer = figure.canvas.get_renderer()
 placed = []
@@ -256,6 +265,9 @@ unit_keys.append(Patch(facecolor=drawn_colour(BANK_COLOURS[1]), label="banks (al
 unit_keys.append(Patch(facecolor=drawn_colour(OTHER_COLOUR), label="clock tree, other"))
 unit_keys.append(Line2D([0], [0], marker="o", linestyle="none", markersize=6, markerfacecolor="white",
                         markeredgecolor="#404040", markeredgewidth=1.5, label="station registers"))
+if marks:
+    unit_keys.append(Line2D([0], [0], marker="s", linestyle="none", markersize=5, markerfacecolor="#111111",
+                            markeredgecolor="#111111", label=f"ECO cells ({len(marks)})"))
 bus_keys = [Line2D([0], [0], color=colour, linewidth=2.5, label=f"{bus} bus")
             for bus, colour in BUS_COLOURS.items() if bus in buses]
 key = figure.add_axes([0.0, 0.0, 1.0, key_height / total_height])

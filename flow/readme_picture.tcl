@@ -23,6 +23,18 @@ set core [$block getCoreArea]
 puts $dump "die [box_um $die]"
 puts $dump "core [box_um $core]"
 
+# cells to mark, such as those that an ECO added
+set marked {}
+if {[info exists ::env(PICTURE_MARK)]} {
+  set names [open $::env(PICTURE_MARK)]
+  foreach name [split [read $names] \n] {
+    if {$name ne ""} {
+      dict set marked $name 1
+    }
+  }
+  close $names
+}
+
 # macros and cells, each under the first level of its name
 set physical_only [concat $physical_only_cells $filler_cells]
 set index 0
@@ -53,6 +65,9 @@ foreach inst [$block getInsts] {
   set cell_index($inst) $index
   incr index
   puts $dump "cell $top [box_um [$inst getBBox]]"
+  if {[dict exists $marked $name]} {
+    puts $dump "mark [box_um [$inst getBBox]]"
+  }
 }
 
 # Synthesis leaves most logic with flat names, so the drawing gives such a

@@ -101,7 +101,30 @@ reason = "in scan mode the reset synchronizers are bypassed and each reset pin d
 [frozen]
 start = "build/frondelite_ct/repair.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_ring.u_core.drop_seen*", "u_ring.u_core.drop_sources*", "u_ring.u_core.status_word?119?*", "u_ring.u_core.status_word?12??*", "u_ring.u_registers.status_copy?119?*", "u_ring.u_registers.status_copy?12??*", "u_ring.u_registers.clear_request*", "u_ring.u_registers.config_word?15?*"]
+except = [
+  "u_ring.u_core.drop_seen*",
+  "u_ring.u_core.drop_sources*",
+  "u_ring.u_core.status_word*119*",
+  "u_ring.u_core.status_word*120*",
+  "u_ring.u_core.status_word*121*",
+  "u_ring.u_core.status_word*122*",
+  "u_ring.u_core.status_word*123*",
+  "u_ring.u_core.status_word*124*",
+  "u_ring.u_core.status_word*125*",
+  "u_ring.u_core.status_word*126*",
+  "u_ring.u_core.status_word*127*",
+  "u_ring.u_registers.status_copy*119*",
+  "u_ring.u_registers.status_copy*120*",
+  "u_ring.u_registers.status_copy*121*",
+  "u_ring.u_registers.status_copy*122*",
+  "u_ring.u_registers.status_copy*123*",
+  "u_ring.u_registers.status_copy*124*",
+  "u_ring.u_registers.status_copy*125*",
+  "u_ring.u_registers.status_copy*126*",
+  "u_ring.u_registers.status_copy*127*",
+  "u_ring.u_registers.clear_request*",
+  "u_ring.u_registers.config_word*15*",
+]
 reason = "the ECO adds 38 flops, which join leaf nets of the existing clock trees; no start cell or clock buffer moves"
 
 [[goal]]

@@ -542,6 +542,12 @@ write_stream_inputs eco
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $eco_dir/eco.spef
 
+set listing [open $eco_dir/added_cells.txt w]
+foreach inst $added {
+  puts $listing [string map {\\ {}} [$inst getName]]
+}
+close $listing
+
 set cells [llength [$block getInsts]]
 puts "eco: start cells $start_cells with fill, now $cells with fill; [llength $added] added, $moved moved"
 

@@ -9,7 +9,7 @@ INPUTS_eco_layout := $(ECO_BASE_DIR)/repair.odb $(ECO_BASE_DIR)/scan_chains.rpt 
 INPUTS_eco_stream := $(ECO_DIR)/eco.def $(ECO_DIR)/eco.stream flow/stream.py
 INPUTS_eco_reports := $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.spef $(TIMING) flow/reports.tcl flow/layout_report.tcl $(SETTINGS)
 
-.PHONY: eco eco-reports eco-checks eco-views eco-congestion
+.PHONY: eco eco-reports eco-checks eco-views eco-congestion eco-readme-picture
 
 # the whole ECO, to the changed GDS
 eco: $(ECO_DIR)/eco.gds
@@ -26,7 +26,7 @@ $(ECO_DIR)/cones.tcl: $(ECO_DIR)/eco_cones.sums
 	@cat $(ECO_DIR)/cones.log
 
 $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.def $(ECO_DIR)/eco.v $(ECO_DIR)/eco.spef $(ECO_DIR)/eco.stream \
-  $(ECO_DIR)/scan_chains.rpt &: $(ECO_DIR)/eco_layout.sums
+  $(ECO_DIR)/scan_chains.rpt $(ECO_DIR)/added_cells.txt &: $(ECO_DIR)/eco_layout.sums
 	$(call eco_run,BUILD_DIR=$(ECO_BASE_DIR) ECO_DIR=$(ECO_DIR) $(LAYOUT) $(ECO_SCRIPTS)/eco.tcl,eco)
 	@grep -E '^(eco: [0-9s]|eco: start|worst slack)' $(ECO_DIR)/eco.log
 
@@ -94,3 +94,16 @@ eco-congestion: $(ECO_DIR)/eco.odb
 # The views and the hand-off check run make again on the ECO's folder.
 eco-views: $(ECO_DIR)/eco.gds
 	$(MAKE) BUILD_DIR=$(ECO_DIR) VIEWS_STAGE=eco views check-handoff
+
+# layout picture with the ECO's cells marked
+INPUTS_eco_picture := $(ECO_DIR)/eco.odb $(ECO_DIR)/added_cells.txt flow/readme_picture.tcl flow/readme_picture.py $(SETTINGS)
+
+eco-readme-picture: $(ECO_DIR)/readme.png
+
+$(ECO_DIR)/readme_picture.txt: $(ECO_DIR)/eco_picture.sums
+	$(call eco_run,PICTURE_DB=$(ECO_DIR)/eco.odb PICTURE_MARK=$(ECO_DIR)/added_cells.txt PICTURE_DUMP=$@ \
+	  $(LAYOUT) flow/readme_picture.tcl,readme_picture)
+
+$(ECO_DIR)/readme.png: $(ECO_DIR)/readme_picture.txt
+	$(call eco_run,python3 flow/readme_picture.py $< $@,readme_png)
+	@tail -1 $(ECO_DIR)/readme_png.log
