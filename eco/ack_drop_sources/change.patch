@@ -152,30 +152,33 @@
  Verilator.
  
  .. list-table::
-@@ -122,6 +122,22 @@
+@@ -122,6 +122,25 @@
       - 47,200
       - the directed cases in the next table, classes 1 and 3 strict
       - as listed there
 +   * - ``drop_sources``
-+     - 30,900
++     - 32,400
 +     - one drop from each bank and from the acknowledgment unit after a
 +       ``CTRL.DROP_CLEAR``, two drops counted in one core cycle, three bursts
 +       of spaced drops from every source, twelve core resets each followed by
 +       a ``CTRL`` write of ``RESUME`` and ``DROP_CLEAR`` with a drop from each
 +       source sent one a cycle around the core's take, core and ring resets
 +       alone in mid-traffic with a read of ``ACK_DROP_SOURCES`` or a
-+       ``DROP_CLEAR`` write as the first frame after each, and core resets of
-+       one edge in ``scan_mode`` 1 to 5 cycles after a drop
++       ``DROP_CLEAR`` write as the first frame after each, core resets of
++       one edge in ``scan_mode`` 1 to 5 cycles after a drop, then
++       ``CLASS_MODE`` writes with the ``clk`` period at 3.0, 4.5, 6.0 and
++       7.5 ns
 +     - the bit of the source and no other, ``CTRL`` reading 0 with bit 1
 +       written, bits kept by ``CLASS_MODE``, ``QUEUE_SELECT`` and ``RESUME``
 +       writes, the bit of a drop counted in the cycle of the take kept and
 +       earlier ones cleared, ``ACK_DROP_SOURCES`` read before ``ACK_DROPS``
 +       and after it, with every set bit counted and every counted drop's bit
-+       set, 0 in the first frame after a ring reset
++       set, 0 in the first frame after a ring reset, the modes of classes 0
++       and 1 taken by the core with the slow clocks
  
  Hazard cases
  ------------
-@@ -223,8 +239,8 @@
+@@ -223,8 +242,8 @@
    has been acknowledged, and in issue order within the queue.
  * No completion or descriptor appears for an operation dropped by a core
    reset, and none for a dropped acknowledgment.
@@ -186,7 +189,7 @@
  * ``credit_out`` equals ``credit_in`` of three edges earlier in every cycle,
    through both resets.
  * A descriptor or completion offered while its ready is low is held unchanged.
-@@ -314,6 +330,13 @@
+@@ -314,6 +333,13 @@
    been taken since both resets, when the register reads zero.
  * ``VALID`` is taken as clear from the first frame after a ring reset, although
    the core may keep the old selection for 16 ``ring_clk`` cycles.
@@ -468,7 +471,7 @@
        ring_write(address, rng_ring.next());
        ring_check(address, 32'h0, "unused address");
      end
-@@ -2936,6 +2989,314 @@
+@@ -2936,6 +2989,352 @@
      $display("FIGURE cycles %0d", cycle);
    endtask
  
@@ -646,14 +649,39 @@
 +    check_sources("after drops that follow the clear");
 +  endtask
 +
++  // Class 0 and class 1 in opposite modes, each checked by a later operation acknowledged before its head.
++  task automatic check_class_modes(bit [3:0] mode, string when);
++    bit [31:0] head[2];
++    bit [31:0] later[2];
++    set_class_mode(mode);
++    for (int c = 0; c < 2; c++) begin
++      head[c] = issue_op(60 + c, c);
++      later[c] = issue_op(60 + c, c);
++    end
++    for (int c = 0; c < 2; c++)
++      wait_described(later[c]);
++    for (int c = 0; c < 2; c++)
++      ack_op(later[c]);
++    tick(40);
++    for (int c = 0; c < 2; c++)
++      expect_completed(later[c], !mode[c], $sformatf("class %0d is %s %s", c, mode[c] ? "strict" : "relaxed", when));
++    for (int c = 0; c < 2; c++)
++      ack_op(head[c]);
++    for (int c = 0; c < 2; c++)
++      wait_completed(later[c]);
++  endtask
++
 +  task automatic test_drop_sources();
 +    bit [31:0] value;
 +    bit [31:0] earlier;
++    real fast_period;
++    real slow_periods[4] = '{3.0, 4.5, 6.0, 7.5};
 +    int pairs;
 +    int all_pairs = 0;
 +    int met = 0;
 +    int split = 0;
 +
++    fast_period = period_ns;
 +    startup(0, 0, UNIT_SOURCE);
 +    auto_ack = 0;
 +    ring_check(ACK_DROP_SOURCES, 32'h100, "ACK_DROP_SOURCES after power-up with a drop before the ring's release");
@@ -777,13 +805,26 @@
 +    end
 +    startup(1);
 +    check_counters();
++
++    // The core clock slowed so that the core takes a configuration one or two ring_clk cycles after the
++    // request rises, which shows a held word that does not stay still.
++    foreach (slow_periods[i]) begin
++      @(negedge clk) period_ns = slow_periods[i];
++      tick(4);
++      check_class_modes(4'b1110, $sformatf("with clk at %0.1f ns", period_ns));
++      check_class_modes(4'b1101, $sformatf("with clk at %0.1f ns", period_ns));
++      check_sources($sformatf("with clk at %0.1f ns", period_ns));
++    end
++    @(negedge clk) period_ns = fast_period;
++    set_class_mode(4'hF);
++    check_counters();
 +    $display("FIGURE cycles %0d", cycle);
 +  endtask
 +
    // end of run
  
    task automatic end_run();
-@@ -2990,6 +3351,9 @@
+@@ -2990,6 +3389,9 @@
      end else if (test_name == "ring") begin
        cycle_limit = 60000;
        test_ring();
