@@ -40,6 +40,10 @@ MUTANTS = [
     ("request_without_ring_reset", REGISTERS,
      "    if (ring_reset)\n      clear_request <= 1'b0;\n    else if (write_ctrl && write_data[1])",
      "    if (write_ctrl && write_data[1])"),
+    ("held_word_toggles", REGISTERS,
+     "    if (config_start)\n      config_word <= {clear_request, select_enable, select_queue, class_mode, resume_request};",
+     "    config_word <= (config_start ? {clear_request, select_enable, select_queue, class_mode, resume_request}"
+     " : config_word) ^ 16'h2;"),
     ("request_kept_at_start", REGISTERS,
      "      clear_request <= 1'b1;\n    else if (config_start)\n      clear_request <= 1'b0;",
      "      clear_request <= 1'b1;"),
