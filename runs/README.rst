@@ -7,6 +7,8 @@ Sign-off figures, which come from fresh extraction, are in the records. A
 record (the file named in the first column) exists for every run that
 decided something. Runs up to r09 name the last layout stage ``eco`` and the
 whole flow ``make eco``, which are now the stage ``repair`` and ``make layout``.
+From release 1.3 on, ``make eco`` is the functional ECO of ``eco/`` on the
+routed database of ``make layout``.
 
 .. list-table::
    :header-rows: 1
