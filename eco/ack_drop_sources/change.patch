@@ -173,7 +173,7 @@
 +       writes, the bit of a drop counted in the cycle of the take kept and
 +       earlier ones cleared, ``ACK_DROP_SOURCES`` read before ``ACK_DROPS``
 +       and after it, with every set bit counted and every counted drop's bit
-+       set, 0 in the first frame after a ring reset, the modes of classes 0
++       set, 0 or the core's bits in the first frame after a ring reset, the modes of classes 0
 +       and 1 taken by the core with the slow clocks
  
  Hazard cases
@@ -203,6 +203,18 @@
  * The ring node passes the bytes taken at the first two ``ring_clk`` edges
    after ``ring_rst_n`` falls, and sends idle bytes for those taken from the
    third edge after the fall up to the second after the rise. A frame then
+@@ -359,3 +385,11 @@
+ equivalent and passes because each gives a counterexample. ``hazards`` case
+ 10 fills that queue to 2 to 30 words. The mutant is equivalent and stays
+ alive.
++
++In the sign-off mutation run on the ECO's patched copy, a mutant that toggles
++a bit of the held configuration word in every ``ring_clk`` cycle survived the
++runs at the design clock, because at 850 MHz the core takes the word within
++the first ring cycle of its request. The ``drop_sources`` run therefore ends
++with ``CLASS_MODE`` writes at ``clk`` periods of 3.0 to 7.5 ns, where the take
++falls later and the toggled bit reaches the core; that phase kills it, and the
++mutant is also one of the ECO's hand-written mutants (``make eco-mutants``).
 --- a/tb/ct_reference.sv
 +++ b/tb/ct_reference.sv
 @@ -5,6 +5,13 @@
@@ -471,7 +483,7 @@
        ring_write(address, rng_ring.next());
        ring_check(address, 32'h0, "unused address");
      end
-@@ -2936,6 +2989,352 @@
+@@ -2936,6 +2989,356 @@
      $display("FIGURE cycles %0d", cycle);
    endtask
  
@@ -772,7 +784,11 @@
 +
 +    // ring reset alone in mid-traffic, read in the first ring_clk cycle after it
 +    ring_reset_alone();
-+    ring_check(ACK_DROP_SOURCES, 32'h0, "ACK_DROP_SOURCES in the first ring_clk cycle after a ring reset");
++    // a copy can land before the first read takes its value, so either outcome stands
++    ring_read(ACK_DROP_SOURCES, value);
++    if (value != 0 && (value & ~32'(model.sources_set() | model.sources_unsure())) != 0)
++      fail($sformatf("ACK_DROP_SOURCES reads %08h in the first ring_clk cycle after a ring reset, neither 0 nor the core's bits %08h",
++                     value, 32'(model.sources_set())));
 +    wait_ring_until(ring_cycle + 16);
 +    model.mode_settled(cycle);
 +    ring_tick(17);
@@ -824,7 +840,7 @@
    // end of run
  
    task automatic end_run();
-@@ -2990,6 +3389,9 @@
+@@ -2990,6 +3393,9 @@
      end else if (test_name == "ring") begin
        cycle_limit = 60000;
        test_ring();
