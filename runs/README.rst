@@ -113,6 +113,16 @@ routed database of ``make layout``.
      - 0
      - 18,677
 
+   * - ``r11_eco``
+     - 753e5bc (ECO on r10's database)
+     - ``make signoff SIGNOFF_PARTS=eco`` from a clean checkout, SIGNOFF PASS
+     - +27.3 (sign-off, SS)
+     - 0
+     - +7.5 (sign-off, FF)
+     - 4 markers (release 1.2's), none added by the ECO's incremental route
+     - 0
+     - 18,698
+
 ``signoff.csv`` holds the figures of the recorded whole run; the sign-off
 command writes it (``signoff run ... --record``), and it is committed as
 written.
