@@ -8,11 +8,11 @@ its ports. This guide gives what the top needs to place, route, power and
 time it. The behaviour at the ports is specified in the interface
 specification, and the internal structure in the plan.
 
-The released layout is that of run r10, a whole ``make signoff`` from a
-clean checkout of commit 886a152 (the layout of commit ee8d5d6). Its
-figures are read from the routed, repaired database of that run and from the
-views made of it, and the power and IR-drop figures from the power and IR
-checks of the same run.
+The released layout is that of release 1.3: the routed, repaired database of
+release 1.2 (run r10, the layout of commit ee8d5d6) with the functional ECO
+of run r11 (commit 753e5bc, Change since release 1.2). Sections that name
+run r10 give figures that the ECO leaves as they were; the ECO's own figures
+name run r11.
 
 Views
 -----
@@ -567,6 +567,60 @@ arrival of ``clk`` at SS rose from 312.9 to 334.2 ps and the skew from 47.1
 to 57.1 ps (``make check-targets``). A top built on the views of release 1.1
 is balanced again with the views of this release.
 
+Change since release 1.2
+------------------------
+
+Release 1.3 adds the read-only register ``ACK_DROP_SOURCES`` at 0x28 and the
+``CTRL`` bit 1 ``DROP_CLEAR`` (interface specification, Register ring, Drop
+sources). It is a functional ECO on the routed database of release 1.2
+(``make eco``, Plan, ECO: acknowledgment drop sources): 131 cells are added
+in free sites of the ring logic, no cell is removed, resized or moved, and
+the 38 new flops join leaf nets of the existing clock trees and the scan
+chains 7, 8 and 15. The outline, the pins, their order and shapes, the grid,
+the keep-outs and the constraints are those of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - release 1.3
+   * - registers
+     - 0x00 to 0x24
+     - ``ACK_DROP_SOURCES`` at 0x28 added; ``ID`` unchanged (0x4354_0001)
+   * - ``CTRL``
+     - bit 0 ``RESUME``
+     - bit 1 ``DROP_CLEAR`` added; both read as 0
+   * - abstract and pin table
+     - 396 pins
+     - unchanged: the pin sections of the two abstracts are equal and ``make pin-table`` writes the same tables
+   * - scan chains 7, 8 and 15
+     - 1,430, 1,429 and 230 flops
+     - 1,450, 1,436 and 241 flops; chain 8 no longer inverts and chain 15 now does; the other chains unchanged
+   * - ``ring_clk`` registers and latest arrival at SS
+     - 236, 119.3 ps
+     - 247, 120.6 ps
+   * - ``clk`` latest arrival and skew at SS
+     - 307.7 and 57.0 ps in the model
+     - unchanged
+   * - timing model, ``rst_n`` to its bound at SS
+     - 195.4 ps
+     - 212.4 ps (it also feeds the reset select of the new registers)
+   * - timing model, ``ring_in[1]`` setup and hold at SS
+     - 139.4 and 28.9 ps
+     - 154.7 and 18.9 ps (it also feeds the ``CTRL`` write decode of the new request)
+   * - timing model, other ports
+     - as released
+     - ``ring_in``, ``ring_out`` and ``ring_rst_n`` within 6.0 ps, ``scan_out[9]`` and ``scan_out[15]`` within 1.4 ps, every other port within 0.1 ps at every corner
+
+The figures of this table come from the views and own checks of run r11's
+changed database (``make eco-views``, ``make eco-checks``), which are byte
+for byte those of the working tree from which the table was written.
+
+Every changed arc is on the register ring's ports, whose budgets are 5 ns,
+on the two reset ports or on two scan outputs. A top takes the views of this
+release for its sign-off.
+
 Known weaknesses
 ----------------
 
@@ -593,9 +647,19 @@ These weaknesses remain, each listed where it is measured:
 * The SPEF serves all corners from one rule set, and the memories have a
   typical view only, so paths through the macros and the views are
   estimates (Estimates and what was not run).
-* Hold at FF is +9.3 ps (run r10).
+* Hold at FF is +7.5 ps on an ECO path, from ``drop_sources[3]`` on a
+  free-running ``clk`` leaf to ``status_word[122]`` on the status gate's leaf
+  (run r11); release 1.2's worst, +9.3 ps, is next.
+* ``ID`` is unchanged in release 1.3, so software cannot tell a release 1.2
+  block from a release 1.3 block that has seen no drop.
+* The ``drop_sources`` testbench run places the core's take of a ``CTRL``
+  write from the rise of ``issue_ready`` and counts a drop 3 or 5 ``clk``
+  edges after its acknowledgment, as the RTL gives them with the block idle;
+  a change of that pipeline needs those numbers changed with it.
+* The design review of the ECO came after the first version of its RTL patch,
+  not before it; no finding changed the RTL (Design review, Drop sources ECO).
 * The first global route leaves 5 gcell edges one track over, which
   ``signoff/pending`` keeps open; detailed routing ends with no violation
-  (run r10).
+  (run r10). The ECO's incremental route adds none (run r11).
 * The latest clock arrival of ``clk`` at SS is 334.2 ps against the bound of
-  350 ps, and the chase loop has +27.2 ps of setup slack at SS (run r10).
+  350 ps, and the chase loop has +27.3 ps of setup slack at SS (run r11).
