@@ -1105,15 +1105,16 @@ Routing
 Every net with a pin of a new cell loses its wires and is routed again by an
 incremental global route and detailed routing. The other nets keep their
 wires, except where the router moves a neighbour to make room, which the
-sign-off's figure of rerouted nets shows. Timing repair runs on the new nets
-only if the changed database misses setup or hold.
+sign-off's figure of rerouted nets shows. The script holds no timing repair:
+the changed database is timed after routing, and a repair of the new nets
+would be added only if it missed setup or hold, which it does not (run r11).
 
 Limits
 ~~~~~~
 
 The ECO's sign-off holds the frozen figures to these goals: no start cell
 removed or moved, at most 150 cells added (the 131 above and up to 19
-buffers from a timing repair), and at most 300 nets rerouted (the 231 nets
+buffers from a timing repair), and at most 300 nets rerouted (the 208 nets
 with a pin of a new cell, and the neighbours that the router moves).
 
 The routability target (no gcell edge over adjusted capacity) stays, and its
