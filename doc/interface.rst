@@ -330,8 +330,12 @@ write with ``DROP_CLEAR`` in that first frame reaches the core within 16
 ``ring_clk`` cycles of the frame's last byte, after the default configuration
 that follows the reset.
 
-``ID`` is unchanged in release 1.3. A release 1.2 block reads 0 at 0x28 and
-ignores ``CTRL`` bit 1, so its registers alone do not tell the releases apart.
+``ID`` is a constant of the ring node: it reads the same before, during and
+after either reset, and in the first frame after a ring reset. From release
+1.4 on its ``REVISION`` field names the release. Releases 1.0 to 1.3 read
+0x4354_0001; a release 1.2 block also reads 0 at 0x28 and ignores ``CTRL``
+bit 1, so its registers alone do not tell it from a release 1.3 block that
+has seen no drop.
 
 Register ring
 -------------
@@ -370,8 +374,8 @@ unused address changes nothing, and a read of an unused address gives zero.
    * - 0x00
      - ``ID``
      - read
-     - 0x4354_0001
-     - block identifier
+     - 0x4354_0014
+     - bits 31:8 0x4354_00: block identifier; bits 7:0 ``REVISION`` (release 1.4): the release as two hexadecimal digits, major in bits 7:4 and minor in bits 3:0, 0x14 in release 1.4; releases 1.0 to 1.3 read 0x01 here
    * - 0x04
      - ``CTRL``
      - write

@@ -1123,3 +1123,200 @@ the flow's only seed) left 5 edges, and its repair stage's incremental route
 left 4 markers in the database. The ECO's incremental route adds its own
 markers to those, with the same adjusted capacity, and the ECO's congestion
 figure is the count of both, which may not exceed 5.
+
+Release 1.4: a base for metal-only changes
+------------------------------------------
+
+Release 1.4 is a new base layout. It carries two RTL changes after the RTL
+freeze and adds spare cells to the layout, so that the next functional change
+can be made in the metal layers alone.
+
+Changes after freeze
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - ``ACK_DROP_SOURCES`` and ``CTRL.DROP_CLEAR`` in the RTL (the logic of the section above, one statement a line)
+     - release 1.3 made them as an ECO on the frozen database, so the RTL of main no longer described the released block; a new base starts from RTL that holds the released function
+   * - a ``REVISION`` field in ``ID`` (interface specification, Register ring)
+     - ``ID`` did not change in release 1.3, so software could not tell the releases apart (integration guide, Known weaknesses); a metal-only change must be able to set the revision, or the next release could not be told apart either
+
+Revision field
+~~~~~~~~~~~~~~
+
+``ID`` bits 7:0 are ``REVISION``, the release as two hexadecimal digits,
+major in bits 7:4 and minor in bits 3:0: 0x14 in release 1.4. Bits 31:8 keep
+0x4354_00. Releases 1.0 to 1.3 read 0x4354_0001, whose low byte 0x01 is no
+release number, so software takes 0x01 as "release 1.3 or earlier".
+
+Each ``REVISION`` bit is the output of its own ``ct_revision_bit`` wrapper in
+the ring registers, a module with a one-bit parameter and one output. In the
+netlist each wrapper is one tie cell, ``TIEHIx1_ASAP7_75t_R`` for a 1 and
+``TIELOx1_ASAP7_75t_R`` for a 0, whose output net the read multiplexer of
+address 0x00 takes as a signal: synthesis is told to keep each wrapper's
+cell and not to carry its constant into the read logic, so the read logic
+has a gate input for every bit whatever its value. The eight tie cells are
+placed inside the ring node's box (Floorplan), next to that read logic, and
+the layout's repair stages keep them (``dont_touch``).
+
+A metal-only change of the revision moves the input pin of each bit that
+changes from its own tie cell's net to a tie cell of the other polarity: the
+spare groups beside the ring node (below) each hold one ``TIEHIx1`` and one
+``TIELOx1`` with open outputs, and one tie cell may drive every bit that
+changes to its value. The old tie cell stays with an open output. No other
+cell changes, and the revision needs no new cell. ``ID`` is a constant of the
+ring registers, so it reads the same before and after either reset and in the
+first frame after a ring reset.
+
+Spare groups
+~~~~~~~~~~~~
+
+A spare group is a set of unused cells with inputs tied low and outputs open,
+placed before global placement and locked there. A metal-only change cuts a
+spare's input from its tie net and wires it, and wires its output, on the
+metal layers; the base layers stay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - inversion, the select's complement of the 2:1 select, a flop's true output from ``QN``
+   * - ``NAND2xp33_ASAP7_75t_R``
+     - 2
+     - two-input functions
+   * - ``NOR2xp33_ASAP7_75t_R``
+     - 2
+     - two-input functions
+   * - ``AOI21xp33_ASAP7_75t_R``
+     - 1
+     - and-or functions, a set or clear term
+   * - ``OAI21xp33_ASAP7_75t_R``
+     - 1
+     - or-and functions
+   * - ``XOR2xp5_ASAP7_75t_R``
+     - 1
+     - comparisons, parity, a toggle
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - a 2:1 select with one of the group's inverters on the select (the kit has no 2:1 multiplexer cell)
+   * - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - 1 each
+     - constants for a changed function or a changed ``REVISION`` bit, outputs open
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - the group's tie: drives every input of the group's other spares
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - register bits, the design's own scan flop, ``CLK`` on the group's clock
+
+That is 15 cells and 1.589 um2 a group. Each spare is an instance of its own
+named ``spare_<group>_<cell><n>``, with the group's tie net
+``spare_<group>_tie``.
+
+Grid and count
+^^^^^^^^^^^^^^
+
+The groups stand on a grid over the whole core, 10 columns at a pitch of
+45.9 um (x = 25.1 + 45.9 k um in the die's coordinates, k = 0 to 9) and 3
+rows at a pitch of 37.2 um (y = 20.8, 58.0 and 95.2 um), so both pitches are
+under 50 um. Every point of the core is within 29.5 um of a grid point (half
+the diagonal of a 45.9 by 37.2 um cell). The top row lies in the macro row,
+where a point on a macro moves along x to the nearest channel of standard-cell
+rows (only x = 300.5 um does, to 303.6 um, between bank 4's two macros). On
+the placement of release 1.2 the farthest standard cell lies 30.5 um from its
+nearest group. That gives 30 groups.
+
+Six more groups stand where a change is likeliest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - place (x, y um)
+     - reason
+   * - ``ring_clk``
+     - 257, 10
+     - the ring registers and the read of the register ring; its two flops are on ``ring_clk``, the only spares of that clock
+   * - ``ring``
+     - 246, 18
+     - the ring core and the configuration and status words on ``clk``
+   * - ``walk0``, ``walk1``
+     - 185, 42 and 300, 42
+     - each walker's control, at the mean place of the walker's cells in release 1.2 (181, 35 and 300, 40), moved off the strap row at y 35.2 um
+   * - ``ack``
+     - 452, 12
+     - the acknowledgment steering at the east end
+   * - ``cpl``
+     - 10, 40
+     - the completion output at the west end, beside the ``cpl_*`` pins
+
+So the block has 36 groups, 540 cells and 72 spare flops (70 on ``clk``, 2
+on ``ring_clk``), 57.2 um2 of spare cells, 0.31% of release 1.2's 18,677 um2
+of standard cells. No group stands on a gcell that the first global route of
+release 1.2 left over capacity (x 162 and 168 at y 35.0, 138 at 59.0, 236 at
+66.4 and 307.5 at 73.2 um); the nearest grid point is 20 um from any of them.
+The station regions at the south edge (y below 6.2 um) hold no group.
+
+Each group's cells are placed at the free sites nearest its point, in
+order of size, before global placement, and locked, so that placement,
+repair, clock tree, routing and fill work round them. They carry
+``dont_touch``, so no repair removes, resizes or buffers them. Filler goes
+only into the sites that stay empty.
+
+Clocks and scan
+^^^^^^^^^^^^^^^
+
+The spare flops' clock pins join ``clk`` (the ``ring_clk`` group's join
+``ring_clk``) before the clock tree is built, so each is a sink of the tree
+builder and hangs on a leaf like any register near it; no spare flop is on a
+gated leaf. Their ``D``, ``SI`` and ``SE`` pins are on the group's tie and
+``QN`` is open.
+
+The spare flops are left off the scan chains: a flop on a chain would carry
+the chain's shift path, which a metal-only change of the flop's function
+would have to keep. The faults of the spare cells are therefore not tested:
+with two faults a cell pin, the 540 spares have 3,240 fault sites (90 a
+group), and the layout's spare report gives their share of all the block's
+cell pins in each run. A spare flop that a later change uses can be put on a
+chain by metal alone (``SI`` and ``SE`` from its neighbours on the chain).
+
+Budget
+^^^^^^
+
+The 72 spare flops add 0.3% to the 21,723 registers. The groups lie inside
+the span of the registers already on the tree (the farthest sinks are the
+bank and completion registers at the west and east ends), so the insertion
+delay, 334.2 ps at SS in release 1.2 against at most 350 ps, is expected to
+stay within its 15.8 ps of margin, and the skew, 57.1 ps against at most 80
+ps, within its 22.9 ps. The new base's figures are measured as before
+(``make check-targets``).
+
+A tied spare flop starts no timed path and ends none that can fail. Its clock
+arrival is that of the leaf it hangs on, and the layout's spare report gives,
+at each corner, the difference between each spare flop's arrival and the
+arrival of every register within 20 um of it. A metal-only change that feeds
+a spare flop from a register meets hold at a corner when the path's shortest
+delay exceeds the flop's hold time plus that difference; the worst hold slack
+of the base at FF (+9.3 ps in release 1.2) is the margin that the other paths
+of such a change have, and a change whose new path misses it takes a spare
+inverter pair of its group as delay.
+
+Checks
+^^^^^^
+
+The spare check reads the database of each layout stage from placement on
+and fails unless every group is complete (its 15 cells by name and master),
+every spare input is on its group's tie net, every spare output other than
+the group's tie is open, each cell lies within 10 um of its group's point and
+every standard cell of the design within 35 um of a group's point, every
+cell is locked and ``dont_touch``, and every spare flop's clock pin is on a
+leaf net of its group's clock below no clock gate. It is seen to fail on a
+database with one group's cell removed, one spare output connected and one
+spare flop off its clock.
