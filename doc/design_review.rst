@@ -477,3 +477,75 @@ the cell count or the crossing of the wider words.
      - minor
      - Not changed: the ECO keeps to the asked register. The specification and the integration guide say so.
      - none
+
+Release 1.4 base
+----------------
+
+The plan's section on release 1.4 (changes after freeze, revision field,
+spare groups) and the specification's changes to ``ID`` and Test mode were
+read by one reader who had no part in them and had only the requirements and
+those two documents. The reader worked a metal-only change of a register
+bit, revision changes to 0x15 and 0x2A, a spare flop's hold at each corner,
+the grid and its check. The findings below were answered in the plan and
+specification before the first RTL or flow change of the release; the last
+column names the test, check or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A new ``CTRL`` bit with a status bit needs 3 ``ring_clk`` flops, and the block had 2; no change size was stated, and a change like release 1.3's (38 registers, 27 on gated leaves) could not be built from the spares at all.
+     - serious
+     - The plan states what the spares serve and that a change of release 1.3's size stays a base-layer change. The two ring-node groups hold six flops each (6 on ``ring_clk``), a gated bit takes a select on a free-running leaf, and a ``clk`` spare may move to a ``ring_clk`` leaf by metal.
+     - spare check (group mix and clocks), spare report
+   * - S2
+     - The hold rule left out the sign-off's uncertainty and OCV (up to about 17 ps a side at SS for leaves that part near the root) and SS, the report's 20 um radius missed a source 26 um away, the delay cells were already spoken for, and no setup rule was given.
+     - serious
+     - A change is decided by timing the changed database with the sign-off's terms, as release 1.3's ECO was. The report gives each spare flop's early and late arrival at SS, TT and FF; delay comes from unused logic cells; a gate added to an existing ``D`` net is timed at SS.
+     - spare report of the base's layout run
+   * - S3
+     - With release 1.3's logic in main's RTL, the ECO's patch and its cone copy have nothing to do, so ``make signoff`` could not rebuild release 1.3 from main.
+     - serious
+     - Release 1.4 is a new freeze with the outline, pins and limits of release 1.2. The ECO leaves main and is rebuilt from the release 1.3 tag; ``make signoff`` runs the base configuration.
+     - release run of release 1.3 at its tag's commit; ``make signoff`` of release 1.4
+   * - S4
+     - A constant carried into the read logic, or a tie repair in the layout, would keep ``ID`` right with no pin left to move, and no test would see it.
+     - serious
+     - The spare check holds the eight revision cells from synthesis on: one tie cell of the bit's value, one load in the read logic, ``dont_touch`` and inside the ring node's box in the layout.
+     - spare check on the synthesized netlist and the layout, with a bad netlist whose bit is constant
+   * - S5
+     - The check could pass a grid of 57.4 um pitch, a missing group, a ``ring_clk`` spare on ``clk``, a tie net with other loads, and had no meaning for a leaf before the clock tree.
+     - minor
+     - The check holds the 36 names to their points and the pitch to 50 um, fixes each group's clock, checks the tie net's driver and loads, and takes the port net before the clock tree; a later change passes its list of used spares.
+     - spare check and its bad cases (missing group, wrong clock)
+   * - S6
+     - The plan said only one top-row point moved and that every point is within 29.5 um of the grid; the corner at x 279.1 um is 30.7 um away, and the nearest point to an over-capacity gcell is 14.2 um from it, not 20.
+     - minor
+     - The figures are corrected, and the spare report names any group within 5 um of an edge over capacity at the new base's own first global route.
+     - spare report of the base's layout run
+   * - S7
+     - Spare flops off the chains break full scan as the specification words it, and a used spare could stay off its chain.
+     - minor
+     - The exception is stated in the plan and in the specification's Test mode, with its lost fault sites; a used spare flop must join a chain in the same change, as release 1.3's ECO did.
+     - scan check; spare report (fault sites)
+   * - S8
+     - The layout's netlist holds 80 flops and 470 cells that the RTL lacks, with no rule for equivalence and no reason recorded.
+     - minor
+     - The spares drive nothing that reaches a port or register, so they lie outside the compared cones; a later change maps a used spare flop to its RTL register. The exception is recorded here and in the plan.
+     - sign-off equivalence, structure and RTL comparison on the release 1.4 layout
+   * - S9
+     - A new register bit needs its synchronous reset, which the plan's use table left out.
+     - minor
+     - The plan gives worked cell lists for a load-enabled, reset register bit and for a clear term on an existing register.
+     - none (a later change's own review)
+   * - S10
+     - ``ID`` cannot be read during a ring reset, since no frame is answered, and "two hexadecimal digits" read 0x2A as release 2.10 without saying so.
+     - minor
+     - The specification says "during a core reset", that a frame during a ring reset is not answered, and that each digit is the number 0 to 15.
+     - testbench ``ID`` test after each reset and during a core reset

@@ -330,8 +330,9 @@ write with ``DROP_CLEAR`` in that first frame reaches the core within 16
 ``ring_clk`` cycles of the frame's last byte, after the default configuration
 that follows the reset.
 
-``ID`` is a constant of the ring node: it reads the same before, during and
-after either reset, and in the first frame after a ring reset. From release
+``ID`` is a constant of the ring node: it reads the same before and after
+either reset, during a core reset, and in the first frame after a ring
+reset. A frame that arrives during a ring reset is not answered. From release
 1.4 on its ``REVISION`` field names the release. Releases 1.0 to 1.3 read
 0x4354_0001; a release 1.2 block also reads 0 at 0x28 and ignores ``CTRL``
 bit 1, so its registers alone do not tell it from a release 1.3 block that
@@ -375,7 +376,7 @@ unused address changes nothing, and a read of an unused address gives zero.
      - ``ID``
      - read
      - 0x4354_0014
-     - bits 31:8 0x4354_00: block identifier; bits 7:0 ``REVISION`` (release 1.4): the release as two hexadecimal digits, major in bits 7:4 and minor in bits 3:0, 0x14 in release 1.4; releases 1.0 to 1.3 read 0x01 here
+     - bits 31:8 0x4354_00: block identifier; bits 7:0 ``REVISION`` (release 1.4): the release number, major in bits 7:4 and minor in bits 3:0, each 0 to 15 (0x14 is release 1.4, 0x2A would be release 2.10); releases 1.0 to 1.3 read 0x01 here
    * - 0x04
      - ``CTRL``
      - write
@@ -504,6 +505,7 @@ Test mode
 ``scan_mode`` high the reset synchronizers are bypassed and each domain's
 reset comes from its pin. With ``scan_en`` high the flops form 16 chains from
 ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 14 hold ``clk`` flops and chain
-15 the ``ring_clk`` flops. The scan flops have only an inverted output, so a
+15 the ``ring_clk`` flops. The synchronizer flops and, from release 1.4, the
+unused spare flops of the layout are on no chain. The scan flops have only an inverted output, so a
 chain inverts at each flop; the chain lengths and inversions are in the
 layout's scan report. In the RTL ``scan_out`` is zero.

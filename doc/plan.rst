@@ -583,7 +583,7 @@ Test
 Full scan uses ``SDFHx1_ASAP7_75t_R`` (output QN only, so chains invert).
 Chains 0 to 14 hold ``clk`` flops and chain 15 the ``ring_clk`` flops. They
 are stitched by location after the first global placement. The synchronizer
-flops are left off the chains. Clock gates are ``ICGx1_ASAP7_75t_R`` behind
+flops and, from release 1.4, the unused spare flops are left off the chains. Clock gates are ``ICGx1_ASAP7_75t_R`` behind
 ``ct_clock_gate``, resized by the layout flow to their load, with ``SE`` on
 ``scan_en``.
 
@@ -1127,9 +1127,18 @@ figure is the count of both, which may not exceed 5.
 Release 1.4: a base for metal-only changes
 ------------------------------------------
 
-Release 1.4 is a new base layout. It carries two RTL changes after the RTL
-freeze and adds spare cells to the layout, so that the next functional change
-can be made in the metal layers alone.
+Release 1.4 is a new base layout and a new freeze. It carries two RTL
+changes after the RTL freeze of release 1.0 and adds spare cells to the
+layout, so that a small functional change can be made in the metal layers
+alone. The outline (459.00 x 111.51 um core), the pins and the limits stay
+those of release 1.2. Its RTL and scripts are frozen at release 1.4's tag, so
+that ``make layout`` rebuilds its database for a later ECO.
+
+Release 1.3's ECO cannot be built on top of main any more, since main's RTL
+already holds its logic. It leaves main: ``make signoff`` runs the base
+configuration only, and the ECO, its configuration and its frozen comparison
+are rebuilt from the release 1.3 tag, whose ``make layout`` rebuilds release
+1.2's database.
 
 Changes after freeze
 ~~~~~~~~~~~~~~~~~~~~
@@ -1147,8 +1156,8 @@ Changes after freeze
 Revision field
 ~~~~~~~~~~~~~~
 
-``ID`` bits 7:0 are ``REVISION``, the release as two hexadecimal digits,
-major in bits 7:4 and minor in bits 3:0: 0x14 in release 1.4. Bits 31:8 keep
+``ID`` bits 7:0 are ``REVISION``, the release number with the major number
+in bits 7:4 and the minor in bits 3:0, each 0 to 15: 0x14 in release 1.4. Bits 31:8 keep
 0x4354_00. Releases 1.0 to 1.3 read 0x4354_0001, whose low byte 0x01 is no
 release number, so software takes 0x01 as "release 1.3 or earlier".
 
@@ -1167,7 +1176,16 @@ changes from its own tie cell's net to a tie cell of the other polarity: the
 spare groups beside the ring node (below) each hold one ``TIEHIx1`` and one
 ``TIELOx1`` with open outputs, and one tie cell may drive every bit that
 changes to its value. The old tie cell stays with an open output. No other
-cell changes, and the revision needs no new cell. ``ID`` is a constant of the
+cell changes, and the revision needs no new cell. From 0x14 to 0x15 only bit
+0's pin moves, to one spare ``TIEHIx1``; to 0x2A bits 1, 3 and 5 move to one
+``TIEHIx1`` and bits 2 and 4 to one ``TIELOx1``.
+
+The revision cells are checked with the spares (Checks below): from
+synthesis on, each of the eight is one tie cell of the bit's value with a
+single load, a gate input of the read logic of address 0x00, and in the
+layout each is ``dont_touch`` and inside the ring node's box. A constant
+carried into the read logic would leave ``ID`` reading right with no pin to
+move, so the testbench alone cannot see that fault. ``ID`` is a constant of the
 ring registers, so it reads the same before and after either reset and in the
 first frame after a ring reset.
 
@@ -1187,7 +1205,7 @@ metal layers; the base layers stay.
      - use
    * - ``INVx1_ASAP7_75t_R``
      - 2
-     - inversion, the select's complement of the 2:1 select, a flop's true output from ``QN``
+     - inversion, the complement of a 2:1 select's select, a flop's true output from ``QN``, delay
    * - ``NAND2xp33_ASAP7_75t_R``
      - 2
      - two-input functions
@@ -1216,9 +1234,49 @@ metal layers; the base layers stay.
      - 2
      - register bits, the design's own scan flop, ``CLK`` on the group's clock
 
-That is 15 cells and 1.589 um2 a group. Each spare is an instance of its own
-named ``spare_<group>_<cell><n>``, with the group's tie net
-``spare_<group>_tie``.
+That is 15 cells and 1.589 um2 a group. The two groups at the ring node
+(below) hold six flops and two ``AO22x1`` each, 20 cells and 3.178 um2. Each
+spare is an instance of its own named ``spare_<group>_<cell><n>``, with the
+group's tie net ``spare_<group>_tie``, driven by the group's tie cell and
+read by the group's spares alone (28 inputs, 44 in the two larger groups,
+within the tie cell's Liberty limits, which the sign-off's electrical check
+judges).
+
+What the spares serve
+^^^^^^^^^^^^^^^^^^^^^
+
+The spares are sized for a change of a few register bits and a few dozen
+gates in one place, such as a new ``CTRL`` bit with a status bit to show its
+effect (one ``ring_clk`` request flop, one configuration-word bit on
+``ring_clk``, one ``clk`` bit in the core, one status-word bit and one
+``ring_clk`` copy bit, with about 20 gates), a clear or set term on an
+existing register, or a changed decode. The four groups within 40 um of the
+ring node hold 6 ``ring_clk`` flops, 10 ``clk`` flops and 50 logic cells.
+Release 1.3's change (38 registers and 93 gates, 27 of the registers on
+gated leaves) is beyond that, and a change of its size stays a change of the
+base layers.
+
+No spare flop hangs on a gated leaf. A bit that the design would put behind
+a clock gate takes its load enable as a 2:1 select before ``D`` instead
+(``AO22x1`` with an inverter on the select), on a free-running leaf. A
+``clk`` spare flop beside the ring node can also be moved to a ``ring_clk``
+leaf by metal, with ``CLK`` cut from its ``clk`` leaf and joined to the
+nearest ``ring_clk`` leaf net.
+
+Every register resets synchronously, and in ``scan_mode`` the reset comes
+from the pin, so a new register bit takes its domain's reset after the
+scan-mode select (the net that the unit's registers already use, taken from
+the nearest repeated copy, as release 1.3's ECO did). Two worked cell lists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - spares
+   * - a register bit with a load enable and a reset
+     - the select as ``AO22x1`` (new value with the enable, the true value from ``QN`` with the enable's complement from ``INVx1``), then ``NAND2xp33`` of the select's output and the active-low reset into ``D``, so the flop stores the complement, and ``QN``, the true value, is 0 after a reset (an active-high reset takes the second ``INVx1`` first)
+   * - a clear term on an existing register
+     - ``NOR2xp33`` of the old ``D`` net's complement (``INVx1``) and the clear, into the old ``D`` pin, so the stored bit is 0 while the clear is high; scan is unchanged because the scan select is inside ``SDFHx1``
 
 Grid and count
 ^^^^^^^^^^^^^^
@@ -1228,10 +1286,13 @@ The groups stand on a grid over the whole core, 10 columns at a pitch of
 rows at a pitch of 37.2 um (y = 20.8, 58.0 and 95.2 um), so both pitches are
 under 50 um. Every point of the core is within 29.5 um of a grid point (half
 the diagonal of a 45.9 by 37.2 um cell). The top row lies in the macro row,
-where a point on a macro moves along x to the nearest channel of standard-cell
-rows (only x = 300.5 um does, to 303.6 um, between bank 4's two macros). On
-the placement of release 1.2 the farthest standard cell lies 30.5 um from its
-nearest group. That gives 30 groups.
+where a group's cells take the free sites nearest its point, in the
+channels beside the macros: the point at x 300.5 um lies on bank 4's record
+macro, so its cells stand in the 6 um channel east of it, and the point at
+x 346.4 um lies in bank 5's halo. With the moves, the core's corner at x
+279.1 um, y 113.7 um is 30.7 um from the nearest point, and on the placement
+of release 1.2 the farthest standard cell lies 30.5 um from its nearest
+point. That gives 30 groups.
 
 Six more groups stand where a change is likeliest:
 
@@ -1243,10 +1304,10 @@ Six more groups stand where a change is likeliest:
      - reason
    * - ``ring_clk``
      - 257, 10
-     - the ring registers and the read of the register ring; its two flops are on ``ring_clk``, the only spares of that clock
+     - the ring registers and the read of the register ring; its six flops are on ``ring_clk``, the only spares of that clock
    * - ``ring``
      - 246, 18
-     - the ring core and the configuration and status words on ``clk``
+     - the ring core and the configuration and status words; six flops on ``clk``
    * - ``walk0``, ``walk1``
      - 185, 42 and 300, 42
      - each walker's control, at the mean place of the walker's cells in release 1.2 (181, 35 and 300, 40), moved off the strap row at y 35.2 um
@@ -1257,12 +1318,15 @@ Six more groups stand where a change is likeliest:
      - 10, 40
      - the completion output at the west end, beside the ``cpl_*`` pins
 
-So the block has 36 groups, 540 cells and 72 spare flops (70 on ``clk``, 2
-on ``ring_clk``), 57.2 um2 of spare cells, 0.31% of release 1.2's 18,677 um2
+So the block has 36 groups, 550 cells and 80 spare flops (74 on ``clk``, 6
+on ``ring_clk``), 60.4 um2 of spare cells, 0.32% of release 1.2's 18,677 um2
 of standard cells. No group stands on a gcell that the first global route of
 release 1.2 left over capacity (x 162 and 168 at y 35.0, 138 at 59.0, 236 at
-66.4 and 307.5 at 73.2 um); the nearest grid point is 20 um from any of them.
-The station regions at the south edge (y below 6.2 um) hold no group.
+66.4 and 307.5 at 73.2 um). The nearest point to them is (162.8, 20.8), 14.2
+um from the gcell at x 162. The new base has a placement of its own, so the
+spare report names any group that lies within 5 um of a gcell edge over
+capacity at its own first global route. The station regions at the south
+edge (y below 6.2 um) hold no group.
 
 Each group's cells are placed at the free sites nearest its point, in
 order of size, before global placement, and locked, so that placement,
@@ -1279,18 +1343,31 @@ builder and hangs on a leaf like any register near it; no spare flop is on a
 gated leaf. Their ``D``, ``SI`` and ``SE`` pins are on the group's tie and
 ``QN`` is open.
 
-The spare flops are left off the scan chains: a flop on a chain would carry
-the chain's shift path, which a metal-only change of the flop's function
-would have to keep. The faults of the spare cells are therefore not tested:
-with two faults a cell pin, the 540 spares have 3,240 fault sites (90 a
-group), and the layout's spare report gives their share of all the block's
-cell pins in each run. A spare flop that a later change uses can be put on a
-chain by metal alone (``SI`` and ``SE`` from its neighbours on the chain).
+The spare flops are left off the scan chains, an exception to full scan
+beside the synchronizers (Test, and the interface specification's Test
+mode): a flop on a chain would carry the chain's shift path, which a
+metal-only change of the flop's function would have to keep. The faults of
+the spare cells are therefore not tested: with two faults a cell pin, the
+550 spares have 3,480 fault sites (90 a group and 130 in each of the two
+larger ones), and the layout's spare report gives their share of all the
+block's cell pins in each run. A spare flop that a later change uses must be
+put on a chain by the same change, as release 1.3's ECO did: just ahead of
+the nearest chain flop on its own leaf, with that flop's ``SI`` and scan
+enable, the chain's inversion flipped, the chain report rewritten and shift
+mode timed.
+
+The spares drive no net that reaches a port or a register, so they lie
+outside every cone that equivalence compares, and the layout's netlist has
+80 flops more than the synthesized one. A later change that uses a spare flop
+names it in a map from the spare's name to the patched RTL's register, for
+its equivalence run. The spares are the one kind of cell in the block that
+serves no function of the RTL; the reason is above, and the design review
+lists it.
 
 Budget
 ^^^^^^
 
-The 72 spare flops add 0.3% to the 21,723 registers. The groups lie inside
+The 80 spare flops add 0.4% to the 21,723 registers. The groups lie inside
 the span of the registers already on the tree (the farthest sinks are the
 bank and completion registers at the west and east ends), so the insertion
 delay, 334.2 ps at SS in release 1.2 against at most 350 ps, is expected to
@@ -1299,24 +1376,47 @@ ps, within its 22.9 ps. The new base's figures are measured as before
 (``make check-targets``).
 
 A tied spare flop starts no timed path and ends none that can fail. Its clock
-arrival is that of the leaf it hangs on, and the layout's spare report gives,
-at each corner, the difference between each spare flop's arrival and the
-arrival of every register within 20 um of it. A metal-only change that feeds
-a spare flop from a register meets hold at a corner when the path's shortest
-delay exceeds the flop's hold time plus that difference; the worst hold slack
-of the base at FF (+9.3 ps in release 1.2) is the margin that the other paths
-of such a change have, and a change whose new path misses it takes a spare
-inverter pair of its group as delay.
+arrival is that of the leaf it hangs on, and the layout's spare report gives
+each spare flop's early and late clock arrival at SS, TT and FF, with the
+largest difference from any register within 20 um (a guide for choosing the
+group, since the source of a new path can lie farther away). Whether a
+change meets setup and hold is decided as release 1.3's ECO was: the changed
+database is timed with the sign-off's own terms (30 ps setup and 8 ps hold
+uncertainty, 5% OCV on the clock paths that the two ends do not share, SS and
+FF, both modes). As a guide, a new path into a spare flop from a leaf that
+parts from its own near the root bears up to 17 ps of OCV on each side at
+SS, besides the uncertainty. A path that misses hold takes delay from its
+group's unused logic cells (an inverter pair, or a ``NAND2xp33`` or
+``NOR2xp33`` with its inputs joined), and a path that gains a gate on an
+existing register's ``D`` net is timed at SS against that register's setup
+slack. Long connections take the nearest repeated copy of a signal.
 
 Checks
 ^^^^^^
 
 The spare check reads the database of each layout stage from placement on
-and fails unless every group is complete (its 15 cells by name and master),
-every spare input is on its group's tie net, every spare output other than
-the group's tie is open, each cell lies within 10 um of its group's point and
-every standard cell of the design within 35 um of a group's point, every
-cell is locked and ``dont_touch``, and every spare flop's clock pin is on a
-leaf net of its group's clock below no clock gate. It is seen to fail on a
-database with one group's cell removed, one spare output connected and one
-spare flop off its clock.
+and fails unless:
+
+* the 36 groups are there by name, each at the point that the formula and
+  the table above give, the points' column and row pitches are at most 50
+  um, and each group is complete (its cells by name and master);
+* every spare input is on its group's tie net, which the group's tie cell
+  drives and no other cell reads, and every other spare output is open;
+* each cell lies within 10 um of its group's point (the macro-row groups
+  within 10 um of the free sites nearest it), and every standard cell of the
+  design within 35 um of a group's point;
+* every cell is locked and ``dont_touch``;
+* every spare flop's clock pin is on its group's clock (``ring_clk`` for the
+  ``ring_clk`` group, ``clk`` for the others): on the clock port's net before
+  the clock tree, and on a leaf net below no clock gate after it;
+* the eight revision cells are each one tie cell of the bit's value (bits 2
+  and 4 high, the rest low, for 0x14) with one load, a gate input of the read
+  logic of address 0x00, ``dont_touch`` and inside the ring node's box; the
+  synthesized netlist is held to the same, but for the box and
+  ``dont_touch``.
+
+It is seen to fail on databases with one group's cell removed, a whole group
+missing, one spare output connected, one spare flop off its clock, a
+``ring_clk`` spare on ``clk``, and a revision bit's constant carried into the
+read logic. A database changed by a later metal-only change fails it by
+design, so such a change gives the check the list of the spares it used.
