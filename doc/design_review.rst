@@ -517,7 +517,7 @@ column names the test, check or run that covers each.
    * - S4
      - A constant carried into the read logic, or a tie repair in the layout, would keep ``ID`` right with no pin left to move, and no test would see it.
      - serious
-     - The spare check holds the eight revision cells from synthesis on: one tie cell of the bit's value, one load in the read logic, ``dont_touch`` and inside the ring node's box in the layout.
+     - The spare check holds the eight revision cells from synthesis on: one tie cell of the bit's value, one load in the read logic, ``dont_touch`` and within 10 um of its load in the layout.
      - spare check on the synthesized netlist and the layout, with a bad netlist whose bit is constant
    * - S5
      - The check could pass a grid of 57.4 um pitch, a missing group, a ``ring_clk`` spare on ``clk``, a tie net with other loads, and had no meaning for a leaf before the clock tree.

@@ -1168,7 +1168,7 @@ netlist each wrapper is one tie cell, ``TIEHIx1_ASAP7_75t_R`` for a 1 and
 address 0x00 takes as a signal: synthesis is told to keep each wrapper's
 cell and not to carry its constant into the read logic, so the read logic
 has a gate input for every bit whatever its value. The eight tie cells are
-placed inside the ring node's box (Floorplan), next to that read logic, and
+placed by the placer next to that read logic in the ring node, and
 the layout's repair stages keep them (``dont_touch``).
 
 A metal-only change of the revision moves the input pin of each bit that
@@ -1183,7 +1183,7 @@ cell changes, and the revision needs no new cell. From 0x14 to 0x15 only bit
 The revision cells are checked with the spares (Checks below): from
 synthesis on, each of the eight is one tie cell of the bit's value with a
 single load, a gate input of the read logic of address 0x00, and in the
-layout each is ``dont_touch`` and inside the ring node's box. A constant
+layout each is ``dont_touch`` and within 10 um of its load. A constant
 carried into the read logic would leave ``ID`` reading right with no pin to
 move, so the testbench alone cannot see that fault. ``ID`` is a constant of the
 ring registers, so it reads the same before and after either reset and in the
@@ -1411,7 +1411,7 @@ and fails unless:
   the clock tree, and on a leaf net below no clock gate after it;
 * the eight revision cells are each one tie cell of the bit's value (bits 2
   and 4 high, the rest low, for 0x14) with one load, a gate input of the read
-  logic of address 0x00, ``dont_touch`` and inside the ring node's box; the
+  logic of address 0x00, ``dont_touch`` and within 10 um of that load; the
   synthesized netlist is held to the same, but for the box and
   ``dont_touch``.
 
