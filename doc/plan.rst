@@ -1348,7 +1348,7 @@ beside the synchronizers (Test, and the interface specification's Test
 mode): a flop on a chain would carry the chain's shift path, which a
 metal-only change of the flop's function would have to keep. The faults of
 the spare cells are therefore not tested: with two faults a cell pin, the
-550 spares have 3,480 fault sites (90 a group and 130 in each of the two
+550 spares have 3,340 fault sites (90 a group and 140 in each of the two
 larger ones), and the layout's spare report gives their share of all the
 block's cell pins in each run. A spare flop that a later change uses must be
 put on a chain by the same change, as release 1.3's ECO did: just ahead of
