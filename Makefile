@@ -11,11 +11,12 @@ RTL := $(sort $(wildcard rtl/*.v))
 FUNC_SDC := constraints/$(DESIGN).func.sdc
 SETTINGS := flow/settings.tcl $(wildcard flow/outline.tcl) $(TOOL_SETTINGS)
 
-.PHONY: synth floorplan pdn place report check-floorplan check-floorplan-bad ci-flow FORCE
+.PHONY: synth floorplan pdn spares place report check-floorplan check-floorplan-bad ci-flow FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 pdn: $(BUILD_DIR)/pdn.odb
+spares: $(BUILD_DIR)/spares.odb
 place: $(BUILD_DIR)/place.odb
 report: $(BUILD_DIR)/reports/place.setup.rpt $(BUILD_DIR)/place.png
 
@@ -26,7 +27,8 @@ INPUTS_synth := $(RTL) $(FUNC_SDC) tools/synth.tcl $(SETTINGS)
 INPUTS_floorplan := $(BUILD_DIR)/synth.v $(FUNC_SDC) flow/floorplan.tcl $(SETTINGS)
 INPUTS_pdn := $(BUILD_DIR)/floorplan.odb flow/pdn.tcl $(SETTINGS)
 INPUTS_scan := $(BUILD_DIR)/pdn.odb flow/scan_swap.tcl $(SETTINGS)
-INPUTS_place := $(BUILD_DIR)/scan.odb $(FUNC_SDC) flow/place.tcl flow/scan_stitch.tcl $(SETTINGS)
+INPUTS_spares := $(BUILD_DIR)/scan.odb flow/spares.tcl flow/spare_groups.tcl $(SETTINGS)
+INPUTS_place := $(BUILD_DIR)/spares.odb $(FUNC_SDC) flow/place.tcl flow/scan_stitch.tcl $(SETTINGS)
 INPUTS_report := $(BUILD_DIR)/place.odb $(FUNC_SDC) flow/report.tcl $(SETTINGS)
 INPUTS_picture := $(BUILD_DIR)/place.def flow/picture.tcl $(SETTINGS)
 
@@ -54,6 +56,10 @@ $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.sums
 
 $(BUILD_DIR)/scan.odb: $(BUILD_DIR)/scan.sums
 	$(call run,$(LAYOUT) flow/scan_swap.tcl,scan)
+
+$(BUILD_DIR)/spares.odb $(BUILD_DIR)/spares.def &: $(BUILD_DIR)/spares.sums
+	$(call run,$(LAYOUT) flow/spares.tcl,spares)
+	@grep '^spares:' $(BUILD_DIR)/spares.log
 
 $(BUILD_DIR)/place.odb $(BUILD_DIR)/place.def &: $(BUILD_DIR)/place.sums
 	$(call run,$(LAYOUT) flow/place.tcl,place)

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 set_thread_count $thread_count
 
-read_db $build_dir/scan.odb
+read_db $build_dir/spares.odb
 foreach lib $liberty_files {
   read_liberty $lib
 }

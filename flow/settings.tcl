@@ -116,6 +116,67 @@ set synchronizer_flops {*sync.first_stage* *sync.second_stage*}
 set core_chains 15
 set ring_chain 15
 
+# spare groups
+# The grid's points are {x y} in the die's coordinates, from the first
+# column and row on; the other groups stand where a change is likeliest.
+set spare_grid_origin {25.1 20.8}
+set spare_grid_pitch {45.9 37.2}
+set spare_grid_columns 10
+set spare_grid_rows 3
+set spare_extra_groups {
+  ring_clk {257 10}
+  ring {246 18}
+  walk0 {185 42}
+  walk1 {300 42}
+  ack {452 12}
+  cpl {10 40}
+}
+set spare_grid_pitch_limit 50.0
+# {name master count} of each group, placed largest first; the tie drives
+# every input of the group's other spares
+set spare_cells {
+  flop SDFHx1_ASAP7_75t_R 2
+  xor XOR2xp5_ASAP7_75t_R 1
+  ao AO22x1_ASAP7_75t_R 1
+  aoi AOI21xp33_ASAP7_75t_R 1
+  oai OAI21xp33_ASAP7_75t_R 1
+  nand NAND2xp33_ASAP7_75t_R 2
+  nor NOR2xp33_ASAP7_75t_R 2
+  inv INVx1_ASAP7_75t_R 2
+  tiehi TIEHIx1_ASAP7_75t_R 1
+  tielo TIELOx1_ASAP7_75t_R 1
+  tie TIELOx1_ASAP7_75t_R 1
+}
+# the groups at the ring node hold six flops and two selects
+set spare_ring_groups {ring ring_clk}
+set spare_ring_cells {
+  flop SDFHx1_ASAP7_75t_R 6
+  xor XOR2xp5_ASAP7_75t_R 1
+  ao AO22x1_ASAP7_75t_R 2
+  aoi AOI21xp33_ASAP7_75t_R 1
+  oai OAI21xp33_ASAP7_75t_R 1
+  nand NAND2xp33_ASAP7_75t_R 2
+  nor NOR2xp33_ASAP7_75t_R 2
+  inv INVx1_ASAP7_75t_R 2
+  tiehi TIEHIx1_ASAP7_75t_R 1
+  tielo TIELOx1_ASAP7_75t_R 1
+  tie TIELOx1_ASAP7_75t_R 1
+}
+# groups off clk
+set spare_clocks {ring_clk ring_clk}
+set spare_reach 10.0
+set spare_cover 35.0
+set spare_arrival_radius 20.0
+set spare_congestion_distance 5.0
+set spare_pattern spare_*
+
+# REVISION bits of ID, each a kept tie cell read by one gate of the read of
+# address 0x00; a cell's bit is the first number after "revision" in its name
+set revision 0x14
+set revision_bits 8
+set revision_tie_cells {u_ring.u_registers.*revision*}
+set revision_reach 10.0
+
 # placement
 # The walkers' own wiring is short and follows their cells, so a lower
 # density is what lowers its demand across the hub.
