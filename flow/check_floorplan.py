@@ -12,7 +12,7 @@ SETTINGS = [
     "target_utilization", "aspect_ratio", "macro_halo", "bank_channel", "table_channel", "fifo_gap",
     "west_pins", "east_pins", "south_pins", "clock_pins", "side_pin_layers", "south_pin_layers", "south_pin_span",
     "signal_layers", "top_routing_layer", "cell_lefs", "macro_lefs", "scan_cell",
-    "synchronizer_flops", "core_chains", "ring_chain",
+    "synchronizer_flops", "core_chains", "ring_chain", "spare_pattern",
 ]
 
 # DEF orientations whose pin edge, on the west in N, faces east or west
@@ -296,7 +296,9 @@ def check_pins(design, settings, report):
 
 def check_scan(design, settings, outputs, report, chain_report):
     scan_cell = settings["scan_cell"][0]
-    flops = {name for name, cell in design.cells.items() if cell["master"] == scan_cell}
+    spares = settings["spare_pattern"][0]
+    flops = {name for name, cell in design.cells.items()
+             if cell["master"] == scan_cell and not fnmatch.fnmatchcase(name, spares)}
     plain = {name for name, cell in design.cells.items() if cell["master"].startswith("DFF")}
     synchronizers = {name for name in plain if any(fnmatch.fnmatchcase(name, pattern) for pattern in settings["synchronizer_flops"])}
     report.item("scan cells", plain == synchronizers and flops,

@@ -19,12 +19,15 @@ report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators > $reports/repair.before.electrical.rpt
 
 # Only new and resized cells may move, and only their nets are routed again.
+# The cells locked here are freed afterwards, and the spares and taps, which
+# were locked before, stay locked.
 set block [ord::get_db_block]
 remove_fillers
 foreach inst [$block getInsts] {
   set master_of([$inst getName]) [[$inst getMaster] getName]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    set held([$inst getName]) 1
   }
 }
 
@@ -38,7 +41,7 @@ detailed_placement
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
+  if {[info exists held($name)]} {
     $inst setPlacementStatus PLACED
   }
   if {![info exists master_of($name)] || $master_of($name) ne [[$inst getMaster] getName]} {

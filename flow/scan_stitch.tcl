@@ -24,8 +24,9 @@ proc clock_port {net} {
 
 set core_flops {}
 set ring_flops {}
+# the spare flops stay off the chains
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $scan_cell} {
+  if {[[$inst getMaster] getName] ne $scan_cell || [string match $spare_pattern [$inst getName]]} {
     continue
   }
   lassign [$inst getLocation] x y
