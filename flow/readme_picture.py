@@ -37,6 +37,7 @@ UNIT_COLOURS = {
 }
 BANK_COLOURS = ["#bab0ac", "#8c8c8c"]
 OTHER_COLOUR = "#d0d0d0"
+SPARE_COLOUR = "#c51b7d"
 
 BUS_COLOURS = {
     "issue": "#08306b",
@@ -92,6 +93,7 @@ cells = []
 units = []
 links = []
 marks = []
+spares = defaultdict(list)
 buses = defaultdict(list)
 with open(dump_path) as dump:
     for line in dump:
@@ -102,6 +104,8 @@ with open(dump_path) as dump:
             units.append(None if words[1] in ("-", "clock") else unit_of(words[1]))
         elif kind == "mark":
             marks.append([float(value) for value in words[1:5]])
+        elif kind == "spare":
+            spares[words[1]].append([float(value) for value in words[2:6]])
         elif kind == "link":
             links.append([int(value) for value in words[1:]])
         elif kind == "arc":
@@ -237,6 +241,13 @@ if marks:
     layout.plot(centres[:, 0], centres[:, 1], linestyle="none", marker="s", markersize=3,
                 markerfacecolor="#111111", markeredgecolor="#111111", zorder=10)
 
+# spare groups, one ring round each group's cells
+if spares:
+    centres = np.array([np.mean([((x0 + x1) / 2, (y0 + y1) / 2) for x0, y0, x1, y1 in boxes], axis=0)
+                        for boxes in spares.values()])
+    layout.plot(centres[:, 0], centres[:, 1], linestyle="none", marker="o", markersize=9,
+                markerfacecolor="none", markeredgecolor=SPARE_COLOUR, markeredgewidth=1.8, zorder=11)
+
 # bank names that meet move apart, south first
 renderer = figure.canvas.get_renderer()
 placed = []
@@ -268,6 +279,10 @@ unit_keys.append(Line2D([0], [0], marker="o", linestyle="none", markersize=6, ma
 if marks:
     unit_keys.append(Line2D([0], [0], marker="s", linestyle="none", markersize=5, markerfacecolor="#111111",
                             markeredgecolor="#111111", label=f"ECO cells ({len(marks)})"))
+if spares:
+    unit_keys.append(Line2D([0], [0], marker="o", linestyle="none", markersize=8, markerfacecolor="none",
+                            markeredgecolor=SPARE_COLOUR, markeredgewidth=1.8,
+                            label=f"spare groups ({len(spares)})"))
 bus_keys = [Line2D([0], [0], color=colour, linewidth=2.5, label=f"{bus} bus")
             for bus, colour in BUS_COLOURS.items() if bus in buses]
 key = figure.add_axes([0.0, 0.0, 1.0, key_height / total_height])

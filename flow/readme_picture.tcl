@@ -68,6 +68,10 @@ foreach inst [$block getInsts] {
   if {[dict exists $marked $name]} {
     puts $dump "mark [box_um [$inst getBBox]]"
   }
+  if {[string match $spare_pattern $name]} {
+    regexp {^spare_(.+)_[a-z]+\d+$} $name -> group
+    puts $dump "spare $group [box_um [$inst getBBox]]"
+  }
 }
 
 # Synthesis leaves most logic with flat names, so the drawing gives such a
