@@ -95,7 +95,7 @@ INPUTS_stream_final := $(BUILD_DIR)/final.def $(BUILD_DIR)/final.stream flow/str
 INPUTS_stream_repair := $(BUILD_DIR)/repair.def $(BUILD_DIR)/repair.stream flow/stream.py
 INPUTS_picture_final := $(BUILD_DIR)/final.def flow/final_picture.tcl $(SETTINGS)
 INPUTS_reports := $(BUILD_DIR)/$(LAYOUT_STAGE).odb $(BUILD_DIR)/$(LAYOUT_STAGE).spef $(TIMING) \
-  flow/reports.tcl flow/layout_report.tcl $(SETTINGS)
+  flow/reports.tcl flow/layout_report.tcl flow/spare_report.tcl flow/spare_groups.tcl $(SETTINGS)
 
 $(BUILD_DIR)/cts.odb $(BUILD_DIR)/cts.def &: $(BUILD_DIR)/cts.sums
 	$(call run,$(LAYOUT) flow/cts.tcl,cts)
@@ -136,8 +136,9 @@ $(BUILD_DIR)/reports/summary.rpt: $(BUILD_DIR)/reports.sums
 	    $(LAYOUT) flow/reports.tcl > $(BUILD_DIR)/reports.$$run.log 2>&1 \
 	    || { tail -30 $(BUILD_DIR)/reports.$$run.log; exit 1; }; \
 	done
+	$(call run,REPORT_STAGE=$(LAYOUT_STAGE) $(LAYOUT) flow/spare_report.tcl,reports.spares)
 	cat $(BUILD_DIR)/reports/$(LAYOUT_STAGE).layout.rpt \
-	  $(foreach run,$(REPORT_RUNS),$(BUILD_DIR)/reports/$(LAYOUT_STAGE).$(run).rpt) > $@
+	  $(foreach run,$(REPORT_RUNS),$(BUILD_DIR)/reports/$(LAYOUT_STAGE).$(run).rpt) $(BUILD_DIR)/reports/spares.rpt > $@
 	@cat $@
 
 # floorplan and scan targets
