@@ -187,7 +187,7 @@ export EQUIV_TOP EQUIV_CLOCKS EQUIV_HOLD EQUIV_CUT_OUTPUTS
 
 .PHONY: check-flow check-flow-bad equiv equiv-bad check-scan check-scan-bad check-xprop check-xprop-bad \
   check-views check-views-bad check-targets check-targets-bad check-latency check-latency-bad \
-  check-bus-plan check-bus-plan-bad check-congestion ci
+  check-bus-plan check-bus-plan-bad check-congestion check-spares check-spares-bad ci
 
 # A check prints its own lines from its log, and its exit status decides.
 check = mkdir -p $(dir $(2)); $(1) > $(2) 2>&1; status=$$?; \
@@ -299,6 +299,34 @@ check-bus-plan-bad: $(BUS_DB)
 	@mkdir -p $(CASES_DIR)
 	CHECK_DB=$(BUS_DB) CASE_DB=$(CASES_DIR)/station.odb $(LAYOUT) tests/cases/checks/moved_station.tcl > $(CASES_DIR)/station.log 2>&1
 	@$(call expect_fail,CHECK_DB=$(CASES_DIR)/station.odb $(LAYOUT) checks/bus_plan.tcl,$(CASES_DIR)/bus_plan.log,check-bus-plan,issue u_station_append)
+
+# spare groups in every layout stage from placement on
+SPARE_STAGES := place cts route final repair
+check-spares: $(BUILD_DIR)/place.odb
+	@mkdir -p $(CHECKS_DIR); status=0; \
+	for stage in $(SPARE_STAGES); do \
+	  [ -f $(BUILD_DIR)/$$stage.odb ] || continue; \
+	  CHECK_DB=$(BUILD_DIR)/$$stage.odb $(LAYOUT) checks/spares.tcl > $(CHECKS_DIR)/spares.$$stage.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|N/A) |^  ' $(CHECKS_DIR)/spares.$$stage.log || tail -20 $(CHECKS_DIR)/spares.$$stage.log; \
+	done; exit $$status
+
+# one fault a database, each with the item that must fail on it
+SPARE_FAULTS := removed:complete group:complete output:outputs clock:clocks ring_clk:clocks revision:revision
+check-spares-bad: $(BUILD_DIR)/place.odb
+	@mkdir -p $(CASES_DIR); \
+	for case in $(SPARE_FAULTS); do \
+	  fault=$${case%:*}; item=$${case#*:}; log=$(CASES_DIR)/spares_$$fault; \
+	  CHECK_DB=$(BUILD_DIR)/place.odb CASE_DB=$$log.odb SPARE_FAULT=$$fault \
+	    $(LAYOUT) tests/cases/checks/spare_faults.tcl > $$log.case.log 2>&1; status=$$?; \
+	  if [ $$status -eq 2 ]; then grep '^N/A' $$log.case.log; continue; fi; \
+	  [ $$status -eq 0 ] || { tail -20 $$log.case.log; exit 1; }; \
+	  if CHECK_DB=$$log.odb $(LAYOUT) checks/spares.tcl > $$log.log 2>&1; then \
+	    grep -E '^(PASS|FAIL|N/A) ' $$log.log; echo "check-spares: passed the $$fault case"; exit 1; \
+	  fi; \
+	  grep -q -E "^FAIL $$item " $$log.log || { echo "check-spares: the $$fault case did not fail $$item"; exit 1; }; \
+	  awk -v item=$$item '$$1 == "FAIL" && $$2 == item { shown = 1; print; next } shown && /^  / { print; next } { shown = 0 }' $$log.log; \
+	  echo "check-spares: failed on the $$fault case, as it must"; \
+	done
 
 # global-route overflow, from the router's congestion report of the route stage
 check-congestion: $(BUILD_DIR)/route.odb

@@ -42,7 +42,7 @@ step flow make ci-flow report
 step equivalence make equiv
 step views make check-views
 step early signoff run signoff/frondelite_ct.toml --early build/frondelite_ct/place.def --out build/signoff/ci-early
-step checks make -k check-scan check-targets
+step checks make -k check-scan check-targets check-spares check-spares-bad
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

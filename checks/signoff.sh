@@ -41,7 +41,7 @@ case " $parts " in
   *" base "*)
     # three cores keep the run within the machine's memory at this size
     step signoff signoff run signoff/frondelite_ct.toml -j 3 --record --out build/signoff/frondelite_ct
-    step checks make -k check-scan check-xprop check-targets check-latency check-bus-plan check-congestion
+    step checks make -k check-scan check-xprop check-targets check-latency check-bus-plan check-congestion check-spares
     step handoff make views check-handoff readme-picture
     ;;
 esac
