@@ -32,10 +32,10 @@ module ct_ring #(
   // still while its handshake is in flight and is loaded only on an enable
   // that comes from a synchronized request or acknowledge.
   wire         config_req;
-  wire [14:0]  config_word;
+  wire [15:0]  config_word;
   wire         config_ack;
   wire         status_req;
-  wire [118:0] status_word;
+  wire [127:0] status_word;
   wire         status_ack;
 
   // ring domain

@@ -18,11 +18,11 @@ module ct_ring_core #(
   input      [20:0]         depth_sample,
 
   input                     config_req,
-  input      [14:0]         config_word,
+  input      [15:0]         config_word,
   output reg                config_ack,
 
   input                     status_req,
-  output reg [118:0]        status_word,
+  output reg [127:0]        status_word,
   output reg                status_ack
 );
 
@@ -32,6 +32,8 @@ module ct_ring_core #(
   reg  [COUNT_WIDTH-1:0] drop_count;
   reg                    issue_seen;
   reg                    cpl_seen;
+  reg  [DROP_SOURCES-1:0] drop_seen;
+  reg  [DROP_SOURCES-1:0] drop_sources;
   reg  [31:0]            drops;
   reg  [31:0]            issues;
   reg  [31:0]            completions;
@@ -156,6 +158,26 @@ module ct_ring_core #(
       resume <= config_take && config_word[0];
   end
 
+  // drop sources
+  // drop_seen lines each source bit up with the edge on which drops counts
+  // the same drop, so a copy never shows a bit without its count. a drop seen
+  // in the cycle of a clear stays set.
+  wire drop_clear = config_take && config_word[15];
+
+  always @(posedge clk) begin
+    if (core_reset)
+      drop_seen <= {DROP_SOURCES{1'b0}};
+    else
+      drop_seen <= drop_pulse;
+  end
+
+  always @(posedge clk) begin
+    if (core_reset)
+      drop_sources <= {DROP_SOURCES{1'b0}};
+    else
+      drop_sources <= (drop_clear ? {DROP_SOURCES{1'b0}} : drop_sources) | drop_seen;
+  end
+
   // depth sampling
   // the held sample is dropped with ENABLE, and a sample that comes back
   // after that is not taken.
@@ -205,7 +227,7 @@ module ct_ring_core #(
   );
 
   always @(posedge status_clk) begin
-    status_word <= {depth_held, hold, drops, issues, completions};
+    status_word <= {drop_sources, depth_held, hold, drops, issues, completions};
   end
 
 endmodule

@@ -9,11 +9,11 @@ module ct_ring_registers (
   output reg [31:0]  read_data,
 
   output reg         config_req,
-  output reg [14:0]  config_word,
+  output reg [15:0]  config_word,
   input              config_ack,
 
   output reg         status_req,
-  input      [118:0] status_word,
+  input      [127:0] status_word,
   input              status_ack
 );
 
@@ -21,12 +21,13 @@ module ct_ring_registers (
 
   reg  [3:0]   class_mode;
   reg          resume_request;
+  reg          clear_request;
   reg  [31:0]  scratch;
   reg  [8:0]   select_queue;
   reg          select_enable;
   reg          config_pending;
   reg          config_load;
-  reg  [118:0] status_copy;
+  reg  [127:0] status_copy;
   wire         scratch_clk;
   wire         copy_clk;
 
@@ -113,8 +114,17 @@ module ct_ring_registers (
   end
 
   always @(posedge ring_clk) begin
+    if (ring_reset)
+      clear_request <= 1'b0;
+    else if (write_ctrl && write_data[1])
+      clear_request <= 1'b1;
+    else if (config_start)
+      clear_request <= 1'b0;
+  end
+
+  always @(posedge ring_clk) begin
     if (config_start)
-      config_word <= {select_enable, select_queue, class_mode, resume_request};
+      config_word <= {clear_request, select_enable, select_queue, class_mode, resume_request};
   end
 
   always @(posedge ring_clk) begin
@@ -153,7 +163,7 @@ module ct_ring_registers (
 
   always @(posedge copy_clk) begin
     if (ring_reset)
-      status_copy <= 119'd0;
+      status_copy <= 128'd0;
     else
       status_copy <= status_word;
   end
@@ -176,6 +186,7 @@ module ct_ring_registers (
         4'd7:    read_data = scratch;
         4'd8:    read_data = {select_enable, 22'd0, select_queue};
         4'd9:    read_data = select_enable ? queue_depth : 32'd0;
+        4'd10:   read_data = {23'd0, status_copy[119], status_copy[127:120]};
         default: read_data = 32'd0;
       endcase
     end

@@ -88,7 +88,7 @@ reason = "status word held by the core while its acknowledge is up; the ring loa
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_registers.config_word"]
-to = ["u_ring.u_core.class_strict", "u_ring.u_core.resume", "u_ring.u_core.depth_enable", "u_ring.u_core.depth_queue", "u_ring.u_core.depth_held", "u_ring.u_core.u_depth_gate.u_cell.ENA"]
+to = ["u_ring.u_core.class_strict", "u_ring.u_core.resume", "u_ring.u_core.depth_enable", "u_ring.u_core.depth_queue", "u_ring.u_core.depth_held", "u_ring.u_core.u_depth_gate.u_cell.ENA", "u_ring.u_core.drop_sources"]
 reason = "configuration word held by the ring while its request is up; the core loads it, and drops its held depth sample through the sample's clock gate, only on the synchronized request"
 
 [[crossing]]

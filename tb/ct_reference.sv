@@ -5,6 +5,13 @@ package ct_reference;
   localparam int BANKS = 8;
   localparam int QUEUES = 512;
   localparam int TAGS = 4096;
+  localparam int DROP_SOURCES = BANKS + 1;
+  localparam int UNIT_SOURCE = BANKS;
+
+  // clk edges from a dropped acknowledgment's transfer to the cycle in which the core counts it, with the
+  // block idle; only the directed clear cases rely on them
+  localparam int UNIT_DROP_EDGES = 3;
+  localparam int BANK_DROP_EDGES = 5;
 
   localparam int ACK_DROP = 0;
   localparam int ACK_TAKEN = 1;
@@ -139,6 +146,13 @@ package ct_reference;
     longint total_drops;
     longint total_resets;
 
+    // drop sources: the edge of each source's latest drop and the window in which the last clear lands
+    longint source_drop[DROP_SOURCES];
+    longint clear_from;
+    longint clear_until;
+    int clear_number;
+    bit [DROP_SOURCES-1:0] sources_before;
+
     // class modes seen by the core, with the window in which a change may land
     bit [3:0] mode_before;
     bit [3:0] mode_known;
@@ -160,6 +174,11 @@ package ct_reference;
       total_taken_acks = 0;
       total_drops = 0;
       total_resets = 0;
+      clear_from = -1;
+      clear_until = -1;
+      clear_number = 0;
+      foreach (source_drop[i])
+        source_drop[i] = -1;
       mode_before = 4'hF;
       mode_after = 4'hF;
       mode_known = 4'hF;
@@ -222,6 +241,58 @@ package ct_reference;
 
     function bit [3:0] mode_now();
       return mode_after;
+    endfunction
+
+    // drop sources
+
+    function int drop_source(bit [11:0] tag);
+      return int'(tag[11:8]) < BANKS ? int'(tag[11:8]) : UNIT_SOURCE;
+    endfunction
+
+    // the cycle in which the core counts the source's latest drop, or -1
+    function longint drop_counted(int source);
+      if (source_drop[source] < 0)
+        return -1;
+      return source_drop[source] + (source == UNIT_SOURCE ? UNIT_DROP_EDGES : BANK_DROP_EDGES);
+    endfunction
+
+    // A DROP_CLEAR write lands at some cycle from its frame's end to 16 ring_clk cycles later. The window
+    // stays open until the bench closes it with the number that opened it.
+    function int clear_open(longint at);
+      clear_number++;
+      clear_from = at;
+      clear_until = 64'h7FFF_FFFF_FFFF_FFFF;
+      return clear_number;
+    endfunction
+
+    function void clear_close(int number, longint at);
+      if (number == clear_number)
+        clear_until = at;
+    endfunction
+
+    // a clear taken in a known core cycle, where a drop counted in that cycle keeps its bit
+    function void clear_exact(longint at);
+      clear_number++;
+      clear_from = at;
+      clear_until = at;
+    endfunction
+
+    function bit [DROP_SOURCES-1:0] sources_unsure();
+      bit [DROP_SOURCES-1:0] bits;
+      bits = '0;
+      for (int source = 0; source < DROP_SOURCES; source++)
+        if (drop_counted(source) >= clear_from && drop_counted(source) < clear_until)
+          bits[source] = 1;
+      return bits;
+    endfunction
+
+    function bit [DROP_SOURCES-1:0] sources_set();
+      bit [DROP_SOURCES-1:0] bits;
+      bits = '0;
+      for (int source = 0; source < DROP_SOURCES; source++)
+        if (drop_counted(source) >= 0 && drop_counted(source) >= clear_until)
+          bits[source] = 1;
+      return bits;
     endfunction
 
     // port events, in the order issue, descriptor, completion, acknowledgment within one edge
@@ -446,6 +517,7 @@ package ct_reference;
       end
       drops++;
       total_drops++;
+      source_drop[drop_source(tag)] = at;
       return ACK_DROP;
     endfunction
 
@@ -534,6 +606,12 @@ package ct_reference;
       drops = 0;
       outstanding = 0;
       uncompleted = 0;
+      sources_before = sources_set() | sources_unsure();
+      foreach (source_drop[i])
+        source_drop[i] = -1;
+      clear_from = -1;
+      clear_until = -1;
+      clear_number++;
       total_resets++;
     endfunction
 

@@ -18,7 +18,10 @@ module frondelite_ct_tb;
   localparam bit [7:0] SCRATCH = 8'h1C;
   localparam bit [7:0] QUEUE_SELECT = 8'h20;
   localparam bit [7:0] QUEUE_DEPTH = 8'h24;
+  localparam bit [7:0] ACK_DROP_SOURCES = 8'h28;
   localparam bit [31:0] ID_VALUE = 32'h4354_0001;
+  // clk edges from the core's take of a RESUME write to issue_ready high
+  localparam int RESUME_EDGES = 2;
 
   localparam int SOURCE_OFF = 0;
   localparam int SOURCE_ALL = 1;
@@ -179,6 +182,8 @@ module frondelite_ct_tb;
   int ring_low = 0;
   longint ring_high = 0;
   bit ring_reset_seen = 0;
+  longint ready_rise = 0;
+  bit ready_before = 0;
 
   // credit feedthrough
   logic [47:0] credit_1 = '0;
@@ -330,6 +335,9 @@ module frondelite_ct_tb;
 
     check_outputs();
     check_credit();
+    if (handshake_sample[3] === 1'b1 && !ready_before)
+      ready_rise = cycle;
+    ready_before = handshake_sample[3] === 1'b1;
 
     if (issue_fired) begin
       void'(model.issue(issue_data, cycle));
@@ -356,7 +364,7 @@ module frondelite_ct_tb;
       last_busy = cycle;
 
     follow_core_reset();
-    if (core_low == 3) begin
+    if (core_low == (scan_mode ? 1 : 3)) begin
       reset_edge_sample = handshake_sample;
       model.core_reset(cycle);
       core_reset_seen = 1;
@@ -564,9 +572,21 @@ module frondelite_ct_tb;
 
   task automatic ring_write(bit [7:0] address, bit [31:0] data);
     bit [31:0] unused;
+    int number;
+    longint last;
     ring_frame(1, 0, address, data, unused);
     if (address == SCRATCH)
       reg_scratch = data;
+    if (address == CTRL && data[1]) begin
+      number = model.clear_open(cycle);
+      last = ring_last_edge;
+      fork
+        begin
+          wait_ring_until(last + 17);
+          model.clear_close(number, cycle);
+        end
+      join_none
+    end
   endtask
 
   task automatic ring_read(bit [7:0] address, output bit [31:0] value);
@@ -606,7 +626,7 @@ module frondelite_ct_tb;
     model.mode_settled(cycle);
   endtask
 
-  task automatic startup(bit ring_first, bit bypass = 0);
+  task automatic startup(bit ring_first, bit bypass = 0, int hold_drop = -1);
     if (rst_n || ring_rst_n) begin
       fork
         @(negedge clk) rst_n = 0;
@@ -625,7 +645,14 @@ module frondelite_ct_tb;
       @(negedge clk) rst_n = 1;
     end else begin
       @(negedge clk) rst_n = 1;
-      tick(20);
+      // a drop in the core before the ring's default configuration reaches it
+      if (hold_drop >= 0) begin
+        tick(5);
+        send_drop(hold_drop);
+        tick(15);
+      end else begin
+        tick(20);
+      end
       @(negedge ring_clk) ring_rst_n = 1;
     end
     reg_class_mode = 4'hF;
@@ -686,11 +713,35 @@ module frondelite_ct_tb;
     @(negedge clk) rst_n = 1;
   endtask
 
+  function automatic string source_bits(bit [31:0] value);
+    string names;
+    names = "";
+    for (int source = 0; source < 32; source++)
+      if (value[source])
+        names = {names, names == "" ? "" : ", ", source == UNIT_SOURCE ? "unit" : $sformatf("bank %0d", source)};
+    return names == "" ? "none" : names;
+  endfunction
+
+  // bits whose drop may have met a clear are not judged
+  task automatic check_sources(string when);
+    bit [31:0] value;
+    bit [31:0] expected;
+    bit [31:0] unsure;
+    ring_read(ACK_DROP_SOURCES, value);
+    expected = 32'(model.sources_set());
+    unsure = 32'(model.sources_unsure());
+    if ((value & ~unsure) !== expected)
+      fail($sformatf("ACK_DROP_SOURCES reads %08h (%s) %s, expected %08h (%s)%s", value, source_bits(value),
+                     when, expected, source_bits(expected),
+                     unsure != 0 ? $sformatf(", %s either", source_bits(unsure)) : ""));
+  endtask
+
   task automatic check_counters();
     ring_tick(17);
     ring_check(ISSUE_COUNT, model.issues, "ISSUE_COUNT");
     ring_check(CPL_COUNT, model.completions, "CPL_COUNT");
     ring_check(ACK_DROPS, model.drops, "ACK_DROPS");
+    check_sources("at the end of a phase");
   endtask
 
   // queue depth
@@ -1935,6 +1986,7 @@ module frondelite_ct_tb;
     ring_check(ISSUE_COUNT, 0, "ISSUE_COUNT during the issue hold");
     ring_check(CPL_COUNT, 0, "CPL_COUNT during the issue hold");
     ring_check(ACK_DROPS, model.drops, "ACK_DROPS during the issue hold");
+    check_sources("during the issue hold");
     check_depth_invalid("during the issue hold");
     ring_check(QUEUE_SELECT, reg_queue_select, "QUEUE_SELECT after the core reset");
     if (model.drops == 0)
@@ -2292,11 +2344,12 @@ module frondelite_ct_tb;
     ring_check(CLASS_MODE, written[2], "CLASS_MODE");
     ring_check(STATUS, 32'h0, "STATUS after a write");
     ring_check(ACK_DROPS, model.drops, "ACK_DROPS after a write");
+    check_sources("after a write");
     ring_check(ISSUE_COUNT, model.issues, "ISSUE_COUNT after a write");
     ring_check(CPL_COUNT, model.completions, "CPL_COUNT after a write");
     ring_check(SCRATCH, written[7], "SCRATCH");
     for (int i = 0; i < 6; i++) begin
-      address = 8'(4 * rng_ring.range(10, 63));
+      address = 8'(4 * rng_ring.range(11, 63));
       ring_write(address, rng_ring.next());
       ring_check(address, 32'h0, "unused address");
     end
@@ -2936,6 +2989,356 @@ module frondelite_ct_tb;
     $display("FIGURE cycles %0d", cycle);
   endtask
 
+  // drop sources
+
+  // only while no operation is outstanding, or in the issue hold, where every tag is free
+  function automatic void send_drop(int source);
+    int bank;
+    bank = source == UNIT_SOURCE ? rng_test.range(BANKS, 15) : source;
+    ack_directed.push_back({ack_status(), 4'(bank), 8'(rng_test.next())});
+  endfunction
+
+  function automatic void shuffle_sources(ref int sources[$]);
+    int index;
+    int source;
+    sources.delete();
+    for (int i = 0; i < DROP_SOURCES; i++)
+      sources.push_back(i);
+    for (int i = sources.size() - 1; i > 0; i--) begin
+      index = rng_test.below(i + 1);
+      source = sources[i];
+      sources[i] = sources[index];
+      sources[index] = source;
+    end
+  endfunction
+
+  task automatic clear_sources();
+    ring_write(CTRL, 32'h2);
+    wait_ring_until(ring_last_edge + 18);
+  endtask
+
+  task automatic core_reset_alone(int length);
+    @(negedge clk) rst_n = 0;
+    repeat (length - 1)
+      @(negedge clk);
+    @(negedge clk) rst_n = 1;
+    while (core_in_reset || core_high < 3)
+      tick();
+  endtask
+
+  task automatic ring_reset_alone();
+    while (ring_tx.size() > 0)
+      ring_tick();
+    ring_tick();
+    ring_reset_bytes();
+    @(negedge ring_clk) ring_rst_n = 0;
+    ring_tick(6);
+    @(negedge ring_clk) ring_rst_n = 1;
+    model.mode_change(4'hF, cycle);
+    reg_class_mode = 4'hF;
+    reg_scratch = 0;
+    reg_queue_select = 0;
+  endtask
+
+  // The rank of each source's drop since a start, in the order in which the core counts them.
+  function automatic int count_rank(int source, longint since);
+    int rank;
+    if (model.source_drop[source] < since)
+      return -1;
+    rank = 0;
+    for (int other = 0; other < DROP_SOURCES; other++)
+      if (model.source_drop[other] >= since && model.drop_counted(other) < model.drop_counted(source))
+        rank++;
+    return rank;
+  endfunction
+
+  // Spaced drops from every source while both registers are read in consecutive frames, in both orders.
+  task automatic drop_burst(output int pairs);
+    int sources[$];
+    bit [31:0] bits;
+    bit [31:0] count;
+    int base;
+    int rank;
+    longint since;
+    bit done;
+    clear_sources();
+    base = model.drops;
+    since = cycle;
+    done = 0;
+    pairs = 0;
+    shuffle_sources(sources);
+    fork
+      begin
+        foreach (sources[i]) begin
+          tick(rng_test.range(20, 120));
+          send_drop(sources[i]);
+        end
+        wait_directed_acks();
+        tick(20);
+        done = 1;
+      end
+      while (!done) begin
+        ring_read(ACK_DROP_SOURCES, bits);
+        ring_read(ACK_DROPS, count);
+        for (int source = 0; source < DROP_SOURCES; source++) begin
+          rank = count_rank(source, since);
+          if (bits[source] && (rank < 0 || rank >= int'(count) - base))
+            fail($sformatf({"ACK_DROP_SOURCES read %08h with %s set, and the next ACK_DROPS read %0d does not ",
+                            "count its drop (%0d drops before the burst, its drop %0d)"},
+                           bits, source_bits(32'h1 << source), count, base, rank + 1));
+        end
+        ring_read(ACK_DROPS, count);
+        ring_read(ACK_DROP_SOURCES, bits);
+        for (int source = 0; source < DROP_SOURCES; source++) begin
+          rank = count_rank(source, since);
+          if (!bits[source] && rank >= 0 && rank < int'(count) - base)
+            fail($sformatf({"ACK_DROPS read %0d, and the next ACK_DROP_SOURCES read %08h lacks %s, ",
+                            "drop %0d of the burst"}, count, bits, source_bits(32'h1 << source), rank + 1));
+        end
+        pairs++;
+      end
+    join
+    ring_tick(17);
+    check_sources("after a burst");
+    ring_check(ACK_DROPS, model.drops, "ACK_DROPS after a burst");
+  endtask
+
+  // RESUME and DROP_CLEAR in one write after a core reset. issue_ready shows the core cycle of the take, and a
+  // drop from each source is sent one a cycle around it.
+  task automatic clear_meets_drops(inout int met, inout int split);
+    int sources[$];
+    int picks;
+    longint take;
+    longint written;
+    longint last;
+    int waited;
+    bit [DROP_SOURCES-1:0] kept;
+    core_reset_alone(4 + rng_test.below(4));
+    shuffle_sources(sources);
+    picks = rng_test.range(2, 6);
+    for (int i = 0; i < picks; i++)
+      send_drop(sources[i]);
+    wait_directed_acks();
+    ring_tick(17);
+    ring_check(STATUS, 32'h1, "STATUS in the issue hold");
+    check_sources("after drops in the issue hold");
+
+    shuffle_sources(sources);
+    ring_write(CTRL, 32'h3);
+    written = cycle;
+    last = ring_last_edge;
+    tick(rng_test.below(3));
+    foreach (sources[i])
+      send_drop(sources[i]);
+    waited = 0;
+    while (ready_rise <= written) begin
+      tick();
+      if (++waited > 400) begin
+        fail("issue_ready still low 400 cycles after the write of CTRL with RESUME and DROP_CLEAR");
+        break;
+      end
+    end
+    take = ready_rise - RESUME_EDGES;
+    model.clear_exact(take);
+    wait_directed_acks();
+    wait_ring_until(last + 16);
+    model.mode_settled(cycle);
+    ring_tick(17);
+    check_sources($sformatf("after RESUME and DROP_CLEAR taken at cycle %0d with drops around it", take));
+    ring_check(ACK_DROPS, model.drops, "ACK_DROPS after RESUME and DROP_CLEAR");
+
+    kept = '0;
+    foreach (sources[i])
+      if (model.drop_counted(sources[i]) == take)
+        met++;
+    kept = model.sources_set();
+    if (kept != 0 && kept != {DROP_SOURCES{1'b1}})
+      split++;
+
+    // later drops set their bits again
+    send_drop(sources[0]);
+    send_drop(sources[1]);
+    wait_directed_acks();
+    ring_tick(17);
+    check_sources("after drops that follow the clear");
+  endtask
+
+  // Class 0 and class 1 in opposite modes, each checked by a later operation acknowledged before its head.
+  task automatic check_class_modes(bit [3:0] mode, string when);
+    bit [31:0] head[2];
+    bit [31:0] later[2];
+    set_class_mode(mode);
+    for (int c = 0; c < 2; c++) begin
+      head[c] = issue_op(60 + c, c);
+      later[c] = issue_op(60 + c, c);
+    end
+    for (int c = 0; c < 2; c++)
+      wait_described(later[c]);
+    for (int c = 0; c < 2; c++)
+      ack_op(later[c]);
+    tick(40);
+    for (int c = 0; c < 2; c++)
+      expect_completed(later[c], !mode[c], $sformatf("class %0d is %s %s", c, mode[c] ? "strict" : "relaxed", when));
+    for (int c = 0; c < 2; c++)
+      ack_op(head[c]);
+    for (int c = 0; c < 2; c++)
+      wait_completed(later[c]);
+  endtask
+
+  task automatic test_drop_sources();
+    bit [31:0] value;
+    bit [31:0] earlier;
+    real fast_period;
+    real slow_periods[4] = '{3.0, 4.5, 6.0, 7.5};
+    int pairs;
+    int all_pairs = 0;
+    int met = 0;
+    int split = 0;
+
+    fast_period = period_ns;
+    startup(0, 0, UNIT_SOURCE);
+    auto_ack = 0;
+    ring_check(ACK_DROP_SOURCES, 32'h100, "ACK_DROP_SOURCES after power-up with a drop before the ring's release");
+    ring_write(CTRL, 32'hFFFF_FFFE);
+    ring_check(CTRL, 32'h0, "CTRL with DROP_CLEAR and every other bit but RESUME written");
+    ring_write(CTRL, 32'h2);
+    ring_check(CTRL, 32'h0, "CTRL with DROP_CLEAR written");
+
+    // one drop from each source, each after a clear
+    for (int source = 0; source < DROP_SOURCES; source++) begin
+      clear_sources();
+      check_sources("after a clear");
+      send_drop(source);
+      wait_directed_acks();
+      ring_tick(17);
+      ring_check(ACK_DROP_SOURCES, 32'h1 << source, $sformatf("ACK_DROP_SOURCES after one drop from %s",
+                                                                source_bits(32'h1 << source)));
+      ring_check(ACK_DROPS, model.drops, "ACK_DROPS after one drop");
+    end
+
+    // writes without DROP_CLEAR keep the bits
+    set_class_mode(4'hF);
+    select_queue(5, 0);
+    wait_ring_until(ring_last_edge + 16);
+    ring_tick(17);
+    check_sources("after CLASS_MODE and QUEUE_SELECT writes");
+
+    // bank 3 and the unit counted in one core cycle, bank 6 in the next
+    clear_sources();
+    ack_directed.push_back({ack_status(), 4'd3, 8'(rng_test.next())});
+    ack_directed.push_back({ack_status(), 4'd6, 8'(rng_test.next())});
+    ack_directed.push_back({ack_status(), 4'(rng_test.range(BANKS, 15)), 8'(rng_test.next())});
+    wait_directed_acks();
+    ring_tick(17);
+    check_sources("after two drops counted in one core cycle");
+    ring_check(ACK_DROPS, model.drops, "ACK_DROPS after two drops counted in one core cycle");
+
+    // both registers read around spaced drops
+    for (int burst = 0; burst < 3; burst++) begin
+      drop_burst(pairs);
+      all_pairs += pairs;
+    end
+    $display("note: %0d read pairs in each order during the drop bursts", all_pairs);
+
+    // RESUME with DROP_CLEAR after a core reset
+    for (int trial = 0; trial < 12; trial++)
+      clear_meets_drops(met, split);
+    $display("note: %0d of 12 clears met a drop in their core cycle, %0d left some swept bits set and others clear",
+             met, split);
+    if (met < 3 || split < 6)
+      fail($sformatf("bench: only %0d clears met a drop and %0d split the swept drops", met, split));
+
+    // core reset alone in mid-traffic, read in the first ring_clk cycle after it
+    traffic(SOURCE_ALL, 10, 120, 0);
+    ack_junk_pct = 2;
+    tick(600);
+    core_reset_alone(4 + rng_test.below(5));
+    earlier = 32'(model.sources_before);
+    ring_read(ACK_DROP_SOURCES, value);
+    if ((value & ~(earlier | 32'(model.sources_set() | model.sources_unsure()))) != 0)
+      fail($sformatf("ACK_DROP_SOURCES reads %08h in the first ring_clk cycle after a core reset, %08h before it",
+                     value, earlier));
+    ring_tick(17);
+    check_sources("after a core reset in mid-traffic");
+    ring_check(ACK_DROPS, model.drops, "ACK_DROPS after a core reset in mid-traffic");
+    resume();
+    ring_tick(17);
+    check_sources("after CTRL.RESUME alone");
+    tick(400);
+
+    // core reset alone, DROP_CLEAR written in the first ring_clk cycle after it
+    ack_paused = 1;
+    ack_junk_pct = 0;
+    core_reset_alone(4 + rng_test.below(5));
+    send_drop(1);
+    send_drop(4);
+    send_drop(UNIT_SOURCE);
+    ring_write(CTRL, 32'h2);
+    if (model.sources_unsure() != 0 || model.drop_counted(1) < 0 || model.drop_counted(4) < 0)
+      fail("bench: the drops in the hold were not all counted before the DROP_CLEAR frame ended");
+    wait_ring_until(ring_last_edge + 18);
+    check_sources("after DROP_CLEAR in the first ring_clk cycle after a core reset");
+    ack_paused = 0;
+    ack_junk_pct = 2;
+    tick(200);
+    resume();
+    tick(600);
+
+    // ring reset alone in mid-traffic, read in the first ring_clk cycle after it
+    ring_reset_alone();
+    // a copy can land before the first read takes its value, so either outcome stands
+    ring_read(ACK_DROP_SOURCES, value);
+    if (value != 0 && (value & ~32'(model.sources_set() | model.sources_unsure())) != 0)
+      fail($sformatf({"ACK_DROP_SOURCES reads %08h in the first ring_clk cycle after a ring reset, ",
+                      "neither 0 nor the core's bits %08h"}, value, 32'(model.sources_set())));
+    wait_ring_until(ring_cycle + 16);
+    model.mode_settled(cycle);
+    ring_tick(17);
+    check_sources("after a ring reset in mid-traffic");
+    tick(300);
+
+    // ring reset alone, DROP_CLEAR written in the first ring_clk cycle after it
+    ring_reset_alone();
+    ring_write(CTRL, 32'h2);
+    wait_ring_until(ring_last_edge + 18);
+    model.mode_settled(cycle);
+    check_sources("after DROP_CLEAR in the first ring_clk cycle after a ring reset");
+    tick(300);
+
+    drain();
+    check_counters();
+
+    // core resets of one edge in scan_mode, each meeting a drop on its way to the count
+    startup(0, 1);
+    for (int gap = 1; gap <= 5; gap++) begin
+      send_drop(UNIT_SOURCE);
+      tick(gap);
+      @(negedge clk) rst_n = 0;
+      @(negedge clk) rst_n = 1;
+      tick(10);
+      ring_tick(17);
+      check_sources($sformatf("after a core reset of one edge %0d cycles after a drop", gap));
+      ring_check(ACK_DROPS, model.drops, "ACK_DROPS after a core reset of one edge");
+      resume();
+    end
+    startup(1);
+    check_counters();
+
+    // The core clock slowed so that the core takes a configuration one or two ring_clk cycles after the
+    // request rises, which shows a held word that does not stay still.
+    foreach (slow_periods[i]) begin
+      @(negedge clk) period_ns = slow_periods[i];
+      tick(4);
+      check_class_modes(4'b1110, $sformatf("with clk at %0.1f ns", period_ns));
+      check_class_modes(4'b1101, $sformatf("with clk at %0.1f ns", period_ns));
+      check_sources($sformatf("with clk at %0.1f ns", period_ns));
+    end
+    @(negedge clk) period_ns = fast_period;
+    set_class_mode(4'hF);
+    check_counters();
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
   // end of run
 
   task automatic end_run();
@@ -2990,6 +3393,9 @@ module frondelite_ct_tb;
     end else if (test_name == "ring") begin
       cycle_limit = 60000;
       test_ring();
+    end else if (test_name == "drop_sources") begin
+      cycle_limit = 40000;
+      test_drop_sources();
     end else if (test_name == "hazards") begin
       cycle_limit = 80000;
       test_hazards();
