@@ -14,6 +14,7 @@
     "rtl/ct_regfile_128x64.v",
     "rtl/ct_regfile_32x46.v",
     "rtl/ct_reset_sync.v",
+    "rtl/ct_revision_bit.v",
     "rtl/ct_ring.v",
     "rtl/ct_ring_core.v",
     "rtl/ct_ring_node.v",

@@ -17,7 +17,8 @@ module ct_ring_registers (
   input              status_ack
 );
 
-  localparam [31:0] BLOCK_ID = 32'h4354_0001;
+  localparam [23:0] BLOCK_ID = 24'h4354_00;
+  localparam [7:0]  REVISION = 8'h14;
 
   reg  [3:0]   class_mode;
   reg          resume_request;
@@ -30,6 +31,7 @@ module ct_ring_registers (
   reg  [127:0] status_copy;
   wire         scratch_clk;
   wire         copy_clk;
+  wire [7:0]   revision;
 
   // acknowledges from the core
   wire [1:0] ack_sync;
@@ -168,6 +170,20 @@ module ct_ring_registers (
       status_copy <= status_word;
   end
 
+  // revision
+  // each bit comes from a tie cell of its own that synthesis keeps, so a
+  // metal-only change can move a bit's read onto a spare tie of the other value.
+  genvar position;
+  generate
+    for (position = 0; position < 8; position = position + 1) begin : g_revision
+      ct_revision_bit #(
+        .VALUE (REVISION[position])
+      ) u_revision (
+        .value (revision[position])
+      );
+    end
+  endgenerate
+
   // register read
   // QUEUE_DEPTH reads zero while ENABLE is clear, so a clear or a ring reset
   // shows at once and not only after the core has dropped its sample.
@@ -177,7 +193,7 @@ module ct_ring_registers (
     read_data = 32'd0;
     if (register_hit) begin
       case (register_index)
-        4'd0:    read_data = BLOCK_ID;
+        4'd0:    read_data = {BLOCK_ID, revision};
         4'd2:    read_data = {28'd0, class_mode};
         4'd3:    read_data = {31'd0, status_copy[96]};
         4'd4:    read_data = status_copy[95:64];

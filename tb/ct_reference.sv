@@ -2,6 +2,9 @@ package ct_reference;
   timeunit 1ns;
   timeprecision 1ps;
 
+  // ID in release 1.4, the block identifier 0x4354_00 with REVISION 0x14
+  localparam bit [31:0] ID_VALUE = 32'h4354_0014;
+
   localparam int BANKS = 8;
   localparam int QUEUES = 512;
   localparam int TAGS = 4096;

@@ -19,7 +19,6 @@ module frondelite_ct_tb;
   localparam bit [7:0] QUEUE_SELECT = 8'h20;
   localparam bit [7:0] QUEUE_DEPTH = 8'h24;
   localparam bit [7:0] ACK_DROP_SOURCES = 8'h28;
-  localparam bit [31:0] ID_VALUE = 32'h4354_0001;
   // clk edges from the core's take of a RESUME write to issue_ready high
   localparam int RESUME_EDGES = 2;
 

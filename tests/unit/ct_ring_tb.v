@@ -19,7 +19,7 @@ module ct_ring_tb;
   localparam [7:0] SELECT_ADDRESS  = 8'h20;
   localparam [7:0] DEPTH_ADDRESS   = 8'h24;
 
-  localparam [31:0] BLOCK_ID = 32'h4354_0001;
+  localparam [31:0] BLOCK_ID = 32'h4354_0014;
 
   // run settings
   integer ring_period;
@@ -235,8 +235,8 @@ module ct_ring_tb;
   // edge of its own clock and dated to the rising edge before it.
   realtime   config_changed = 0;
   realtime   status_changed = 0;
-  reg [14:0]  config_seen;
-  reg [118:0] status_seen;
+  reg [15:0]  config_seen;
+  reg [127:0] status_seen;
 
   always @(negedge ring_clk) begin
     if (dut.config_word !== config_seen)
