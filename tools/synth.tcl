@@ -14,6 +14,11 @@ set_register_policy keep
 set_keep_registers
 set_tie_cells -low {TIELOx1_ASAP7_75t_R L} -high {TIEHIx1_ASAP7_75t_R H} -per_port
 
+# Each REVISION bit stays a tie cell of its own whose net the read logic of ID
+# takes as a signal, so that a metal-only change can move a bit. Flat, its
+# constant would be carried into the read logic and leave no pin to move.
+set_keep_hierarchy -ports ct_revision_bit
+
 read_rtl -top $design {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
@@ -30,6 +35,6 @@ set cells [llength [lsearch -all -glob $masters *_ASAP7_75t_*]]
 set slvt [llength [lsearch -all -glob $masters *_ASAP7_75t_SL]]
 puts [format "SLVT %d of %d cells, %.1f%%" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 
-write_netlist $build_dir/synth.v
+write_netlist -flat -paths $build_dir/synth.v
 report_cell_usage -flat > $build_dir/synth.cells.rpt
 report_checks -path_count 20 > $build_dir/synth.timing.rpt
