@@ -187,7 +187,7 @@ export EQUIV_TOP EQUIV_CLOCKS EQUIV_HOLD EQUIV_CUT_OUTPUTS
 
 .PHONY: check-flow check-flow-bad equiv equiv-bad check-scan check-scan-bad check-xprop check-xprop-bad \
   check-views check-views-bad check-targets check-targets-bad check-latency check-latency-bad \
-  check-bus-plan check-bus-plan-bad check-congestion check-spares check-spares-bad ci
+  check-bus-plan check-bus-plan-bad check-congestion check-spares check-spares-bad check-revision check-revision-bad ci
 
 # A check prints its own lines from its log, and its exit status decides.
 check = mkdir -p $(dir $(2)); $(1) > $(2) 2>&1; status=$$?; \
@@ -240,6 +240,15 @@ equiv-bad: $(CHECKS_DIR)/place.v
 	@mkdir -p $(CASES_DIR)
 	python3 tests/cases/checks/inverted_output.py $(CHECKS_DIR)/place.v $(CASES_DIR)/inverted.v
 	@$(call expect_fail,$(call equivalence,$(CASES_DIR)/equiv,$(CASES_DIR)/inverted.v),$(CASES_DIR)/equiv.log,equiv,equivalence)
+
+# the REVISION tie cells of ID in the synthesized netlist
+check-revision: $(BUILD_DIR)/synth.v
+	@$(call check,python3 checks/revision_cells.py $< rtl/ct_ring_registers.v,$(CHECKS_DIR)/revision.log)
+
+check-revision-bad: $(BUILD_DIR)/synth.v
+	@mkdir -p $(CASES_DIR)
+	python3 tests/cases/checks/folded_revision.py $< $(CASES_DIR)/folded_revision.v
+	@$(call expect_fail,python3 checks/revision_cells.py $(CASES_DIR)/folded_revision.v rtl/ct_ring_registers.v,$(CASES_DIR)/revision.log,check-revision,bit)
 
 # scan shift through every chain of the netlist
 check-scan: $(CHECKS_DIR)/netlist.f
