@@ -187,7 +187,7 @@ export EQUIV_TOP EQUIV_CLOCKS EQUIV_HOLD EQUIV_CUT_OUTPUTS
 
 .PHONY: check-flow check-flow-bad equiv equiv-bad check-scan check-scan-bad check-xprop check-xprop-bad \
   check-views check-views-bad check-targets check-targets-bad check-latency check-latency-bad \
-  check-bus-plan check-bus-plan-bad check-congestion check-spares check-spares-bad check-revision check-revision-bad ci
+  check-bus-plan check-bus-plan-bad check-congestion check-spares check-spares-bad check-revision check-revision-bad bench-id-bad ci
 
 # A check prints its own lines from its log, and its exit status decides.
 check = mkdir -p $(dir $(2)); $(1) > $(2) 2>&1; status=$$?; \
@@ -249,6 +249,18 @@ check-revision-bad: $(BUILD_DIR)/synth.v
 	@mkdir -p $(CASES_DIR)
 	python3 tests/cases/checks/folded_revision.py $< $(CASES_DIR)/folded_revision.v
 	@$(call expect_fail,python3 checks/revision_cells.py $(CASES_DIR)/folded_revision.v rtl/ct_ring_registers.v,$(CASES_DIR)/revision.log,check-revision,bit)
+
+# the testbench's id run on RTL whose REVISION names another release
+bench-id-bad:
+	@mkdir -p $(CASES_DIR)
+	python3 tests/cases/checks/old_revision.py rtl $(CASES_DIR)/old_revision
+	@printf '%s\n' $(TESTBENCH) $(CASES_DIR)/old_revision/*.v $(MODELS) > $(CASES_DIR)/old_revision.f
+	@if $(call simulate,$(CASES_DIR)/old_revision.f,frondelite_ct_tb,+test=id +seed=1) \
+	    > $(CASES_DIR)/old_revision.log 2>&1; then \
+	  echo "bench-id: passed a bad input"; exit 1; \
+	fi
+	@grep -m 4 '^BENCH FAIL.* ID .*expected 43540014' $(CASES_DIR)/old_revision.log
+	@echo "bench-id: failed on REVISION 0x13, as it must"
 
 # scan shift through every chain of the netlist
 check-scan: $(CHECKS_DIR)/netlist.f

@@ -76,7 +76,8 @@
       "+test=resets +seed=1",
       "+test=ring +seed=1",
       "+test=hazards +seed=1",
-      "+test=drop_sources +seed=1"
+      "+test=drop_sources +seed=1",
+      "+test=id +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

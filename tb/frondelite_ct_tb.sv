@@ -3338,6 +3338,92 @@ module frondelite_ct_tb;
     $display("FIGURE cycles %0d", cycle);
   endtask
 
+  // ID after each reset
+
+  task automatic check_id(string when);
+    ring_check(ID, ID_VALUE, $sformatf("ID %s", when));
+  endtask
+
+  task automatic both_resets(bit ring_first);
+    while (ring_tx.size() > 0)
+      ring_tick();
+    ring_tick();
+    ring_reset_bytes();
+    fork
+      @(negedge clk) rst_n = 0;
+      @(negedge ring_clk) ring_rst_n = 0;
+    join
+    ring_tick(6);
+    if (ring_first) begin
+      @(negedge ring_clk) ring_rst_n = 1;
+      @(negedge clk) rst_n = 1;
+    end else begin
+      @(negedge clk) rst_n = 1;
+      @(negedge ring_clk) ring_rst_n = 1;
+    end
+    reg_class_mode = 4'hF;
+    reg_scratch = 0;
+    reg_queue_select = 0;
+    model.mode_unknown(4'hF, cycle);
+  endtask
+
+  task automatic test_id();
+    bit [31:0] value;
+    bit held;
+
+    startup(0);
+    check_id("after power-up");
+    traffic(SOURCE_ALL, 10, 120, 0);
+    tick(400);
+
+    // core reset alone, with a whole frame read while the core is in reset
+    check_id("before a core reset");
+    @(negedge clk) rst_n = 0;
+    tick(3);
+    ring_read(ID, value);
+    held = core_in_reset;
+    @(negedge clk) rst_n = 1;
+    if (!held)
+      fail("bench: the core left reset before the ID frame ended");
+    if (value !== ID_VALUE)
+      fail($sformatf("register ID (00) reads %08h during a core reset, expected %08h", value, ID_VALUE));
+    while (core_in_reset || core_high < 3)
+      tick();
+    check_id("in the first frame after a core reset");
+    ring_tick(17);
+    check_id("during the issue hold");
+    resume();
+    check_id("after CTRL.RESUME");
+    tick(400);
+
+    // ring reset alone, read in the first frame after it ends
+    check_id("before a ring reset");
+    ring_reset_alone();
+    check_id("in the first frame after a ring reset");
+    wait_ring_until(ring_cycle + 16);
+    model.mode_settled(cycle);
+    check_id("after a ring reset");
+    tick(400);
+
+    // both resets, each released first, read in the first frame after the ring reset ends
+    for (int ring_first = 0; ring_first < 2; ring_first++) begin
+      check_id("before both resets");
+      both_resets(ring_first);
+      check_id($sformatf("in the first frame after both resets, %s released first", ring_first ? "ring" : "core"));
+      while (core_in_reset || core_high < 3)
+        tick();
+      ring_tick(17);
+      check_id("during the issue hold after both resets");
+      resume();
+      check_id("after CTRL.RESUME after both resets");
+      tick(400);
+    end
+
+    drain();
+    check_counters();
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
   // end of run
 
   task automatic end_run();
@@ -3395,6 +3481,9 @@ module frondelite_ct_tb;
     end else if (test_name == "drop_sources") begin
       cycle_limit = 40000;
       test_drop_sources();
+    end else if (test_name == "id") begin
+      cycle_limit = 20000;
+      test_id();
     end else if (test_name == "hazards") begin
       cycle_limit = 80000;
       test_hazards();
