@@ -187,7 +187,8 @@ export EQUIV_TOP EQUIV_CLOCKS EQUIV_HOLD EQUIV_CUT_OUTPUTS
 
 .PHONY: check-flow check-flow-bad equiv equiv-bad check-scan check-scan-bad check-xprop check-xprop-bad \
   check-views check-views-bad check-targets check-targets-bad check-latency check-latency-bad \
-  check-bus-plan check-bus-plan-bad check-congestion check-spares check-spares-bad check-revision check-revision-bad bench-id-bad ci
+  check-bus-plan check-bus-plan-bad check-congestion check-spares check-spares-bad check-revision check-revision-bad bench-id-bad hand-mutants \
+  hand-mutants-bad ci
 
 # A check prints its own lines from its log, and its exit status decides.
 check = mkdir -p $(dir $(2)); $(1) > $(2) 2>&1; status=$$?; \
@@ -261,6 +262,16 @@ bench-id-bad:
 	fi
 	@grep -m 4 '^BENCH FAIL.* ID .*expected 43540014' $(CASES_DIR)/old_revision.log
 	@echo "bench-id: failed on REVISION 0x13, as it must"
+
+# hand-written mutants of the lines changed since release 1.2, each of which a run must kill
+HAND_MUTANTS := python3 checks/mutants.py --work $(CHECKS_DIR)/mutants \
+  --simulate '$(call simulate,{files},frondelite_ct_tb,{plusargs})'
+
+hand-mutants:
+	@$(call check,$(HAND_MUTANTS),$(CHECKS_DIR)/mutants.log)
+
+hand-mutants-bad:
+	@$(call expect_fail,$(HAND_MUTANTS) --only equivalent,$(CASES_DIR)/mutants.log,hand-mutants,equivalent)
 
 # scan shift through every chain of the netlist
 check-scan: $(CHECKS_DIR)/netlist.f
