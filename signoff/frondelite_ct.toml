@@ -55,10 +55,6 @@ modes = ["shift"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 
-[[coverage.exclude]]
-module = "ct_revision_bit"
-reason = "each instance drives one REVISION bit of ID, a constant that never toggles"
-
 [[allow]]
 what = "constant_output"
 names = ["cpl_data[59]", "cpl_data[60]", "cpl_data[61]", "cpl_data[62]", "cpl_data[63]"]
