@@ -23,7 +23,9 @@ step() {
 }
 
 step function signoff run signoff/frondelite_ct.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+step mutants make hand-mutants hand-mutants-bad bench-id-bad
 step flow make ci-flow report
+step revision make check-revision check-revision-bad
 step equivalence make equiv
 step views make check-views
 step early signoff run signoff/frondelite_ct.toml --early build/frondelite_ct/place.def --out build/signoff/ci-early
