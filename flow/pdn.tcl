@@ -26,6 +26,8 @@ foreach layer $strap_layers {
   # wider via arrays here break the V6 and V8 spacing rules of the deck
   if {$layer eq "M7"} {
     add_pdn_connect -grid core -layers [list $lower $layer] -cut_pitch {0.34 0.08}
+  } elseif {$layer eq "M6"} {
+    add_pdn_connect -grid core -layers [list $lower $layer] -max_rows $strap_stack_rows
   } else {
     add_pdn_connect -grid core -layers [list $lower $layer]
   }

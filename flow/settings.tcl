@@ -109,6 +109,11 @@ set strap_width(M5) 0.216
 set strap_pitch(M5) 6.0
 set top_strap_width 1.6
 set top_strap_pitch 24.0
+# The via stacks from the M6 straps down to the M3 straps get two rows of
+# cuts. With the five rows that fill the strap's width, their M4 pads took 6
+# or 7 of the 11 M4 tracks of the strap's gcell row at every stack, and the
+# global routes overflowed beside them.
+set strap_stack_rows 2
 
 # scan
 set scan_cell SDFHx1_ASAP7_75t_R
