@@ -24,8 +24,9 @@ for direction, x, y in entries:
     count[int(float(x) // bin_x), int(float(y) // bin_y)] += 1
 directions = collections.Counter(direction.lower() for direction, _, _ in entries)
 
-print(f"{'FAIL' if entries else 'PASS'} overflow {len(entries)} gcell edges over adjusted capacity at {route} ("
-      + ", ".join(f"{number} {direction}" for direction, number in sorted(directions.items())) + ")")
+split = ", ".join(f"{number} {direction}" for direction, number in sorted(directions.items()))
+print(f"{'FAIL' if entries else 'PASS'} overflow {len(entries)} gcell edges over adjusted capacity at {route}"
+      + (f" ({split})" if split else ""))
 if not entries:
     sys.exit(0)
 columns = range(0, max(column for column, _ in count) + 1)

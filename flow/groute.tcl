@@ -3,8 +3,14 @@
 # router's congestion report, its guides and a line with the overflow.
 source flow/route_setup.tcl
 
+set report $reports/groute.congestion.rpt
+file delete $report
 set keepouts [add_pin_keepouts]
-global_route -congestion_report_file $reports/groute.congestion.rpt
+global_route -congestion_report_file $report
+# the router writes no report when no edge is over
+if {![file exists $report]} {
+  close [open $report w]
+}
 write_guides $build_dir/groute.guide
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
