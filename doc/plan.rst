@@ -745,9 +745,89 @@ through them (Chase loop, Latencies).
 
 With this floorplan the hottest cut at the hub carries 1,405 of its 2,177
 tracks and the fullest 10 um band 65% of its own, and the first global
-route leaves 5, 8 and 15 edges over three placement seeds (run r10), each
-one track over at a gcell whose capacity a strap crossing or a macro edge
-lowers. The target is not yet met.
+route left 5, 8 and 15 edges over three placement seeds (run r10).
+
+Attempt 7 followed the five edges of release 1.2's first global route (seed
+1) into their gcells. Each is one track over, three on M4 and two on M6, as
+the router's summary by layer gives them. A gcell is 0.57 um square. Without
+straps or macros its row holds 14 or 15 M2 tracks (two of them under the
+rails), 12 M4 and 9 M6 tracks, and the adjustment leaves 24 of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge (x, y um)
+     - capacity
+     - usage
+     - layer over
+     - cause
+   * - 162.5 and 168.7, 35.0
+     - 12
+     - 8 and 10
+     - M4
+     - the gcell row of the VSS strap at y 35.16 um (most of its 8 M6 tracks under the strap), at the M3 to M6 via stacks of x 162.66 and 168.66 um, whose M4 pads take 7 of the row's 11 M4 tracks; a clock net of the tree's double spacing runs along the row on M4 and counts as three tracks
+   * - 138.5, 59.0
+     - 14
+     - 13
+     - M4
+     - the same at the VSS strap at y 59.16 um and the stack at x 138.66 um (6 of 12 M4 tracks), with four nets of 8 to 14 um on M4
+   * - 236.6, 66.4
+     - 24
+     - 24
+     - M6
+     - no strap, stack or macro; the top of the band under tail table 0, where the append pipeline's short nets (42% of the demand) meet the banks' buses (36%), and the router's tightest area of the die; the band from y 65 to 70 um there carries 79% of its capacity, and M4 92%, so one net too many went to M6 while M2 had a track free
+   * - 307.8, 73.2
+     - 6
+     - 7
+     - M6
+     - the first gcell wholly over bank 4's link macro, where M6 is the only horizontal layer; over the macro's lowest 10 um M6 is full in 201 of 240 gcell edges, from the link port registers that placement put beyond the macro (about 160 cells in the gap east of it) and the read data of banks 5 to 7 on its way to the hub
+
+Six of the eight banks have their link port registers in a gap beyond one
+of their own macros, because the 6 um channel that both pin edges face
+holds 4 um of rows, and link macros carry their read data pins on the lowest
+17.7 um of the pin edge.
+
+In a route stopped before its rip-up rounds, the edges beside a via stack
+were 1.3% of all gcell edges and held 639 of the 1,397 horizontal edges
+over. The stacks now get two rows of cuts (Power grid), whose pads
+take 3 or 4 M4 tracks instead of 6 or 7. Each figure below is from ``make
+groute`` or its route on the named placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement and grid
+     - edges over at the first global route
+     - edges over after the first routes
+   * - release 1.2 (run r10), five-row stacks
+     - 5 (3 beside a stack)
+     - 1,478
+   * - release 1.2, two-row stacks
+     - 1 (M6, the east edge of bank 4's link macro)
+     - 1,165
+   * - release 1.2, two-row stacks, each macro's pin edge moved onto a gcell boundary
+     - 5
+     - 1,295
+   * - new placement, two-row stacks, seeds 1, 2 and 3
+     - 0, 6 and 18 (run r10: 5, 8 and 15), none beside a stack
+     -
+
+The pin edges were not kept on gcell boundaries. The router then counts the
+pin's gcell as wholly covered, and the pin nets take M6 from one gcell
+further out. The edges of seeds 2 and 3 lie in the band, at the hub (x 223
+to 264 um) and under bank 2's link macro and the gap east of it (x 146 to
+164 um, y 1 to 27 um), and one is a vertical edge at the lower corner of
+bank 6's record macro. These are the classes of the
+edges at x 236.6 and 307.8 um, which were not fixed: the band's demand at
+the hub and the M6 over the link macros are as in run r10. The layout of
+seed 1 meets the target, but another placement can still leave edges over.
+
+The whole layout of seed 1 (``make layout reports``) leaves no edge over at
+its first global route and one after the repairs' route (run r10: 5 and 4),
+with no router marker. It gives setup +25.7 ps at SS in func mode and hold
++10.1 ps at FF (run r10: +25.0 and +10.3), and a clock insertion of 315.0 ps
+with 44.6 ps of skew at SS (334.2 and 57.1), so the grid change costs no
+timing or clock margin that this placement shows.
 
 Sizing
 ------
@@ -890,7 +970,11 @@ over the macros, where they pick up the M4 supply bars. The M3 straps take
 about 3% of the vertical tracks, which the routes can spare.
 
 The M6 straps and the M3 to M6 via stacks under them take about 7% of the M6
-tracks and a few M4 tracks at each stack. In the r09 floorplan their gcell rows held a quarter of
+tracks and a few M4 tracks at each stack. The stacks have two rows of cuts
+on each layer. Five rows, which fill the strap's width, gave M4 pads that
+took 6 or 7 of the 11 or 12 M4 tracks of the strap's gcell row at every
+stack, and the edges beside them held 3 of the 5 edges that release 1.2's
+first global route left over (Routability). In the r09 floorplan their gcell rows held a quarter of
 the edges that the first global route left over capacity, but giving those
 tracks back did not lower the count (run r08), so the straps stay at 0.288 um
 every 12 um.
