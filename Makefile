@@ -398,12 +398,8 @@ needs-bad:
 # that failed
 .PHONY: signoff
 signoff:
-	@SIGNOFF_PARTS="$(SIGNOFF_PARTS)" checks/signoff.sh
+	@checks/signoff.sh
 
 # hand-off views and their check
 include views.mk
 include picture.mk
-
-# the ECO of release 1.3: acknowledgment drop sources
-include eco/ack_drop_sources/eco.mk
-include eco/ack_drop_sources/layout.mk

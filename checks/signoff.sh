@@ -1,7 +1,6 @@
 #!/bin/sh
 # Checks the machine, builds every stage from the checkout to the repaired
-# GDS and the ECO's changed GDS, then runs the sign-off command on the base's
-# and the ECO's configuration and the project's own checks on each, also
+# GDS, then runs the sign-off command and the project's own checks, also
 # after a failure.
 set -u
 cd "$(dirname "$0")/.."
@@ -31,28 +30,12 @@ if ! make needs; then
   exit 1
 fi
 
-# The base is laid out in every case, as the ECO starts from its database.
-# SIGNOFF_PARTS=eco leaves out the base's own sign-off, checks and views.
-parts=${SIGNOFF_PARTS:-base eco}
-
 step layout make layout reports
 step views make check-views
-case " $parts " in
-  *" base "*)
-    # three cores keep the run within the machine's memory at this size
-    step signoff signoff run signoff/frondelite_ct.toml -j 3 --record --out build/signoff/frondelite_ct
-    step checks make -k check-scan check-xprop check-targets check-latency check-bus-plan check-congestion check-spares
-    step handoff make views check-handoff readme-picture
-    ;;
-esac
-case " $parts " in
-  *" eco "*)
-    step eco make eco eco-reports
-    step eco-signoff signoff run signoff/ack_drop_sources.toml -j 3 --record --out build/signoff/ack_drop_sources
-    step eco-checks make -k eco-checks
-    step eco-handoff make eco-views eco-readme-picture
-    ;;
-esac
+# three cores keep the run within the machine's memory at this size
+step signoff signoff run signoff/frondelite_ct.toml -j 3 --record --out build/signoff/frondelite_ct
+step checks make -k check-scan check-xprop check-targets check-latency check-bus-plan check-congestion check-spares check-revision
+step handoff make views check-handoff readme-picture
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
