@@ -123,6 +123,35 @@ routed database of ``make layout``.
      - 0
      - 18,698
 
+Releases and tags
+-----------------
+
+A release is tagged at the commit that its release run (``signoff run ...
+--release`` from a clean checkout) checked out, when the release run of each
+of its configurations ended SIGNOFF PASS and every row left in
+``signoff/pending`` is a target that three well-founded attempts have
+missed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - release run
+     - open rows and their attempts
+     - tag
+   * - 1.0
+     - r06's build, at 23f75df: SIGNOFF PASS, 29 checks, record 37 of 37
+     - ``one_class_ack_rate_pct`` (two attempts, r03 and r05, and a port balance that is an analysis, not an attempt) and ``global_route_overflow`` (three, r04)
+     - none: the one-class row had two attempts
+   * - 1.1
+     - r09's build, at 2b30f6c: SIGNOFF PASS, 29 checks, record 37 of 37
+     - ``global_route_overflow`` (five, r04 and r08)
+     - ``v1.1`` at 2b30f6c; that commit's README still gives release 1.0's status, which 3a1c77d corrected
+   * - 1.2
+     - r10's build, at 7c2a196: SIGNOFF PASS, 29 checks, record 37 of 37
+     - ``global_route_overflow`` (six, r04, r08 and r10)
+     - ``v1.2`` at 7c2a196
+
 ``signoff.csv`` holds the figures of the recorded whole run; the sign-off
 command writes it (``signoff run ... --record``), and it is committed as
 written.
