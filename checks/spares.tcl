@@ -336,7 +336,8 @@ foreach inst [$block getInsts] {
   }
   set load [lindex $loads 0]
   set gate [$load getInst]
-  if {[[$gate getMaster] isSequential] || [repeater $gate] || [string match TIE* [[$gate getMaster] getName]]} {
+  # an inverter is the read logic's first gate where synthesis built it so, a buffer only repeats the tie
+  if {[[$gate getMaster] isSequential] || [regexp {^(BUF|HB|TIE)} [[$gate getMaster] getName]]} {
     lappend wrong_bits "bit $bit is read by [$gate getName] ([[$gate getMaster] getName]), not by a gate"
   }
   lassign [$load getAvgXY] placed x y
