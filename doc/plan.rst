@@ -974,7 +974,11 @@ tracks and a few M4 tracks at each stack. The stacks have two rows of cuts
 on each layer. Five rows, which fill the strap's width, gave M4 pads that
 took 6 or 7 of the 11 or 12 M4 tracks of the strap's gcell row at every
 stack, and the edges beside them held 3 of the 5 edges that release 1.2's
-first global route left over (Routability). In the r09 floorplan their gcell rows held a quarter of
+first global route left over (Routability). The two-row stacks have 2.5
+times the resistance of the five-row ones. On the layout of attempt 7 the
+sign-off's static drop is 1.58% on VDD and 1.66% on VSS (11.6 mV, at a cell
+beside tail table 0 at the north edge), against 1.78% and 1.47% in release
+1.2, whose placement differs, and the limit of 3%. In the r09 floorplan their gcell rows held a quarter of
 the edges that the first global route left over capacity, but giving those
 tracks back did not lower the count (run r08), so the straps stay at 0.288 um
 every 12 um.
