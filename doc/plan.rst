@@ -791,7 +791,7 @@ In a route stopped before its rip-up rounds, the edges beside a via stack
 were 1.3% of all gcell edges and held 639 of the 1,397 horizontal edges
 over. The stacks now get two rows of cuts (Power grid), whose pads
 take 3 or 4 M4 tracks instead of 6 or 7. Each figure below is from ``make
-groute`` or its route on the named placement.
+groute`` or its route on the named placement, in run r13.
 
 .. list-table::
    :header-rows: 1
