@@ -24,7 +24,7 @@ ci-flow: check-floorplan check-floorplan-bad
 
 # stage inputs
 INPUTS_synth := $(RTL) $(FUNC_SDC) tools/synth.tcl $(SETTINGS)
-INPUTS_floorplan := $(BUILD_DIR)/synth.v $(FUNC_SDC) flow/floorplan.tcl $(SETTINGS)
+INPUTS_floorplan := $(BUILD_DIR)/synth.v $(FUNC_SDC) flow/floorplan.tcl flow/pins.tcl $(SETTINGS)
 INPUTS_pdn := $(BUILD_DIR)/floorplan.odb flow/pdn.tcl $(SETTINGS)
 INPUTS_scan := $(BUILD_DIR)/pdn.odb flow/scan_swap.tcl $(SETTINGS)
 INPUTS_spares := $(BUILD_DIR)/scan.odb flow/spares.tcl flow/spare_groups.tcl $(SETTINGS)

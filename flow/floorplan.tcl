@@ -238,14 +238,30 @@ set_io_pin_constraint -pin_names [port_names $east_pins] -region right:0-$half_h
 set_io_pin_constraint -pin_names [port_names $south_pins] \
   -region bottom:[expr {$middle - $south_pin_span / 2}]-[expr {$middle + $south_pin_span / 2}]
 
-# clk at the middle of the south edge and ring_clk next to it, each on the
-# nearest free track and at the layer's least size
-set x $middle
-foreach clock $clock_pins {
-  place_pin -pin_name $clock -layer [lindex $south_pin_layers 0] -location [list $x 0] -force_to_die_boundary
-  set x [expr {$x + 1.0}]
+# The pins of release 1.2 were chosen by place_pins below from that release's
+# netlist. A later base keeps them from its pin table, so that the top's
+# wiring to the block stays as it was.
+if {$pin_places ne ""} {
+  proc pin_box {name layer x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set pin [odb::dbBPin_create [$block findBTerm $name]]
+    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] \
+      [expr {round($x0 * $micron)}] [expr {round($y0 * $micron)}] \
+      [expr {round($x1 * $micron)}] [expr {round($y1 * $micron)}]
+    $pin setPlacementStatus PLACED
+  }
+  source $pin_places
+} else {
+  # clk at the middle of the south edge and ring_clk next to it, each on the
+  # nearest free track and at the layer's least size
+  set x $middle
+  foreach clock $clock_pins {
+    place_pin -pin_name $clock -layer [lindex $south_pin_layers 0] -location [list $x 0] -force_to_die_boundary
+    set x [expr {$x + 1.0}]
+  }
+  place_pins -hor_layers $side_pin_layers -ver_layers $south_pin_layers -exclude top:*
 }
-place_pins -hor_layers $side_pin_layers -ver_layers $south_pin_layers -exclude top:*
 
 write_db $build_dir/floorplan.odb
 write_def $build_dir/floorplan.def

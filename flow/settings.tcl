@@ -73,6 +73,8 @@ set clock_pins {clk ring_clk}
 set side_pin_layers {M4 M6}
 set south_pin_layers {M5 M7}
 set south_pin_span 60.0
+# release 1.2's pin places, from its pin table (flow/pin_places.py)
+set pin_places flow/pins.tcl
 
 # bus plan windows, as shares of the core length from its west edge, and the
 # share of the core height from its south edge that holds the credit stages
