@@ -830,15 +830,16 @@ with 44.6 ps of skew at SS (334.2 and 57.1), so the grid change costs no
 timing or clock margin that this placement shows.
 
 Release 1.4's base, with the merged RTL and the spare groups, is another
-placement of the same kind. Its first global route leaves 12 edges over
-(run r13), none beside a via stack and none at a spare group: 9 lie on the
-cut at x 236 um under tail table 0, at y 28 to 40 and 68 to 70 um, where the
-walkers' order-buffer nets (453 of the 698 crossings of the band from y 25
-to 45 um) fill M4 to 301 of its 311 adjusted tracks while M2 uses 203 of
-332. The target therefore stays open with attempt 7: the via stacks, the
-cause of three of release 1.2's five edges, are fixed, and the hub's band
-demand, which moves by up to 18 edges from one placement to the next, is
-what limits it.
+placement of the same kind. Its first global route leaves 17 edges over
+(run r13; 12 on a first placement whose pins the pin placer had chosen
+afresh), none beside a via stack and none within 5 um of a spare group: 12
+lie on the cuts at x 231 to 239 um under tail table 0, at y 25 to 40 um,
+where the walkers' order-buffer nets (413 of the 684 crossings of the band
+from y 25 to 45 um at x 237.1 um) fill M4 to 287 of its 311 adjusted tracks
+while M2 uses 209 of 332, and 3 lie over bank 1's link macro. The target
+therefore stays open with attempt 7: the via stacks, the cause of three of
+release 1.2's five edges, are fixed, and the hub's band demand, which moves
+by up to 18 edges from one placement to the next, is what limits it.
 
 Sizing
 ------
