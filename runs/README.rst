@@ -7,8 +7,8 @@ Sign-off figures, which come from fresh extraction, are in the records. A
 record (the file named in the first column) exists for every run that
 decided something. Runs up to r09 name the last layout stage ``eco`` and the
 whole flow ``make eco``, which are now the stage ``repair`` and ``make layout``.
-From release 1.3 on, ``make eco`` is the functional ECO of ``eco/`` on the
-routed database of ``make layout``.
+In release 1.3, ``make eco`` was the functional ECO of ``eco/`` on the
+routed database of ``make layout``; the release 1.3 tag keeps it.
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +122,24 @@ routed database of ``make layout``.
      - 4 markers (release 1.2's), none added by the ECO's incremental route
      - 0
      - 18,698
+   * - ``r12_release13``
+     - 46313c3 (base and ECO rebuilt from a clean checkout)
+     - release run of the ECO's configuration
+     - see r11
+     - 0
+     - see r11
+     - base DEF equal to r10's
+     - 0
+     - 18,698
+   * - ``r13_base14``
+     - 2bf2c06 (layout), attempt 7's trials on r10's netlist
+     - repaired GDS of release 1.4's base, views, own checks and sign-off checks by group
+     - +1.0 (flow, SS)
+     - 0
+     - +10.1 (flow, FF)
+     - 17 at the first global route, 10 after the repairs (attempt 7: 0 to 18 over placements)
+     - 0
+     - 18,568
 
 Releases and tags
 -----------------
@@ -151,6 +169,14 @@ missed.
      - r10's build, at 7c2a196: SIGNOFF PASS, 29 checks, record 37 of 37
      - ``global_route_overflow`` (six, r04, r08 and r10)
      - ``v1.2`` at 7c2a196
+   * - 1.3
+     - r12, a clean checkout of 46313c3 (ECO configuration; the base's is r10's): SIGNOFF PASS, 30 checks, record 37 of 37
+     - ``global_route_overflow`` (six, r04, r08 and r10)
+     - ``v1.3`` at 46313c3
+   * - 1.4
+     - none yet
+     - ``global_route_overflow`` (seven, r04, r08, r10 and r13)
+     - none: no whole sign-off and no release run
 
 ``signoff.csv`` holds the figures of the recorded whole run; the sign-off
 command writes it (``signoff run ... --record``), and it is committed as
