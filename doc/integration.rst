@@ -8,11 +8,13 @@ its ports. This guide gives what the top needs to place, route, power and
 time it. The behaviour at the ports is specified in the interface
 specification, and the internal structure in the plan.
 
-The released layout is that of release 1.3: the routed, repaired database of
-release 1.2 (run r10, the layout of commit ee8d5d6) with the functional ECO
-of run r11 (commit 753e5bc, Change since release 1.2). Sections that name
-run r10 give figures that the ECO leaves as they were; the ECO's own figures
-name run r11.
+The layout described here is release 1.4's base, laid out again from RTL
+that holds release 1.3's function and the ``REVISION`` field, with 36 groups
+of spare cells for later metal-only changes (run r13, the layout of commit
+2bf2c06, Change since release 1.3). Its outline and pins are those of
+releases 1.2 and 1.3. Sections that name run r13 give its figures; those
+that name runs r10 or r11 give figures of release 1.2 or 1.3 that were not
+measured again.
 
 Views
 -----
@@ -475,8 +477,8 @@ own straps on those layers continue the block's.
 Latencies
 ---------
 
-The latencies are measured on the routed netlist of run r10 (commit
-886a152) in the testbench's ring run with seed 1 (``make check-latency``),
+The latencies are measured on the routed netlist of run r13 (commit
+2bf2c06) in the testbench's ring run with seed 1 (``make check-latency``),
 with the ready inputs high and no other traffic.
 
 .. list-table::
@@ -567,6 +569,64 @@ arrival of ``clk`` at SS rose from 312.9 to 334.2 ps and the skew from 47.1
 to 57.1 ps (``make check-targets``). A top built on the views of release 1.1
 is balanced again with the views of this release.
 
+Change since release 1.3
+------------------------
+
+Release 1.4 is a new base layout from the same outline, pins and
+constraints. Its RTL holds release 1.3's ``ACK_DROP_SOURCES`` and
+``CTRL.DROP_CLEAR``, which release 1.3 added by an ECO, and ``ID`` gains the
+``REVISION`` field (interface specification, Register ring). The layout adds
+36 groups of spare cells for metal-only changes (Plan, Release 1.4), and the
+power grid's via stacks from the M6 to the M3 straps have two rows of cuts
+instead of five. Every cell is placed and routed afresh, so the timing model
+changes on every port, and a top takes the views of this release for its
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+     - release 1.4
+   * - ``ID``
+     - 0x4354_0001
+     - 0x4354_0014, ``REVISION`` 0x14 in bits 7:0, each bit one tie cell that a metal-only change can move
+   * - registers and ``CTRL``
+     - ``ACK_DROP_SOURCES`` at 0x28 and ``DROP_CLEAR`` by ECO
+     - the same, from the RTL
+   * - abstract and pin table
+     - 396 pins
+     - unchanged: the floorplan draws release 1.2's pin shapes from the pin table, the 396 pins of the two abstracts are equal and ``make pin-table`` writes the same tables
+   * - spare cells
+     - none
+     - 550 cells in 36 groups (80 ``SDFHx1`` flops, 74 on ``clk`` and 6 on ``ring_clk``, off the scan chains), inputs tied, outputs open
+   * - scan chains
+     - 16 chains, 1,429 to 1,450 ``clk`` flops each, 241 on chain 15
+     - 16 chains, 1,431 or 1,432 ``clk`` flops each, 241 on chain 15 (scan report)
+   * - ``clk`` latest arrival and skew at SS, in the model
+     - 307.7 and 57.0 ps
+     - 303.7 and 37.4 ps
+   * - ``ring_clk`` latest arrival and skew at SS, in the model
+     - 120.6 and 15.8 ps
+     - 134.0 and 3.1 ps
+   * - timing model, clock to output at SS
+     - as released
+     - 812 arcs, the largest change -111.2 ps (``credit_out[13]``)
+   * - timing model, setup and hold at SS
+     - as released
+     - 300 and 296 arcs, the largest changes +90.7 and -71.9 ps (``credit_in[15]``)
+   * - timing model, ``ring_clk`` minimum period at SS
+     - 974.0 ps
+     - 844.9 ps
+   * - timing model, scan ports at SS
+     - as released
+     - 64 arcs, the largest change +233.1 ps (``scan_out[11]``), shift mode only
+
+The figures of this table come from the views of run r13 set against those
+of run r11 (``flow/model_changes.py`` on the two models of each corner, and
+the clock reports of the views). At TT and FF the largest changes are
+smaller (clock to output -69.8 and -49.0 ps, setup -60.7 and -44.2 ps).
+
 Change since release 1.2
 ------------------------
 
@@ -614,7 +674,8 @@ the keep-outs and the constraints are those of release 1.2.
      - ``ring_in``, ``ring_out`` and ``ring_rst_n`` within 6.0 ps, ``scan_out[9]`` and ``scan_out[15]`` within 1.4 ps, every other port within 0.1 ps at every corner
 
 The figures of this table come from the views and own checks of run r11's
-changed database (``make eco-views``, ``make eco-checks``), which are byte
+changed database (``make eco-views``, ``make eco-checks`` at the release 1.3
+tag, ``eco/README.rst``), which are byte
 for byte those of the working tree from which the table was written.
 
 Every changed arc is on the register ring's ports, whose budgets are 5 ns,
@@ -647,19 +708,26 @@ These weaknesses remain, each listed where it is measured:
 * The SPEF serves all corners from one rule set, and the memories have a
   typical view only, so paths through the macros and the views are
   estimates (Estimates and what was not run).
-* Hold at FF is +7.5 ps on an ECO path, from ``drop_sources[3]`` on a
-  free-running ``clk`` leaf to ``status_word[122]`` on the status gate's leaf
-  (run r11); release 1.2's worst, +9.3 ps, is next.
-* ``ID`` is unchanged in release 1.3, so software cannot tell a release 1.2
-  block from a release 1.3 block that has seen no drop.
+* ``ID`` was unchanged in release 1.3, so software cannot tell a release 1.2
+  block from a release 1.3 block that has seen no drop. Release 1.4 reads
+  0x4354_0014.
 * The ``drop_sources`` testbench run places the core's take of a ``CTRL``
   write from the rise of ``issue_ready`` and counts a drop 3 or 5 ``clk``
   edges after its acknowledgment, as the RTL gives them with the block idle;
   a change of that pipeline needs those numbers changed with it.
-* The design review of the ECO came after the first version of its RTL patch,
-  not before it; no finding changed the RTL (Design review, Drop sources ECO).
-* The first global route leaves 5 gcell edges one track over, which
+* The design review of release 1.3's ECO came after the first version of its
+  RTL patch, not before it; no finding changed the RTL (Design review, Drop
+  sources ECO). Release 1.4's review came before its RTL and flow changes.
+* The first global route leaves 17 gcell edges one track over, which
   ``signoff/pending`` keeps open; detailed routing ends with no violation
-  (run r10). The ECO's incremental route adds none (run r11).
-* The latest clock arrival of ``clk`` at SS is 334.2 ps against the bound of
-  350 ps, and the chase loop has +27.3 ps of setup slack at SS (run r11).
+  (run r13). The hub's band demand moves the count from one placement to the
+  next (0 to 18 over the placements of attempt 7).
+* The chase loop has +1.0 ps of setup slack at SS in the flow's own report
+  of run r13 (release 1.2: +25.0), from bank 0's link macro to bank 1's
+  forwarding register.
+* The spare cells are off the scan chains, so their 3,340 fault sites (0.31%
+  of the cell pins) are not tested, and a metal-only change with them is
+  limited to a few register bits and some dozens of gates in one place (Plan,
+  Release 1.4, What the spares serve).
+* Release 1.4 has no whole sign-off run and no release run yet (README,
+  Status).
