@@ -224,8 +224,9 @@ set test_controls {scan_en scan_mode}
 # extraction took up to 8 ps of hold from what the global routes promised
 set hold_margin 10
 set repair_hold_margin 10
-# rerouting after the repair took up to 3 ps from what the repair saw
-set repair_setup_margin 10
+# Rerouting after the repair took up to 3 ps from what the repair saw, and
+# 11.5 ps on release 1.4's chase loop, which then missed sign-off by 1.5 ps.
+set repair_setup_margin 25
 set repair_options {}
 
 # routing
