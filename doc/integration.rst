@@ -11,7 +11,7 @@ specification, and the internal structure in the plan.
 The layout described here is release 1.4's base, laid out again from RTL
 that holds release 1.3's function and the ``REVISION`` field, with 36 groups
 of spare cells for later metal-only changes (run r13, the layout of commit
-2bf2c06, Change since release 1.3). Its outline and pins are those of
+af7e0b2, Change since release 1.3). Its outline and pins are those of
 releases 1.2 and 1.3. Sections that name run r13 give its figures; those
 that name runs r10 or r11 give figures of release 1.2 or 1.3 that were not
 measured again.
@@ -478,7 +478,7 @@ Latencies
 ---------
 
 The latencies are measured on the routed netlist of run r13 (commit
-2bf2c06) in the testbench's ring run with seed 1 (``make check-latency``),
+af7e0b2) in the testbench's ring run with seed 1 (``make check-latency``),
 with the ready inputs high and no other traffic.
 
 .. list-table::
@@ -722,9 +722,12 @@ These weaknesses remain, each listed where it is measured:
   ``signoff/pending`` keeps open; detailed routing ends with no violation
   (run r13). The hub's band demand moves the count from one placement to the
   next (0 to 18 over the placements of attempt 7).
-* The chase loop has +1.0 ps of setup slack at SS in the flow's own report
-  of run r13 (release 1.2: +25.0), from bank 0's link macro to bank 1's
-  forwarding register.
+* The chase loop has +15.4 ps of setup slack at SS in the sign-off's timing
+  of run r13 (release 1.2: +27.2), from bank 0's link macro to a forwarding
+  register of bank 3; with the repair's former margin it missed by 1.5 ps.
+* The static drop on VSS is 1.95% (run r13, release 1.2: 1.47%), within the
+  3% limit; the via stacks from the M6 to the M3 straps have two rows of
+  cuts since attempt 7.
 * The spare cells are off the scan chains, so their 3,340 fault sites (0.31%
   of the cell pins) are not tested, and a metal-only change with them is
   limited to a few register bits and some dozens of gates in one place (Plan,

@@ -132,9 +132,9 @@ routed database of ``make layout``; the release 1.3 tag keeps it.
      - 0
      - 18,698
    * - ``r13_base14``
-     - 2bf2c06 (layout), attempt 7's trials on r10's netlist
+     - 2bf2c06 (layout A), af7e0b2 (layout B), attempt 7's trials on r10's netlist
      - repaired GDS of release 1.4's base, views, own checks and sign-off checks by group
-     - +1.0 (flow, SS)
+     - +16.5 (flow, SS, layout B; layout A +1.0)
      - 0
      - +10.1 (flow, FF)
      - 17 at the first global route, 10 after the repairs (attempt 7: 0 to 18 over placements)
