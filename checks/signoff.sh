@@ -32,8 +32,9 @@ fi
 
 step layout make layout reports
 step views make check-views
-# three cores keep the run within the machine's memory at this size
-step signoff signoff run signoff/frondelite_ct.toml -j 3 --record --out build/signoff/frondelite_ct
+# four cores: at three the run peaked at 26.8 GB of the machine's 47 GB
+# (run r11), about 7 GB a core
+step signoff signoff run signoff/frondelite_ct.toml -j 4 --record --out build/signoff/frondelite_ct
 step checks make -k check-scan check-xprop check-targets check-latency check-bus-plan check-congestion check-spares check-revision
 step handoff make views check-handoff readme-picture
 
