@@ -140,6 +140,15 @@ routed database of ``make layout``; the release 1.3 tag keeps it.
      - 17 at the first global route, 10 after the repairs (attempt 7: 0 to 18 over placements)
      - 0
      - 18,568
+   * - ``r15_signoff14`` (r14, r15)
+     - 1ddf704 (r14), ee1a9ef (r15), clean checkouts of release 1.4's base
+     - whole ``make signoff``, not finished: r14 lost with its machine, r15 stopped to land; every check that ended passed
+     - not reported
+     - not reported
+     - not reported
+     - repair DEF equal to layout B's (r13)
+     - not reported
+     - not reported
 
 Releases and tags
 -----------------
@@ -174,7 +183,7 @@ missed.
      - ``global_route_overflow`` (six, r04, r08 and r10)
      - ``v1.3`` at 46313c3
    * - 1.4
-     - none yet
+     - none yet: the whole sign-off did not finish (r14, r15)
      - ``global_route_overflow`` (seven, r04, r08, r10 and r13)
      - none: no whole sign-off and no release run
 
