@@ -10,28 +10,126 @@ module ct_ack #(
   output             ackbus_valid,
   output [11:0]      ackbus_tag,
   output [3:0]       ackbus_status,
+  output             ackbus_stale,
   input  [BANKS-1:0] ack_credit,
-  output reg         drop_pulse
+  output reg         drop_pulse,
+  input              alloc_valid,
+  input  [11:0]      alloc_tag,
+  input              unhold_valid,
+  input  [11:0]      unhold_tag
 );
 
-  wire        head_valid;
-  wire [15:0] head_word;
+  // input register and skid, each word with a stale flag
+  // An ack waits here for a bank credit for as long as the bank's reports
+  // are held, so every allocation or release of its tag meanwhile marks it
+  // stale. The bank then drops it, as the tag's state at the transfer asks.
+  reg         input_valid;
+  reg  [15:0] input_word;
+  reg         input_stale;
+  reg  [1:0]  skid_count;
+  reg         skid_read;
+  reg         skid_write;
+  reg  [15:0] skid_word_0;
+  reg  [15:0] skid_word_1;
+  reg         skid_stale_0;
+  reg         skid_stale_1;
+  reg         in_ready;
   wire        head_take;
 
-  ct_input_skid #(
-    .WIDTH (16)
-  ) u_input (
-    .clk        (clk),
-    .reset      (reset),
-    .scan_en    (scan_en),
-    .allow      (1'b1),
-    .in_valid   (ack_valid),
-    .in_data    (ack_data),
-    .in_ready   (ack_ready),
-    .head_valid (head_valid),
-    .head_data  (head_word),
-    .head_take  (head_take)
+  assign ack_ready = in_ready;
+
+  function touched;
+    input [11:0] tag;
+    begin
+      touched = (alloc_valid & (alloc_tag == tag)) | (unhold_valid & (unhold_tag == tag));
+    end
+  endfunction
+
+  wire take_in = ack_valid & in_ready;
+  wire from_skid = skid_count != 2'd0;
+
+  wire        head_valid = from_skid | input_valid;
+  wire [15:0] head_word = !from_skid ? input_word : (skid_read ? skid_word_1 : skid_word_0);
+  wire        head_stale = (!from_skid ? input_stale : (skid_read ? skid_stale_1 : skid_stale_0)) | touched(head_word[11:0]);
+
+  wire input_leaves = head_take & ~from_skid;
+  wire skid_push = input_valid & ~input_leaves & take_in;
+  wire skid_pop = head_take & from_skid;
+
+  wire       input_valid_next = take_in | (input_valid & ~input_leaves);
+  wire [1:0] skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+  wire [2:0] occupancy_next = {2'b00, input_valid_next} + {1'b0, skid_count_next};
+
+  always @(posedge clk) begin
+    if (reset) begin
+      input_valid <= 1'b0;
+      skid_count <= 2'd0;
+      skid_read <= 1'b0;
+      skid_write <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      input_valid <= input_valid_next;
+      skid_count <= skid_count_next;
+      if (skid_push)
+        skid_write <= ~skid_write;
+      if (skid_pop)
+        skid_read <= ~skid_read;
+      in_ready <= occupancy_next < 3'd3;
+    end
+  end
+
+  // stale flags
+  wire input_stale_now = input_stale | touched(input_word[11:0]);
+
+  always @(posedge clk) begin
+    input_stale <= ~take_in & input_stale_now;
+    if (skid_push & ~skid_write)
+      skid_stale_0 <= input_stale_now;
+    else
+      skid_stale_0 <= skid_stale_0 | touched(skid_word_0[11:0]);
+    if (skid_push & skid_write)
+      skid_stale_1 <= input_stale_now;
+    else
+      skid_stale_1 <= skid_stale_1 | touched(skid_word_1[11:0]);
+  end
+
+  // word registers
+  wire input_clk;
+  wire skid_clk_0;
+  wire skid_clk_1;
+
+  ct_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (take_in),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (input_clk)
   );
+
+  ct_clock_gate u_skid_gate_0 (
+    .clk         (clk),
+    .enable      (skid_push & ~skid_write),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (skid_clk_0)
+  );
+
+  ct_clock_gate u_skid_gate_1 (
+    .clk         (clk),
+    .enable      (skid_push & skid_write),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (skid_clk_1)
+  );
+
+  always @(posedge input_clk)
+    input_word <= ack_data;
+
+  always @(posedge skid_clk_0)
+    skid_word_0 <= input_word;
+
+  always @(posedge skid_clk_1)
+    skid_word_1 <= input_word;
 
   // bank range and credit of the oldest word
   wire [3:0] head_bank = head_word[11:8];
@@ -56,6 +154,7 @@ module ct_ack #(
   assign ackbus_valid = send;
   assign ackbus_tag = head_word[11:0];
   assign ackbus_status = head_word[15:12];
+  assign ackbus_stale = head_stale;
 
   // credits, six a bank
   integer index;

@@ -16,6 +16,7 @@ module ct_bank #(
   input             ackbus_valid,
   input      [11:0] ackbus_tag,
   input      [3:0]  ackbus_status,
+  input             ackbus_stale,
   output reg        ack_credit,
   output reg        drop_pulse,
   output reg        report_valid,
@@ -231,11 +232,14 @@ module ct_bank #(
       if (held_insert && held_place[index])
         held_slots[index*8 +: 8] <= alloc_tag[7:0];
 
-  // ack queue, entry 0 oldest, {status, slot} each
+  // ack queue, entry 0 oldest, {stale, status, slot} each
+  // An entry turns stale when its slot is allocated or unheld while it
+  // waits, so that it acts on the slot as it was at the ack's transfer.
   localparam ACK_DEPTH = 6;
 
   reg  [2:0]             ack_fill;
-  reg  [ACK_DEPTH*12-1:0] ack_entries;
+  reg  [ACK_DEPTH*13-1:0] ack_entries;
+  reg  [ACK_DEPTH*13-1:0] ack_marked;
   reg         head_record_done;
   reg         head_link_done;
   reg         head_stale;
@@ -245,6 +249,7 @@ module ct_bank #(
   wire        head_valid = ~queue_empty | ack_hit;
   wire [7:0]  head_slot = queue_empty ? ackbus_tag[7:0] : ack_entries[7:0];
   wire [3:0]  head_status = queue_empty ? ackbus_status : ack_entries[11:8];
+  wire        head_marked = queue_empty ? ackbus_stale : ack_entries[12];
 
   // An ack whose slot is offered at any time while it is the head is
   // dropped, even if the slot is allocated before the check, because no
@@ -255,7 +260,7 @@ module ct_bank #(
                              (reserved_fill[1] && !allocated_fill[1] && reserved_slots[15:8] == head_slot);
   wire        head_allocated = (allocated_fill != 2'd0 && reserved_slots[7:0] == head_slot) ||
                                (allocated_fill[1] && reserved_slots[15:8] == head_slot);
-  wire        head_stale_now = head_stale | head_offered;
+  wire        head_stale_now = head_stale | head_offered | head_marked;
   wire        head_wait = head_allocated & ~head_stale_now;
 
   // Reads start only when the result stage can take the ack. One set of
@@ -271,13 +276,23 @@ module ct_bank #(
   wire        ack_push = ack_hit & ~(queue_empty & head_complete);
   wire [2:0]  ack_kept = ack_fill - {2'd0, ack_pop};
   wire [ACK_DEPTH-1:0]   ack_place = ack_push ? ({{(ACK_DEPTH-1){1'b0}}, 1'b1} << ack_kept) : {ACK_DEPTH{1'b0}};
-  reg  [ACK_DEPTH*12-1:0] ack_next;
+  reg  [ACK_DEPTH*13-1:0] ack_next;
+
+  function touched;
+    input [7:0] slot_index;
+    begin
+      touched = (alloc_hit & (alloc_tag[7:0] == slot_index)) | (unhold_hit & (unhold_tag[7:0] == slot_index));
+    end
+  endfunction
 
   always @* begin
-    ack_next = ack_pop ? {12'd0, ack_entries[ACK_DEPTH*12-1:12]} : ack_entries;
+    ack_marked = ack_entries;
+    for (index = 0; index < ACK_DEPTH; index = index + 1)
+      ack_marked[index*13 + 12] = ack_entries[index*13 + 12] | touched(ack_entries[index*13 +: 8]);
+    ack_next = ack_pop ? {13'd0, ack_marked[ACK_DEPTH*13-1:13]} : ack_marked;
     for (index = 0; index < ACK_DEPTH; index = index + 1)
       if (ack_place[index])
-        ack_next[index*12 +: 12] = {ackbus_status, ackbus_tag[7:0]};
+        ack_next[index*13 +: 13] = {ackbus_stale | touched(ackbus_tag[7:0]), ackbus_status, ackbus_tag[7:0]};
   end
 
   always @(posedge clk)
@@ -355,9 +370,10 @@ module ct_bank #(
 
   wire head_freed = retire_stage_valid & (retire_stage_slot == head_slot);
   wire head_reported = result_report & (result_slot == head_slot);
-  wire head_unhold = unhold_hit & (unhold_tag[7:0] == head_slot);
+  // a release in the check's own cycle is after the ack's transfer, so a
+  // slot still held then drops the ack
   wire head_drop = head_stale_now | free[head_slot] | head_freed |
-                   done[head_slot] | head_reported | (head_held & ~head_unhold);
+                   done[head_slot] | head_reported | head_held;
 
   // The ack credit returns as the ack leaves the queue, since the queue is what the credits count.
   // Loop: ack unit send, station, queue head, credit flop, counter. Four credits cover its three cycles and a lost

@@ -35,7 +35,7 @@ module ct_issue #(
   input  [3:0]           class_strict,
   input                  resume,
   output reg             hold,
-  output                 issue_pulse
+  output reg             issue_pulse
 );
 
   integer index;
@@ -49,27 +49,37 @@ module ct_issue #(
   end
 
   // input register and skid
+  // The class mode is sampled as the word is taken at the port and travels
+  // with it, because a later CLASS_MODE write must not reach a waiting word.
   wire        head_valid;
   wire [71:0] head_word;
+  wire        head_strict;
   wire        head_take;
 
   ct_input_skid #(
-    .WIDTH (72)
+    .WIDTH (73)
   ) u_input (
     .clk        (clk),
     .reset      (reset),
     .scan_en    (scan_en),
     .allow      (~hold | resume),
     .in_valid   (issue_valid),
-    .in_data    (issue_data),
+    .in_data    ({class_strict[issue_data[10:9]], issue_data}),
     .in_ready   (issue_ready),
     .head_valid (head_valid),
-    .head_data  (head_word),
+    .head_data  ({head_strict, head_word}),
     .head_take  (head_take)
   );
 
+  // operations taken at the port
+  always @(posedge clk) begin
+    if (reset)
+      issue_pulse <= 1'b0;
+    else
+      issue_pulse <= issue_valid & issue_ready;
+  end
+
   wire [8:0] head_queue = {head_word[8:2], head_word[10:9]};
-  wire [1:0] head_class = head_word[10:9];
   wire       head_fence = head_word[11];
 
   // reserved tags, two a bank, used in order
@@ -312,7 +322,7 @@ module ct_issue #(
     launch_operation <= head_word[1:0];
     launch_queue <= head_queue;
     launch_fence <= head_fence;
-    launch_strict <= class_strict[head_class];
+    launch_strict <= head_strict;
   end
 
   // a waiting fence release always goes ahead of a new word
@@ -330,7 +340,6 @@ module ct_issue #(
 
   assign alloc_valid = launch_valid;
   assign append_valid = launch_valid;
-  assign issue_pulse = launch_valid;
   assign alloc_tag = launch_tag;
   assign append_tag = launch_tag;
   assign alloc_record = {15'd0, 4'd0, launch_strict, launch_fence, launch_queue[1:0], launch_queue[8:2], launch_operation, launch_cookie};

@@ -89,9 +89,9 @@ module frondelite_ct #(
 
   // ack bus
   wire         ack_bus_valid_east;
-  wire [15:0]  ack_bus_word_east;
+  wire [16:0]  ack_bus_word_east;
   wire         ackbus_valid;
-  wire [15:0]  ackbus_word;
+  wire [16:0]  ackbus_word;
   wire [BANKS-1:0] ack_credit;
 
   // bank and walk
@@ -259,12 +259,17 @@ module frondelite_ct #(
     .ackbus_valid  (ack_bus_valid_east),
     .ackbus_tag    (ack_bus_word_east[11:0]),
     .ackbus_status (ack_bus_word_east[15:12]),
+    .ackbus_stale  (ack_bus_word_east[16]),
     .ack_credit    (ack_credit),
-    .drop_pulse    (ack_drop)
+    .drop_pulse    (ack_drop),
+    .alloc_valid   (alloc_valid),
+    .alloc_tag     (alloc_word[75:64]),
+    .unhold_valid  (unhold_valid),
+    .unhold_tag    (unhold_tag)
   );
 
   ct_station #(
-    .WIDTH (16)
+    .WIDTH (17)
   ) u_station_ack (
     .clk       (clk),
     .reset     (core_reset),
@@ -295,6 +300,7 @@ module frondelite_ct #(
         .ackbus_valid     (ackbus_valid),
         .ackbus_tag       (ackbus_word[11:0]),
         .ackbus_status    (ackbus_word[15:12]),
+        .ackbus_stale     (ackbus_word[16]),
         .ack_credit       (ack_credit[bank]),
         .drop_pulse       (bank_drop[bank]),
         .report_valid     (report_valid[bank]),
