@@ -312,16 +312,31 @@ check-targets-bad: $(CHECK_DB)
 	@mkdir -p $(CASES_DIR)
 	CHECK_DB=$(CHECK_DB) CASE_DB=$(CASES_DIR)/slvt.odb $(LAYOUT) tests/cases/checks/slvt_cells.tcl > $(CASES_DIR)/slvt.log 2>&1
 	@$(call expect_fail,CHECK_DB=$(CASES_DIR)/slvt.odb $(LAYOUT) checks/targets.tcl,$(CASES_DIR)/targets.log,check-targets,SLVT)
+	@for fault in unread inverted late early; do \
+	  CHECK_DB=$(CHECK_DB) CASE_DB=$(CASES_DIR)/clock_$$fault.odb CLOCK_FAULT=$$fault $(LAYOUT) \
+	    tests/cases/checks/clock_faults.tcl > $(CASES_DIR)/clock_$$fault.log 2>&1 || { tail -20 $(CASES_DIR)/clock_$$fault.log; exit 1; }; \
+	  grep '^clock_faults: ' $(CASES_DIR)/clock_$$fault.log; \
+	done
+	@$(call expect_fail,CHECK_DB=$(CASES_DIR)/clock_unread.odb $(LAYOUT) checks/targets.tcl,$(CASES_DIR)/targets_unread.log,check-targets (unread clock pin),clock (insertion|skew) clk .* [0-9]+ of [0-9]+ pins read)
+	@$(call expect_fail,CHECK_DB=$(CASES_DIR)/clock_inverted.odb $(LAYOUT) checks/targets.tcl,$(CASES_DIR)/targets_inverted.log,check-targets (no clock pin read),clock (insertion|skew) clk [a-z]+ +no figure. 0 of [0-9]+ pins read)
+	@$(call expect_fail,CHECK_DB=$(CASES_DIR)/clock_late.odb $(LAYOUT) checks/targets.tcl,$(CASES_DIR)/targets_late.log,check-targets (late clock root),clock insertion clk (tt|ff) +[0-9])
+	@$(call expect_fail,CHECK_DB=$(CASES_DIR)/clock_early.odb $(LAYOUT) checks/targets.tcl,$(CASES_DIR)/targets_early.log,check-targets (early clock pin),clock skew clk)
 
-# latency of the netlist in the testbench's ring run
+# latency of the netlist in the testbench's ring and fences runs
 check-latency: $(CHECKS_DIR)/netlist.f
 	printf '%s\n' $(TESTBENCH) '-f $(CHECKS_DIR)/netlist.f' > $(CHECKS_DIR)/latency.f
-	@$(call simulate,$(CHECKS_DIR)/latency.f,frondelite_ct_tb,+test=ring +seed=1) > $(CHECKS_DIR)/latency.log 2>&1; \
-	  python3 checks/latency.py $(CHECKS_DIR)/latency.log
+	@for run in ring fences; do \
+	  $(call simulate,$(CHECKS_DIR)/latency.f,frondelite_ct_tb,+test=$$run +seed=1) > $(CHECKS_DIR)/latency.$$run.log 2>&1; \
+	done; \
+	python3 checks/latency.py $(CHECKS_DIR)/latency.ring.log $(CHECKS_DIR)/latency.fences.log
 
-check-latency-bad: check-latency
-	python3 tests/cases/checks/slow_completion.py $(CHECKS_DIR)/latency.log $(CASES_DIR)/latency.log
-	@$(call expect_fail,python3 checks/latency.py $(CASES_DIR)/latency.log,$(CASES_DIR)/latency.out,check-latency,ack_latency)
+# check-latency fails while any figure misses its bound, so the bad inputs are
+# made from the logs that it leaves instead of depending on it
+check-latency-bad:
+	python3 tests/cases/checks/slow_completion.py $(CHECKS_DIR)/latency.ring.log $(CASES_DIR)/latency.ring.log
+	@$(call expect_fail,python3 checks/latency.py $(CASES_DIR)/latency.ring.log $(CHECKS_DIR)/latency.fences.log,$(CASES_DIR)/latency.ring.out,check-latency,ack_latency)
+	python3 tests/cases/checks/lost_fence_figure.py $(CHECKS_DIR)/latency.fences.log $(CASES_DIR)/latency.fences.log
+	@$(call expect_fail,python3 checks/latency.py $(CHECKS_DIR)/latency.ring.log $(CASES_DIR)/latency.fences.log,$(CASES_DIR)/latency.fences.out,check-latency,fence_empty_latency_cycles +figure missing)
 
 # long buses against the bus plan
 check-bus-plan: $(BUS_DB)

@@ -16,6 +16,15 @@ proc item {passed name detail} {
   }
 }
 
+proc list_unread {what names} {
+  foreach name [lrange $names 0 4] {
+    puts "  no $what at $name"
+  }
+  if {[llength $names] > 5} {
+    puts "  and [expr {[llength $names] - 5}] more"
+  }
+}
+
 read_db $database
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -95,17 +104,22 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # insertion and skew of the rising edge, midway between early and late arrival
+# A pin whose arrival does not parse fails both items of its clock and corner,
+# as does a clock with no pin read, because the figures would leave it out.
 foreach clock {clk ring_clk} {
   set head "($clock ^) r "
+  set total [llength $pins($clock)]
   foreach corner $corners {
     set earliest 1e9
     set latest -1e9
     set first ""
     set last ""
+    set unread {}
     foreach pin $pins($clock) {
       with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
       set at [string first $head $text]
       if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        lappend unread [get_full_name $pin]
         continue
       }
       set arrival [expr {($early + $late) / 2}]
@@ -118,12 +132,21 @@ foreach clock {clk ring_clk} {
         set last [get_full_name $pin]
       }
     }
-    item [expr {$latest <= $limit(insertion_ps)}] "clock insertion $clock $corner" \
-      [format "%.1f ps over %d pins, latest at %s (limit %d)" $latest [llength $pins($clock)] $last \
-        $limit(insertion_ps)]
-    set skew [expr {$latest - $earliest}]
-    item [expr {$skew <= $limit(skew_ps)}] "clock skew $clock $corner" \
-      [format "%.1f ps, from %s to %s (limit %d)" $skew $first $last $limit(skew_ps)]
+
+    set read [expr {$total - [llength $unread]}]
+    set complete [expr {$read > 0 && $read == $total}]
+    set count [expr {$complete ? "all $total pins read" : "$read of $total pins read"}]
+    if {$read == 0} {
+      item 0 "clock insertion $clock $corner" "no figure, $count (limit $limit(insertion_ps))"
+      item 0 "clock skew $clock $corner" "no figure, $count (limit $limit(skew_ps))"
+    } else {
+      item [expr {$complete && $latest <= $limit(insertion_ps)}] "clock insertion $clock $corner" \
+        [format "%.1f ps at %s, %s (limit %d)" $latest $last $count $limit(insertion_ps)]
+      set skew [expr {$latest - $earliest}]
+      item [expr {$complete && $skew <= $limit(skew_ps)}] "clock skew $clock $corner" \
+        [format "%.1f ps, from %s to %s, %s (limit %d)" $skew $first $last $count $limit(skew_ps)]
+    }
+    list_unread "rising arrival" $unread
   }
 }
 
@@ -131,19 +154,30 @@ foreach clock {clk ring_clk} {
 # The pin's slew property is the largest over the loaded corners, the slow
 # one, so the limit for the typical corner is checked pessimistically.
 foreach clock {clk ring_clk} {
+  set total [llength $pins($clock)]
   set worst 0.0
   set where ""
+  set unread {}
   foreach pin $pins($clock) {
-    foreach property {slew_max_rise slew_max_fall} {
-      set slew [get_property $pin $property]
+    set slews [list [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+    if {![string is double -strict [lindex $slews 0]] || ![string is double -strict [lindex $slews 1]]} {
+      lappend unread [get_full_name $pin]
+      continue
+    }
+    foreach slew $slews {
       if {$slew > $worst} {
         set worst $slew
         set where [get_full_name $pin]
       }
     }
   }
-  item [expr {$worst <= $limit(slew_ps)}] "clock pin slew $clock, largest corner" \
-    [format "%.1f ps at %s (limit %d)" $worst $where $limit(slew_ps)]
+
+  set read [expr {$total - [llength $unread]}]
+  set complete [expr {$read > 0 && $read == $total}]
+  set count [expr {$complete ? "all $total pins read" : "$read of $total pins read"}]
+  item [expr {$complete && $worst <= $limit(slew_ps)}] "clock pin slew $clock, largest corner" \
+    [format "%.1f ps at %s, %s (limit %d)" $worst $where $count $limit(slew_ps)]
+  list_unread "slew" $unread
 }
 
 exit $failed
