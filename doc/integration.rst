@@ -10,11 +10,10 @@ specification, and the internal structure in the plan.
 
 The layout described here is release 1.4's base, laid out again from RTL
 that holds release 1.3's function and the ``REVISION`` field, with 36 groups
-of spare cells for later metal-only changes (run r13, the layout of commit
-af7e0b2, Change since release 1.3). Its outline and pins are those of
-releases 1.2 and 1.3. Sections that name run r13 give its figures; those
-that name runs r10 or r11 give figures of release 1.2 or 1.3 that were not
-measured again.
+of spare cells for later metal-only changes (Change since release 1.3). Its
+outline and pins are those of releases 1.2 and 1.3. The layout handed off is
+run r13's layout B (commit af7e0b2), and every figure of this guide is
+measured on it unless another run or release is named with the figure.
 
 Views
 -----
@@ -76,7 +75,7 @@ typical SRAM timing and is an estimate at SS and FF.
 Outline and placement
 ---------------------
 
-The outline of run r10, as its abstract and database give it:
+The outline, as the abstract and database give it:
 
 .. list-table::
    :header-rows: 1
@@ -131,93 +130,43 @@ port budgets count from the mean arrival of the clock at its registers, so
 that mean is the insertion that the top balances against. It is written into
 the top's SDC of each corner as ``set_clock_latency -source``, and the model
 gives the spread through its ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on each clock pin. The figures below are those
-of run r10 (``clocks.CORNER.rpt``), from the routed block in func mode,
-midway between the early and late arrival at each register clock pin,
-without memories and clock gates. They count from the clock pin. The flow's
-own timing reports put the SDC's driving cell on the clock ports and so read
-7 to 27 ps later.
+``max_clock_tree_path`` arcs on each clock pin. The views' clock reports
+(``clocks.CORNER.rpt``) are taken from the routed block in func mode, midway
+between the early and late arrival at each register clock pin, without
+memories and clock gates, and count from the clock pin. The flow's own timing
+reports put the SDC's driving cell on the clock ports and so read 7 to 27 ps
+later.
 
-.. list-table::
-   :header-rows: 1
-
-   * - clock
-     - corner
-     - mean insertion (ps)
-     - earliest to latest (ps)
-     - skew (ps)
-   * - ``clk``
-     - SS
-     - 270.0
-     - 250.6 to 307.7
-     - 57.0
-   * - ``clk``
-     - TT
-     - 204.9
-     - 191.5 to 244.4
-     - 52.9
-   * - ``clk``
-     - FF
-     - 168.5
-     - 154.5 to 209.8
-     - 55.4
-   * - ``ring_clk``
-     - SS
-     - 114.5
-     - 104.6 to 119.3
-     - 14.7
-   * - ``ring_clk``
-     - TT
-     - 84.7
-     - 79.1 to 87.7
-     - 8.6
-   * - ``ring_clk``
-     - FF
-     - 68.3
-     - 64.8 to 70.6
-     - 5.8
-
-The model's clock tree arcs of run r10, for a rising edge at zero input
-slew, are these.
-
-.. list-table::
-   :header-rows: 1
-
-   * - clock
-     - corner
-     - ``min_clock_tree_path`` (ps)
-     - ``max_clock_tree_path`` (ps)
-   * - ``clk``
-     - SS
-     - 243.03
-     - 317.14
-   * - ``clk``
-     - TT
-     - 185.66
-     - 251.45
-   * - ``clk``
-     - FF
-     - 150.48
-     - 215.63
-   * - ``ring_clk``
-     - SS
-     - 102.28
-     - 123.96
-   * - ``ring_clk``
-     - TT
-     - 77.32
-     - 90.98
-   * - ``ring_clk``
-     - FF
-     - 63.47
-     - 73.01
+Run r13's clock reports at SS are set against release 1.3's in Change since
+release 1.3. Its mean insertions, its clock reports at TT and FF and the
+model's clock tree arcs were not read out into the run's record, so this
+guide gives none of them. The released views carry them, the means in the
+top's SDC of each corner and the arcs in the models.
 
 The specification bounds the insertion at 350 ps and the skew at 80 ps at
-every corner. In run r10, counted with the driving cell and over the memory
-clock pins too (``make check-targets``), the latest arrival is 334.2 ps and
-the largest skew 57.1 ps, both for ``clk`` at SS. A top that balances to an
-earlier layout of the block (a placed or clock-tree database) can miss hold
-against the routed one, so the balancing is done with the released views.
+every corner. Counted with the driving cell and over the memory clock pins
+too (``make check-targets``), the latest arrival and the largest skew of run
+r13 are these. Both figures at SS are those of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - latest arrival (ps)
+     - largest skew (ps)
+   * - SS
+     - 324.8
+     - 37.4
+   * - TT
+     - 244.5
+     - 31.1
+   * - FF
+     - 200.8
+     - 30.8
+
+A top that balances to an earlier layout of the block (a placed or
+clock-tree database) can miss hold against the routed one, so the balancing
+is done with the released views.
 
 Port budgets
 ------------
@@ -297,9 +246,9 @@ SDC. The tolerance at a port is 0.007 ps for printed figures, the error bound
 of the linear interpolation along the load axis of the table, taken from the
 curvature of its neighbouring entries, and 0.25% of the figure. The last term
 covers the derate: flat timing derates every stage of a path, where the top
-derates a model arc as one cell. On the views of run r10 every arc of the
-three models is within its tolerance, and the nearest to it is the late
-clock-to-output arc of ``cpl_data[6]`` at FF (0.410 ps against 0.683 ps).
+derates a model arc as one cell. On the views of run r13, of layout A and of
+layout B, every arc of the three models is within its tolerance. The arc
+nearest its tolerance was not read out.
 
 Credit feedthrough
 ------------------
@@ -325,7 +274,7 @@ through a two-flop synchronizer.
      - effect when applied alone
    * - ``rst_n``
      - at least 4 ``clk`` cycles
-     - the core is in reset from the third ``clk`` edge after the fall to the third edge after the rise; every queue is emptied, every tag freed and every outstanding operation dropped without a completion; ``issue_ready``, ``ack_ready``, ``desc_valid`` and ``cpl_valid`` are low; every class returns to strict; the ring node keeps running with its registers
+     - the core is in reset from the third ``clk`` edge after the fall to the third edge after the rise; every queue is emptied, every tag freed and every outstanding operation dropped without a completion; ``issue_ready``, ``ack_ready``, ``desc_valid`` and ``cpl_valid`` are low at the fourth edge after the fall through the third edge after the rise; every class returns to strict; the ring node keeps running with its registers
    * - ``ring_rst_n``
      - at least 4 ``ring_clk`` cycles
      - the ring registers return to their defaults and ``ring_out`` sends the idle byte; the core keeps running with its configuration and takes the default (every class strict) within 16 ``ring_clk`` cycles of the rise
@@ -336,8 +285,8 @@ the operations dropped by the reset can drain first. Acknowledgments are
 taken during the hold and every one of them is dropped and counted.
 ``STATUS.HOLD`` shows the hold, and the core takes ``CLASS_MODE`` again with
 the ``CTRL`` write that ends it. Both resets are applied at power-up, so the
-hold follows power-up too, and ``ring_rst_n`` must be low no later than
-``rst_n`` rises.
+hold follows power-up too, and at power-up ``ring_rst_n`` must be low for at
+least four ``ring_clk`` cycles before ``rst_n`` rises.
 
 Test
 ----
@@ -358,23 +307,27 @@ Power
 
 The block has one supply, VDD, with VSS as its ground. Power at the workload
 comes from sign-off's power run on the released layout, at TT, with the
-memories at their stated power.
+memories at their stated power. The static drop comes from sign-off's IR
+check.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
      - power at the workload
-     - current at 0.7 V
      - static IR drop
    * - VDD
-     - 57.5 mW (run r10)
-     - 82 mA
-     - 1.78%, 12.5 mV (run r10)
+     - not read out
+     - 1.79%
    * - VSS
      - return of the same current
-     - 82 mA
-     - 1.47%, 10.3 mV (run r10)
+     - 1.95%
+
+The drops are run r13's, taken on layout A, whose cells differ from the
+layout handed off in the repair stage alone. The power check passed its four
+items there, but the run was stopped before its report was written, so the
+power and the current were not read out. Release 1.2 drew 57.5 mW (82 mA at
+0.7 V) at the workload (run r10).
 
 .. list-table::
    :header-rows: 1
@@ -500,6 +453,10 @@ with the ready inputs high and no other traffic.
      - T+8
      - T+9
      - T+8
+   * - fenced operation to an empty queue, issue to descriptor
+     - T+10
+     - T+6
+     - not measured, since the ring run has no fence
    * - credit feedthrough
      - T+3
      - exactly T+3
@@ -516,6 +473,9 @@ Estimates and what was not run
 * The abstract has no antenna figures, since the kit has no antenna rules.
 * No timing model is written for shift mode.
 * The latencies were measured with one seed of the ring run.
+* Run r13's power, its mean clock insertions, its clock reports at TT and FF,
+  its model clock tree arcs and the hand-off check's nearest arc were not
+  read out (Clocks, Port budgets, Power).
 
 Change since release 1.1
 ------------------------
@@ -540,7 +500,7 @@ pins next to the logic that they feed, so most of them moved south:
      - 31.788 to 41.676
      - 5.648 to 13.548
    * - ``ack_valid``, ``ack_ready``, ``ack_data``
-     - west
+     - east
      - 32.272 to 37.740
      - 6.444 to 10.476
    * - ``credit_out``
@@ -674,9 +634,9 @@ the keep-outs and the constraints are those of release 1.2.
      - ``ring_in``, ``ring_out`` and ``ring_rst_n`` within 6.0 ps, ``scan_out[9]`` and ``scan_out[15]`` within 1.4 ps, every other port within 0.1 ps at every corner
 
 The figures of this table come from the views and own checks of run r11's
-changed database (``make eco-views``, ``make eco-checks`` at the release 1.3
-tag, ``eco/README.rst``), which are byte
-for byte those of the working tree from which the table was written.
+changed database (``make eco-views`` and ``make eco-checks`` at the release
+1.3 tag), which are byte for byte those of the working tree from which the
+table was written.
 
 Every changed arc is on the register ring's ports, whose budgets are 5 ns,
 on the two reset ports or on two scan outputs. A top takes the views of this
@@ -705,6 +665,8 @@ These weaknesses remain, each listed where it is measured:
   specification asks for.
 * The walk unit test fails one unreached coverage point (Unit tests, Listed
   miss).
+* The descriptor of a fenced operation to an empty queue leaves at T+10,
+  beyond the bound of T+6 (Latencies), a miss that ``signoff/pending`` lists.
 * The SPEF serves all corners from one rule set, and the memories have a
   typical view only, so paths through the macros and the views are
   estimates (Estimates and what was not run).
@@ -725,11 +687,11 @@ These weaknesses remain, each listed where it is measured:
 * The chase loop has +15.4 ps of setup slack at SS in the sign-off's timing
   of run r13 (release 1.2: +27.2), from bank 0's link macro to a forwarding
   register of bank 3; with the repair's former margin it missed by 1.5 ps.
-* The static drop on VSS is 1.95% (run r13, release 1.2: 1.47%), within the
-  3% limit; the via stacks from the M6 to the M3 straps have two rows of
+* The static drop on VSS (Power) is higher than release 1.2's 1.47%, within
+  the 3% limit. The via stacks from the M6 to the M3 straps have two rows of
   cuts since attempt 7.
-* The spare cells are off the scan chains, so their 3,340 fault sites (0.31%
-  of the cell pins) are not tested, and a metal-only change with them is
+* The spare cells are off the scan chains, so their 3,340 fault sites (0.30%
+  of the cell pin faults in run r13) are not tested, and a metal-only change with them is
   limited to a few register bits and some dozens of gates in one place (Plan,
   Release 1.4, What the spares serve).
 * Release 1.4 has no whole sign-off run and no release run yet (README,

@@ -213,9 +213,11 @@ operation to the same queue, or a second fenced operation to it, is taken but
 waits at the head of the issue buffer and holds back every operation behind
 it. The issue buffer holds three words (the input register and two more), and
 ``issue_ready`` falls when it is full. At most four fenced operations are held
-at once; a fifth waits at the head of the issue buffer in the same way. A
-released fenced descriptor is launched ahead of the operations still waiting
-in the issue buffer.
+at once; a fifth waits at the head of the issue buffer in the same way. While
+``desc_ready`` is low, a released fenced operation whose descriptor has not
+been transferred may still count against the four. A released fenced
+descriptor is launched ahead of the operations still waiting in the issue
+buffer. The descriptors of one queue always leave in issue order.
 
 Rates and latencies
 -------------------
@@ -236,6 +238,9 @@ other traffic in the way.
      - bound
    * - issue transfer at edge T to descriptor transfer, operation without a fence
      - T + 4
+     - T + 6
+   * - issue transfer at edge T to descriptor transfer, fenced operation to an empty queue
+     - T + 10
      - T + 6
    * - acknowledgment transfer at edge T of the oldest operation of its queue, to its completion transfer
      - T + 8
@@ -260,18 +265,14 @@ Where requests meet
      - the tags retire in issue order once the oldest is acknowledged; relaxed completions leave at acknowledgment
    * - issue and acknowledgment in one cycle, any tags
      - independent
-   * - acknowledgment for a free tag, a tag not yet given out, a tag already acknowledged, a held fenced operation, or a bank at or above ``BANKS``
+   * - acknowledgment for a free tag, a tag not yet given out, a tag already acknowledged or a held fenced operation at its transfer, or for a bank at or above ``BANKS``
      - dropped, counted in ``ACK_DROPS``, no completion
-   * - two acknowledgments for one tag, in the same or in different cycles
-     - the first counts, the repeat is dropped and counted
-   * - a repeat acknowledgment that arrives after its tag was retired and given to a new operation
-     - cannot be told from the new operation's acknowledgment, and completes it
+   * - a repeat acknowledgment, at any time
+     - dropped and counted while its tag is free, reserved, already acknowledged or held at the repeat's transfer; once the tag has been given to a new operation it may complete that operation, also before its descriptor is transferred
    * - which tag an operation gets
      - free; any tag that is not outstanding
    * - a fenced operation to an empty queue
-     - released as soon as it is appended; its descriptor leaves six cycles later than an unfenced one (T + 10)
-   * - acknowledgment that names an operation whose descriptor has not been transferred yet
-     - dropped and counted for a held fenced operation; otherwise the sender must not send it, and the outcome is not defined
+     - released as soon as it is appended; its descriptor is transferred at exactly T + 10 for an issue transfer at T, six cycles later than an unfenced one
    * - a ``CTRL.DROP_CLEAR`` taken by the core and a drop counted in the same core cycle
      - the drop's bit is set after the clear, every other bit is clear; ``ACK_DROPS`` counts the drop
    * - ``CTRL`` written with ``RESUME`` and ``DROP_CLEAR`` after a core reset
@@ -285,16 +286,20 @@ Where requests meet
    * - ``desc_ready`` or ``cpl_ready`` low
      - the word is held; the block stops taking issues or acknowledgments when its buffers fill, and loses or repeats no word
 
+An acknowledgment may be sent from the edge after its descriptor's transfer on.
+
 Resets
 ------
 
 Each reset acts on its own clock domain through a two-flop synchronizer. The
 core is in reset from the third ``clk`` edge after ``rst_n`` falls to the third
-edge after it rises, and ``issue_ready``, ``ack_ready``, ``desc_valid`` and
-``cpl_valid`` are low from the first of these edges until the core has left
-reset. The ring node is in reset likewise from the third ``ring_clk`` edge
-after ``ring_rst_n`` falls to the third edge after it rises, and a frame may
-start in the next cycle.
+edge after it rises. A transfer can still take place at the third edge after
+``rst_n`` falls, and an operation or acknowledgment taken then is dropped by
+the reset; the four outputs (``issue_ready``, ``ack_ready``, ``desc_valid``
+and ``cpl_valid``) are low at the fourth edge after the fall through the third
+edge after the rise. The ring node is in reset likewise from the third
+``ring_clk`` edge after ``ring_rst_n`` falls to the third edge after it rises,
+and a frame may start in the next cycle.
 
 A core reset alone empties every queue, frees every tag and drops every
 outstanding operation without a completion. The ring node keeps running and
@@ -306,10 +311,12 @@ write of 1 to ``CTRL.RESUME`` reaches the core, so that acknowledgments of
 operations dropped by the reset can drain first. Acknowledgments are taken
 during the hold, and every one of them is dropped (its tag is free or only
 reserved) and counted. ``STATUS.HOLD`` shows the hold. The hold also follows
-power-up, because both resets are applied then, and at power-up ``ring_rst_n``
-must be low no later than ``rst_n`` rises. A core reset returns every class
-to strict; the core takes ``CLASS_MODE`` again with the ``CTRL`` write that
-ends the hold.
+power-up, because both resets are applied then, and at power-up
+``ring_rst_n`` must be low for at least four ``ring_clk`` cycles before
+``rst_n`` rises. A core reset returns every class to strict; the core takes
+``CLASS_MODE`` again with the ``CTRL`` write that ends the hold. A write to
+``CTRL``, ``CLASS_MODE`` or ``QUEUE_SELECT`` that reaches the core during its
+reset is lost.
 
 A ring reset alone returns the ring registers to their defaults and sends
 the idle byte on ``ring_out``. The core keeps running with its configuration,
@@ -319,13 +326,12 @@ then takes the default configuration (every class strict) within 16
 The drop sources follow the same rules (release 1.3). A core reset alone
 clears them in the core, and the ring node's copy follows with the next copy,
 so a read within 16 ``ring_clk`` cycles after the core reset ends can still
-show the bits from before it. A ``CTRL`` write taken by the core during its
-reset is lost, so a ``DROP_CLEAR`` written then clears nothing. A ring reset
-alone clears the copy, so ``ACK_DROP_SOURCES`` reads 0 until the next copy, and
-the core keeps its bits and the drops it counts in the meantime. A read whose
-frame starts in the first ``ring_clk`` cycle after the ring node leaves reset
-returns either 0 or the core's bits from a copy taken after the reset, because
-the status handshake can be in either phase when the reset ends. A ``CTRL``
+show the bits from before it. A ring reset alone clears the copy, so
+``ACK_DROP_SOURCES`` reads 0 until the next copy, and the core keeps its bits
+and the drops it counts in the meantime. A read whose frame starts in the
+first ``ring_clk`` cycle after the ring node leaves reset returns either 0 or
+the core's bits from a copy taken after the reset, because the status
+handshake can be in either phase when the reset ends. A ``CTRL``
 write with ``DROP_CLEAR`` in that first frame reaches the core within 16
 ``ring_clk`` cycles of the frame's last byte, after the default configuration
 that follows the reset.
@@ -343,7 +349,7 @@ Register ring
 
 The ring carries frames of six bytes, one byte a ``ring_clk`` cycle, with the
 idle byte 0x00 between frames. A byte with bit 7 set, outside a frame, starts
-one.
+one. A frame may start right after the last byte of the previous one.
 
 .. list-table::
    :header-rows: 1
@@ -381,12 +387,12 @@ unused address changes nothing, and a read of an unused address gives zero.
      - ``CTRL``
      - write
      - 0
-     - bit 0 ``RESUME``: writing 1 ends the issue hold after a core reset; bit 1 ``DROP_CLEAR`` (release 1.3): writing 1 clears ``ACK_DROP_SOURCES``; both read as 0
+     - bit 0 ``RESUME``: writing 1 ends the issue hold after a core reset; bit 1 ``DROP_CLEAR`` (release 1.3): writing 1 clears ``ACK_DROP_SOURCES``; both read as 0; other bits are ignored
    * - 0x08
      - ``CLASS_MODE``
      - read, write
      - 0x0000_000F
-     - bit c set: class c is strict; clear: relaxed
+     - bit c set: class c is strict; clear: relaxed; bits 31:4 read as 0
    * - 0x0C
      - ``STATUS``
      - read
@@ -401,7 +407,7 @@ unused address changes nothing, and a read of an unused address gives zero.
      - ``ISSUE_COUNT``
      - read
      - 0
-     - operations taken since the core reset, wrapping
+     - operations taken at ``issue`` since the core reset, wrapping
    * - 0x18
      - ``CPL_COUNT``
      - read
@@ -416,7 +422,7 @@ unused address changes nothing, and a read of an unused address gives zero.
      - ``QUEUE_SELECT``
      - read, write
      - 0
-     - bits 8:0 ``QUEUE``: queue number ``{destination, class}``; bit 31 ``ENABLE``: sample the depth of that queue
+     - bits 8:0 ``QUEUE``: queue number ``{destination, class}``; bit 31 ``ENABLE``: sample the depth of that queue; bits 30:9 read as 0
    * - 0x24
      - ``QUEUE_DEPTH``
      - read
@@ -431,9 +437,9 @@ unused address changes nothing, and a read of an unused address gives zero.
 A write to ``CTRL``, ``CLASS_MODE`` or ``QUEUE_SELECT`` reaches the core
 within 16 ``ring_clk`` cycles of the frame's last byte. The read-only
 registers are copies taken from the core at least every 16 ``ring_clk``
-cycles, so a read shows the core as it was at most that long ago. A core
-reset returns the core's counters to zero; the ring node's copies follow with
-the next copy.
+cycles, and a read shows the core as it was at most 16 ``ring_clk`` cycles
+before the frame's header byte. A core reset returns the core's counters to
+zero; the ring node's copies follow with the next copy.
 
 Drop sources
 ~~~~~~~~~~~~
@@ -485,15 +491,16 @@ copy keeps the previous sample. ``QUEUE_DEPTH.QUEUE`` names the queue of the
 sample shown, so software can tell when a new selection has taken effect.
 ``VALID`` is set by the first sample after ``ENABLE`` is set and is cleared
 when ``ENABLE`` is cleared, by a ring reset (which clears ``ENABLE``) and by a
-core reset. While ``ENABLE`` is clear, ``QUEUE_DEPTH`` reads 0.
+core reset. While ``VALID`` is clear, ``QUEUE_DEPTH`` reads 0.
 
 The value is defined for a queue at rest. When no transfer has taken place at
 the issue, descriptor, acknowledgment and completion ports for 4,096 ``clk``
-cycles, with ``desc_ready`` and ``cpl_ready`` high throughout, ``DEPTH`` of any queue equals the number of its operations taken
-at issue from its oldest operation not yet acknowledged to its newest, and 0
-when every operation of the queue has been acknowledged. Under traffic the
-value is a snapshot of table words that may be in the middle of an update,
-and it is not defined.
+cycles, with ``desc_ready`` and ``cpl_ready`` high throughout, ``DEPTH`` of
+any queue equals the number of its operations that have left the issue
+buffer, from its oldest operation not yet acknowledged to its newest, and 0
+when every operation of the queue has been acknowledged. An operation waiting
+in the issue buffer is not counted. Under traffic the value is a snapshot of
+table words that may be in the middle of an update, and it is not defined.
 
 A core reset clears sampling in the core, and sampling starts again with the
 next write to ``CTRL``, ``CLASS_MODE`` or ``QUEUE_SELECT``.

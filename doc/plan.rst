@@ -11,9 +11,9 @@ acknowledged tags, frees them, releases fences and, for strict classes, sends
 completions in issue order. The block is one flat level in ASAP7 at 850 MHz,
 with about 50,000 standard cells and 22 SRAM macros.
 
-What the ports and registers show is specified in the interface document
-(``doc/interface.rst``). This document gives the structure behind it, the
-sizes and margins, the floorplan and the clocking.
+What the ports and registers show is specified in the interface
+specification. This document gives the structure behind it, the sizes and
+margins, the floorplan and the clocking.
 
 Names and sizes
 ---------------
@@ -172,11 +172,12 @@ holds the queues of its own destination parity.
      - zero
      - zero
 
-A queue holds issue count minus retire count operations, modulo 4096. An
-append to an empty queue starts the issue count at 1, and the head half
-written for a new head starts the retire count at 0, so both restart whenever
-a queue empties, also after a core reset. The
-counts are read only by the depth sampler (Queue depth read). The
+A queue holds issue count minus retire count operations, modulo 4096. A word
+still waiting in the issue buffer has not been appended and is not among
+them. An append to an empty queue starts the issue count at 1, and the head
+half written for a new head starts the retire count at 0, so both restart
+whenever a queue empties, also after a core reset. The counts are read only
+by the depth sampler (Queue depth read). The
 pending bit of a queue is set while it holds any operation. A parked head is
 the oldest operation of its queue, where the chase stopped because the tag
 was not done. It stays parked, now done, while its report is on its way and
@@ -203,7 +204,8 @@ fence descriptor is waiting, and the block is not in the issue hold. The
 stage then launches, in one registered cycle, the descriptor (or, for a fenced
 word, fills a fence slot), the allocation (tag and record word) to the bank,
 and the append request (queue, tag, fence, strict) to the walk unit. The
-strict flag is the ``CLASS_MODE`` bit of the word's class at that cycle.
+strict flag is the ``CLASS_MODE`` bit of the word's class at the edge at which
+the word is taken at the port, kept with the word in the issue buffer.
 
 Each bank reserves its lowest free tag by one-cycle find-and-clear and sends
 it to the issue unit, which keeps up to two reserved tags a bank. A slot
@@ -218,9 +220,11 @@ A fenced word takes its tag and is appended like any other, but its
 descriptor waits in one of four fence slots. When the walk unit reports that
 the fenced tag has become the head of its queue, the slot's descriptor is
 launched ahead of any new issue, and an unhold for the tag goes to its bank.
-While a fenced tag is held, its bank drops any acknowledgment for it; only a
-repeat of an older acknowledgment can name it, because its descriptor has not
-left.
+The slot is emptied only when its descriptor is launched, which needs room in
+the descriptor port, so while ``desc_ready`` is low a released fenced word
+can keep its slot. While a fenced tag is held, its bank drops any
+acknowledgment for it. Only a repeat of an older acknowledgment can name it,
+because its descriptor has not left.
 
 Acknowledgment
 ~~~~~~~~~~~~~~
@@ -229,19 +233,37 @@ The ack unit drops an acknowledgment whose bank is ``BANKS`` or more. It sends
 the others on the ack bus only while the bank has a credit (six a bank);
 ``ack_ready`` falls when the skid buffer fills behind a bank without credit.
 
-The bank reads the record and the link word of the slot, and in the
-following stage checks the slot: free, offered but not yet allocated, already
-done, or held. Any of these drops the acknowledgment and counts it. An
-acknowledgment for a slot that is allocated but whose initial link word has
-not yet reached the link buffer waits in the bank until it has, so it never
-reads the previous operation's link word. Because a bank checks and sets the done bit in one stage and
-handles its acknowledgments one at a time, a repeat is always seen as done
-(hazard 11 cannot arise, as the check and the set are one edge). Otherwise it
-sets the done bit and sends a report to the walk unit: queue, tag, strict
-flag, status, link word, cookie and operation. For a strict tag with a
-non-zero status it also writes the record back with that status, so a later
-retirement by the chase reads the right status. Writes go ahead of reads at
-the record port, so every read finds every earlier write-back.
+The outcome of every acknowledgment follows the state of its tag at the
+acknowledgment's transfer, wherever it waits after that. Each acknowledgment
+carries a stale flag from its transfer. While it waits in the ack unit's
+input register and skid buffer, on the ack bus and in its bank's ack queue,
+the flag is set when its tag is allocated to an operation or its held fenced
+operation is released. The allocation and unhold broadcasts are compared
+with every waiting acknowledgment, and the ack unit takes the same broadcast
+as the banks, after the issue bus's mid station.
+
+At the head of the bank's queue the bank reads the record and the link word
+of the slot, and in the following stage checks the acknowledgment. It is
+dropped and counted when its flag is set, or when its slot is free, offered
+(reserved but not yet allocated), done (already acknowledged) or held. An
+operation taken at issue reaches the banks' allocation two cycles after the
+head of the issue buffer leaves, and its descriptor cannot leave before that,
+so an acknowledgment sent after its descriptor's transfer never sees its own
+operation's allocation. A flag that is set therefore marks an acknowledgment
+whose tag was free, reserved, done or held at its transfer, such as a repeat
+whose tag was retired and given out again while the repeat waited.
+
+An acknowledgment for a slot that is allocated but whose initial link word
+has not yet reached the link buffer waits in the bank until it has, so it
+never reads the previous operation's link word. Because a bank checks and
+sets the done bit in one stage and handles its acknowledgments one at a time,
+a repeat is always seen as done (hazard 11 cannot arise, as the check and the
+set are one edge). An acknowledgment that is not dropped sets the done bit
+and sends a report to the walk unit: queue, tag, strict flag, status, link
+word, cookie and operation. For a strict tag with a non-zero status it also
+writes the record back with that status, so a later retirement by the chase
+reads the right status. Writes go ahead of reads at the record port, so every
+read finds every earlier write-back.
 
 The report's link read takes the newest word for its slot from the bank's
 link write buffer, like a chase read.
@@ -409,7 +431,9 @@ be in the middle of an update. The sampler's request, waiting request and result
 core reset. The ring core drops its held sample when ``ENABLE`` is cleared
 and takes no sample that returns while it is clear. The ring node reads
 ``QUEUE_DEPTH`` as zero while its own ``ENABLE`` is clear, so that a clear or
-a ring reset shows at once and not only after the core has seen it.
+a ring reset shows at once and not only after the core has seen it. The held
+sample is zero until its first load, so ``QUEUE_DEPTH`` also reads zero while
+``VALID`` is clear.
 
 Hazards
 ~~~~~~~
@@ -470,12 +494,12 @@ are one cycle. Credits start full after reset.
    * - descriptor port, station, issue
      - ``desc_credit``
      - 8 credits, one per buffer entry
-   * - issue, station, banks
+   * - issue, station, banks and ack
      - ``alloc_valid``, ``alloc_tag[11:0]``, ``alloc_record[63:0]``
-     - the bank whose number is the tag's bank writes it
-   * - issue, station, banks
+     - the bank whose number is the tag's bank writes it; the ack unit and the banks mark waiting acknowledgments of the tag stale
+   * - issue, station, banks and ack
      - ``unhold_valid``, ``unhold_tag[11:0]``
-     - a released fenced tag
+     - a released fenced tag, also marking its waiting acknowledgments stale
    * - issue, station, walk
      - ``append_valid``, ``append_queue[8:0]``, ``append_tag[11:0]``, ``append_fence``, ``append_strict``
      - in issue order
@@ -489,7 +513,7 @@ are one cycle. Credits start full after reset.
      - ``reserve_valid``, ``reserve_slot[7:0]``
      - at most two offered a bank
    * - ack, station, banks
-     - ``ackbus_valid``, ``ackbus_tag[11:0]``, ``ackbus_status[3:0]``
+     - ``ackbus_valid``, ``ackbus_tag[11:0]``, ``ackbus_status[3:0]``, ``ackbus_stale``
      - from the input register at T, station T+1, SRAM read T+2
    * - bank, ack
      - ``ack_credit``
@@ -538,7 +562,7 @@ are one cycle. Credits start full after reset.
      - queue and depth, two cycles after the read
    * - core, ring
      - ``hold``, drop, issue and completion pulses
-     - counted on the core side of the crossing
+     - counted on the core side of the crossing, the issue pulse one cycle after each transfer at the issue port
 
 Resets
 ------
@@ -1090,6 +1114,9 @@ Edges are counted from the transfer at T, with no contention.
    * - issue to descriptor
      - input register T, bank choice T+1, mid station T+2, descriptor output register T+3
      - T+4 (bound 6)
+   * - fenced issue to an empty queue, to descriptor
+     - input register T, bank choice T+1 into a fence slot, append and release in the walk unit, slot launch T+7, mid station T+8, descriptor output register T+9
+     - T+10 (bound 6, missed)
    * - acknowledgment of the oldest operation to completion
      - input register T, mid station T+1, SRAM read T+2, bank result T+3, head lookup T+4, completion launch T+5, west station T+6, output register T+7
      - T+8 (bound 9)
