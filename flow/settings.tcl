@@ -189,11 +189,12 @@ set revision_reach 10.0
 # density is what lowers its demand across the hub.
 set place_density 0.50
 # Each walker's home box is centred on its head table and no wider than the
-# distance between the two, and its order buffer starts in the lower half
-# of the band, whose rows had room.
+# distance between the two. Its order buffer starts in the lower four fifths
+# of the band, because started in the lower half it piled up against the
+# core's south edge, where the rows have fewer horizontal tracks.
 set walker_home_width 50.0
 set walker_home_offset 0.0
-set order_home_top 0.5
+set order_home_top 0.8
 set global_placement_options {}
 # the report slots feed both walkers' report stages through wide selects
 set padded_cells {u_walk.g_walker* u_walk.u_report.*}
