@@ -38,10 +38,15 @@ module ct_ack #(
 
   assign ack_ready = in_ready;
 
+  // the broadcasts are arguments, so that every caller is sensitive to them
   function touched;
     input [11:0] tag;
+    input        alloc_seen;
+    input [11:0] alloc_name;
+    input        unhold_seen;
+    input [11:0] unhold_name;
     begin
-      touched = (alloc_valid & (alloc_tag == tag)) | (unhold_valid & (unhold_tag == tag));
+      touched = (alloc_seen & (alloc_name == tag)) | (unhold_seen & (unhold_name == tag));
     end
   endfunction
 
@@ -50,7 +55,7 @@ module ct_ack #(
 
   wire        head_valid = from_skid | input_valid;
   wire [15:0] head_word = !from_skid ? input_word : (skid_read ? skid_word_1 : skid_word_0);
-  wire        head_stale = (!from_skid ? input_stale : (skid_read ? skid_stale_1 : skid_stale_0)) | touched(head_word[11:0]);
+  wire        head_stale = (!from_skid ? input_stale : (skid_read ? skid_stale_1 : skid_stale_0)) | touched(head_word[11:0], alloc_valid, alloc_tag, unhold_valid, unhold_tag);
 
   wire input_leaves = head_take & ~from_skid;
   wire skid_push = input_valid & ~input_leaves & take_in;
@@ -79,18 +84,18 @@ module ct_ack #(
   end
 
   // stale flags
-  wire input_stale_now = input_stale | touched(input_word[11:0]);
+  wire input_stale_now = input_stale | touched(input_word[11:0], alloc_valid, alloc_tag, unhold_valid, unhold_tag);
 
   always @(posedge clk) begin
     input_stale <= ~take_in & input_stale_now;
     if (skid_push & ~skid_write)
       skid_stale_0 <= input_stale_now;
     else
-      skid_stale_0 <= skid_stale_0 | touched(skid_word_0[11:0]);
+      skid_stale_0 <= skid_stale_0 | touched(skid_word_0[11:0], alloc_valid, alloc_tag, unhold_valid, unhold_tag);
     if (skid_push & skid_write)
       skid_stale_1 <= input_stale_now;
     else
-      skid_stale_1 <= skid_stale_1 | touched(skid_word_1[11:0]);
+      skid_stale_1 <= skid_stale_1 | touched(skid_word_1[11:0], alloc_valid, alloc_tag, unhold_valid, unhold_tag);
   end
 
   // word registers

@@ -278,21 +278,26 @@ module ct_bank #(
   wire [ACK_DEPTH-1:0]   ack_place = ack_push ? ({{(ACK_DEPTH-1){1'b0}}, 1'b1} << ack_kept) : {ACK_DEPTH{1'b0}};
   reg  [ACK_DEPTH*13-1:0] ack_next;
 
+  // the broadcasts are arguments, so that every caller is sensitive to them
   function touched;
     input [7:0] slot_index;
+    input       alloc_seen;
+    input [7:0] alloc_slot;
+    input       unhold_seen;
+    input [7:0] unhold_slot;
     begin
-      touched = (alloc_hit & (alloc_tag[7:0] == slot_index)) | (unhold_hit & (unhold_tag[7:0] == slot_index));
+      touched = (alloc_seen & (alloc_slot == slot_index)) | (unhold_seen & (unhold_slot == slot_index));
     end
   endfunction
 
   always @* begin
     ack_marked = ack_entries;
     for (index = 0; index < ACK_DEPTH; index = index + 1)
-      ack_marked[index*13 + 12] = ack_entries[index*13 + 12] | touched(ack_entries[index*13 +: 8]);
+      ack_marked[index*13 + 12] = ack_entries[index*13 + 12] | touched(ack_entries[index*13 +: 8], alloc_hit, alloc_tag[7:0], unhold_hit, unhold_tag[7:0]);
     ack_next = ack_pop ? {13'd0, ack_marked[ACK_DEPTH*13-1:13]} : ack_marked;
     for (index = 0; index < ACK_DEPTH; index = index + 1)
       if (ack_place[index])
-        ack_next[index*13 +: 13] = {ackbus_stale | touched(ackbus_tag[7:0]), ackbus_status, ackbus_tag[7:0]};
+        ack_next[index*13 +: 13] = {ackbus_stale | touched(ackbus_tag[7:0], alloc_hit, alloc_tag[7:0], unhold_hit, unhold_tag[7:0]), ackbus_status, ackbus_tag[7:0]};
   end
 
   always @(posedge clk)

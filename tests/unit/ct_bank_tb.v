@@ -20,6 +20,7 @@ module ct_bank_tb;
   reg         ackbus_valid;
   reg  [11:0] ackbus_tag;
   reg  [3:0]  ackbus_status;
+  reg         ackbus_stale;
   reg         report_credit;
   reg  [1:0]  step_valid;
   reg  [23:0] step_tag;
@@ -61,6 +62,7 @@ module ct_bank_tb;
     .ackbus_valid     (ackbus_valid),
     .ackbus_tag       (ackbus_tag),
     .ackbus_status    (ackbus_status),
+    .ackbus_stale     (ackbus_stale),
     .ack_credit       (ack_credit),
     .drop_pulse       (drop_pulse),
     .report_valid     (report_valid),
@@ -151,6 +153,9 @@ module ct_bank_tb;
   reg [255:0] searchable_before;
   integer    offered_acks;
   integer    waiting_acks;
+  integer    flagged_acks;
+  integer    allocations_over_acks;
+  integer    unholds_over_acks;
 
   // expected ack results in order
   reg [72:0] result_word [0:15];
@@ -253,6 +258,7 @@ module ct_bank_tb;
       alloc_valid = 1'b0;
       unhold_valid = 1'b0;
       ackbus_valid = 1'b0;
+      ackbus_stale = 1'b0;
       report_credit = 1'b0;
       step_valid = 2'd0;
       link_write_valid = 2'd0;
@@ -313,6 +319,8 @@ module ct_bank_tb;
       alloc_valid = 1'b1;
       alloc_tag = {BANK, slot};
       alloc_record = record;
+      if (in_flight[slot] > 0)
+        allocations_over_acks = allocations_over_acks + 1;
       record_model[slot] = record;
       state[slot] = ALLOCATED;
       reported[slot] = 1'b0;
@@ -361,6 +369,8 @@ module ct_bank_tb;
     begin
       unhold_valid = 1'b1;
       unhold_tag = {BANK, slot};
+      if (in_flight[slot] > 0)
+        unholds_over_acks = unholds_over_acks + 1;
       if (held[slot])
         held_count = held_count - 1;
       held[slot] = 1'b0;
@@ -419,12 +429,15 @@ module ct_bank_tb;
   endtask
 
   // An ack of an allocated slot is decided at its initial link word. One
-  // that meets its slot's allocation at the bypassed head still sees it
-  // offered.
+  // that meets its slot's allocation sees it offered at the bypassed head or
+  // is marked in the queue. The bench unholds held slots only, so an ack in
+  // the unhold's cycle is dropped as held or as marked. The caller sets
+  // ackbus_stale before the call.
   task send_ack;
     input [7:0] slot;
     input [3:0] status;
     reg offered;
+    reg marked;
     begin
       if (ack_credits == 0)
         fail("ack sent without a credit");
@@ -434,13 +447,15 @@ module ct_bank_tb;
       ackbus_tag = {BANK, slot};
       ackbus_status = status;
       offered = (state[slot] == OFFERED) || (state[slot] == ALLOCATED && alloc_valid && alloc_tag == {BANK, slot});
-      if (offered && state[slot] == ALLOCATED && result_head != result_tail)
-        fail("ack in the cycle of its allocation behind other acks");
+      marked = ackbus_stale || (unhold_valid && unhold_tag == {BANK, slot});
       result_slot[result_tail % 16] = slot;
       result_status[result_tail % 16] = status;
-      result_waiting[result_tail % 16] = (state[slot] == ALLOCATED) && !offered;
-      if (offered) begin
-        offered_acks = offered_acks + 1;
+      result_waiting[result_tail % 16] = (state[slot] == ALLOCATED) && !offered && !marked;
+      if (ackbus_stale)
+        flagged_acks = flagged_acks + 1;
+      if (offered || marked) begin
+        if (offered)
+          offered_acks = offered_acks + 1;
         result_report[result_tail % 16] = 1'b0;
       end else if (result_waiting[result_tail % 16]) begin
         waiting_acks = waiting_acks + 1;
@@ -654,7 +669,7 @@ module ct_bank_tb;
       record[31:0] = random_word(0);
       record[63:32] = random_word(0);
       pick = random_word(0);
-      if (offer_count > 0 && in_flight[offers[0]] == 0 && roll < 30) begin
+      if (offer_count > 0 && roll < 30) begin
         record = make_record(record[31:0], record[33:32], record[40:34], record[42:41],
                              record[44] && record[63:60] < 4'd2 && held_count < 4, record[45]);
         send_alloc(record, slot);
@@ -670,7 +685,7 @@ module ct_bank_tb;
       // unhold
       roll = random_word(0) % 100;
       pick = random_word(0) % 32;
-      if (held[pick] && state[pick] == LIVE && in_flight[pick] == 0 && roll < 20)
+      if (held[pick] && state[pick] == LIVE && roll < 20)
         send_unhold(pick);
 
       // link writes from both channels, never to a reserved slot, and with
@@ -713,9 +728,8 @@ module ct_bank_tb;
       if (value[31:27] == 5'd0 && initial_head != initial_tail)
         pick = initial_slot[initial_head % 8];
 
-      // an ack that meets its allocation behind other acks has no fixed outcome
-      if (ack_credits > 0 && roll < 45 &&
-          !(alloc_valid && alloc_tag == {BANK, pick} && result_head != result_tail)) begin
+      if (ack_credits > 0 && roll < 45) begin
+        ackbus_stale = value[7:0] < 8'd20;
         send_ack(pick, (value % 100 < 30) ? value[31:28] : 4'd0);
       end else if (roll >= 95) begin
         ackbus_valid = 1'b1;
@@ -777,8 +791,13 @@ module ct_bank_tb;
   reg [7:0] unheld;
   reg [7:0] straddled;
   reg [7:0] delayed;
+  reg [7:0] reused;
+  reg [7:0] bystander;
+  reg [7:0] backlog [0:3];
   integer   mark;
   integer   drop_mark;
+  integer   delay;
+  integer   unholds_at_check;
 
   initial begin
     errors = 0;
@@ -789,6 +808,10 @@ module ct_bank_tb;
     records_seen = 0;
     offered_acks = 0;
     waiting_acks = 0;
+    flagged_acks = 0;
+    allocations_over_acks = 0;
+    unholds_over_acks = 0;
+    unholds_at_check = 0;
     offers_seen = 0;
     hold_credits = 1'b0;
     checking = 1'b0;
@@ -797,6 +820,7 @@ module ct_bank_tb;
     unhold_tag = 12'd0;
     ackbus_tag = 12'd0;
     ackbus_status = 4'd0;
+    ackbus_stale = 1'b0;
     step_tag = 24'd0;
     link_write_tag = 24'd0;
     link_write_data = 30'd0;
@@ -1011,7 +1035,8 @@ module ct_bank_tb;
     wait_cycles(4);
 
     // a fenced allocation in the cycle of the ack, then an unhold in the
-    // cycle of the ack
+    // cycle of the ack, all three dropped
+    drop_mark = drops_seen;
     next_cycle;
     send_alloc(make_record(32'h0FE0_0001, 2'd0, 7'h67, 2'd1, 1'b1, 1'b0), unheld);
     send_ack(unheld, 4'd0);
@@ -1025,6 +1050,8 @@ module ct_bank_tb;
     send_unhold(unheld);
     send_ack(unheld, 4'd0);
     wait_cycles(4);
+    if (drops_seen != drop_mark + 3)
+      fail("acks around a fenced allocation and its unhold");
 
     // reports wait for a credit
     drain;
@@ -1102,6 +1129,104 @@ module ct_bank_tb;
       fail("second slot not offered after its credit");
     hold_credits = 1'b0;
     drain;
+
+    // a flagged ack of a live slot is dropped, the same ack unflagged reported
+    allocate(make_record(32'h0000_00E1, 2'd2, 7'h09, 2'd1, 1'b0, 1'b1), first);
+    wait_cycles(2);
+    mark = reports_seen;
+    drop_mark = drops_seen;
+    next_cycle;
+    ackbus_stale = 1'b1;
+    send_ack(first, 4'd7);
+    wait_cycles(4);
+    if (reports_seen != mark || drops_seen != drop_mark + 1)
+      fail("flagged ack not dropped");
+    next_cycle;
+    send_ack(first, 4'd7);
+    wait_cycles(4);
+    if (reports_seen != mark + 1 || drops_seen != drop_mark + 1)
+      fail("unflagged ack not reported");
+
+    // Acks queue behind a report that waits for its credit. While they wait,
+    // the offered slot of one is allocated and given its initial link word,
+    // and the held slot of another is released. Both are dropped, and an ack
+    // of a live slot behind them is still reported.
+    drain;
+    allocate(make_record(32'h0000_00E2, 2'd0, 7'h0a, 2'd0, 1'b0, 1'b0), backlog[0]);
+    allocate(make_record(32'h0000_00E3, 2'd0, 7'h0a, 2'd0, 1'b0, 1'b0), backlog[1]);
+    allocate(make_record(32'h0000_00E4, 2'd0, 7'h0a, 2'd0, 1'b0, 1'b0), backlog[2]);
+    allocate(make_record(32'h0000_00E5, 2'd0, 7'h0a, 2'd0, 1'b0, 1'b0), backlog[3]);
+    allocate(make_record(32'h0000_00E6, 2'd1, 7'h0c, 2'd3, 1'b0, 1'b1), bystander);
+    allocate(make_record(32'h0000_00E7, 2'd1, 7'h0d, 2'd2, 1'b1, 1'b0), unheld);
+    wait_cycles(4);
+    hold_credits = 1'b1;
+    mark = reports_seen;
+    drop_mark = drops_seen;
+    next_cycle;
+    send_ack(backlog[0], 4'd0);
+    next_cycle;
+    send_ack(backlog[1], 4'd0);
+    next_cycle;
+    send_ack(backlog[2], 4'd0);
+    next_cycle;
+    send_ack(backlog[3], 4'd0);
+    reused = offers[0];
+    next_cycle;
+    send_ack(reused, 4'd0);
+    next_cycle;
+    send_ack(unheld, 4'd0);
+    next_cycle;
+    send_ack(bystander, 4'd0);
+    allocate(make_record(32'h0000_00E8, 2'd2, 7'h0e, 2'd1, 1'b0, 1'b0), slot);
+    if (slot != reused)
+      fail("backlog case allocated another slot");
+    next_cycle;
+    send_unhold(unheld);
+    allocate(make_record(32'h0000_00E9, 2'd2, 7'h0e, 2'd1, 1'b0, 1'b0), slot);
+    wait_cycles(4);
+    if (reports_seen != mark + 2 || drops_seen != drop_mark || dut.ack_fill != 3'd4)
+      fail("acks not queued behind a waiting report");
+    hold_credits = 1'b0;
+    wait_cycles(30);
+    if (reports_seen != mark + 5 || drops_seen != drop_mark + 2)
+      fail("acks after an allocation or unhold while queued");
+
+    // A held slot's ack waits at the head of the queue until a report
+    // credit returns, and the slot is unheld zero to three cycles after the
+    // credit. One of these unholds meets the head's check.
+    for (delay = 0; delay < 4; delay = delay + 1) begin
+      drain;
+      allocate(make_record(32'h0000_00F1, 2'd0, 7'h0f, 2'd0, 1'b0, 1'b0), first);
+      allocate(make_record(32'h0000_00F2, 2'd0, 7'h0f, 2'd0, 1'b0, 1'b0), second);
+      allocate(make_record(32'h0000_00F3, 2'd0, 7'h0f, 2'd0, 1'b0, 1'b0), third);
+      allocate(make_record(32'h0000_00F4, 2'd1, 7'h10, 2'd2, 1'b1, 1'b0), unheld);
+      wait_cycles(4);
+      hold_credits = 1'b1;
+      drop_mark = drops_seen;
+      next_cycle;
+      send_ack(first, 4'd0);
+      next_cycle;
+      send_ack(second, 4'd0);
+      next_cycle;
+      send_ack(third, 4'd0);
+      next_cycle;
+      send_ack(unheld, 4'd0);
+      wait_cycles(4);
+      next_cycle;
+      return_credit;
+      wait_cycles(delay);
+      send_unhold(unheld);
+      #1;
+      if (dut.head_complete === 1'b1 && dut.head_slot == unheld)
+        unholds_at_check = unholds_at_check + 1;
+      hold_credits = 1'b0;
+      wait_cycles(10);
+      if (drops_seen != drop_mark + 1)
+        fail("held head not dropped");
+    end
+    if (unholds_at_check == 0)
+      fail("no unhold in the check cycle of a queued head");
+    drain;
     $display("directed cases done, %0d reports, %0d drops, %0d records", reports_seen, drops_seen, records_seen);
 
     // random traffic
@@ -1136,6 +1261,10 @@ module ct_bank_tb;
 
     $display("%0d reports, %0d drops, %0d records, %0d offers, %0d acks of offered slots, %0d waiting acks",
              reports_seen, drops_seen, records_seen, offers_seen, offered_acks, waiting_acks);
+    $display("%0d flagged acks, %0d allocations and %0d unholds of a slot with acks in the bank",
+             flagged_acks, allocations_over_acks, unholds_over_acks);
+    if (flagged_acks < 40 || allocations_over_acks < 15 || unholds_over_acks < 5)
+      fail("a stale case was not reached");
     if (errors == 0)
       $display("ct_bank_tb PASS");
     else

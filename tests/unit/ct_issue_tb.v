@@ -89,11 +89,14 @@ module ct_issue_tb;
   integer append_return_percent;
   integer desc_return_percent;
   integer release_delay;
+  integer strict_percent;
 
   // sender, which holds its word until it is taken
   reg  [71:0] taken_words [0:16383];
   integer     taken_edge [0:16383];
+  reg         taken_strict [0:16383];
   integer     taken = 0;
+  integer     pulses = 0;
   integer     launched = 0;
   integer     phase_takes;
   reg         sender_taken = 1'b0;
@@ -121,7 +124,6 @@ module ct_issue_tb;
   integer     fence_release_edge [0:15];
   integer     fence_state [0:15];
   integer     fences_held;
-  reg  [3:0]  strict_at_edge;
 
   reg  [71:0] word;
   reg  [8:0]  queue;
@@ -131,16 +133,29 @@ module ct_issue_tb;
   integer     release_launches = 0;
   integer     full_fence_waits = 0;
   integer     queue_waits = 0;
+  integer     strict_changes = 0;
+  reg         strict;
 
   task observe;
     begin
+      // transfers at the port, seen one edge later
+      if (issue_pulse !== sender_taken)
+        error("issue pulse is not the port transfer");
+      if (issue_pulse === 1'b1)
+        pulses = pulses + 1;
+
       // launches of the previous edge
-      if (issue_pulse !== alloc_valid || append_valid !== alloc_valid)
-        error("alloc, append and issue pulse differ");
+      if (append_valid !== alloc_valid)
+        error("alloc and append differ");
 
       if (alloc_valid) begin
         word = taken_words[launched % 16384];
         queue = {word[8:2], word[10:9]};
+
+        // the class mode of the transfer, not of the launch edge
+        strict = taken_strict[launched % 16384];
+        if (strict != class_strict[word[10:9]])
+          strict_changes = strict_changes + 1;
 
         // round robin over banks whose tag had arrived by the previous edge
         expected_bank = -1;
@@ -157,9 +172,9 @@ module ct_issue_tb;
         offer_head[bank] = offer_head[bank] + 1;
         last_bank = bank;
 
-        if (alloc_record !== {15'd0, 4'd0, strict_at_edge[word[10:9]], word[11], word[10:9], word[8:2], word[1:0], word[43:12]})
+        if (alloc_record !== {15'd0, 4'd0, strict, word[11], word[10:9], word[8:2], word[1:0], word[43:12]})
           error("record word");
-        if (append_tag !== alloc_tag || append_queue !== queue || append_fence !== word[11] || append_strict !== strict_at_edge[word[10:9]])
+        if (append_tag !== alloc_tag || append_queue !== queue || append_fence !== word[11] || append_strict !== strict)
           error("append fields");
         if (taken_edge[launched % 16384] == latency_edge) begin
           latency_checks = latency_checks + 1;
@@ -269,9 +284,8 @@ module ct_issue_tb;
         end
       end
 
-      if (($random & 63) == 0)
+      if (($random % 100 + 100) % 100 < strict_percent)
         class_strict = $random;
-      strict_at_edge = class_strict;
 
       // coverage of the waits
       if (issue_valid && issue_data[11] && fences_held == 4)
@@ -295,6 +309,7 @@ module ct_issue_tb;
       if (sender_taken) begin
         taken_words[taken % 16384] = issue_data;
         taken_edge[taken % 16384] = now;
+        taken_strict[taken % 16384] = class_strict[issue_data[10:9]];
         taken = taken + 1;
         phase_takes = phase_takes + 1;
       end
@@ -346,6 +361,7 @@ module ct_issue_tb;
     append_return_percent = 100;
     desc_return_percent = 100;
     release_delay = 4;
+    strict_percent = 2;
 
     // reset, then the hold keeps ready low until resume
     repeat (3) @(posedge clk);
@@ -407,13 +423,26 @@ module ct_issue_tb;
     desc_return_percent = 10;
     run(4000);
 
+    // class mode writes while words wait for append credits
+    queue_mask = 9'h1ff;
+    fence_percent = 0;
+    append_return_percent = 15;
+    desc_return_percent = 100;
+    strict_percent = 100;
+    run(2000);
+    strict_percent = 2;
+
     settle;
     if (launched != taken || fences_held != 0 || append_outstanding != 0 || desc_outstanding != 0)
       error("words, fences or credits left at the end");
-    if (latency_checks != 4 || release_launches < 100 || full_fence_waits < 100 || queue_waits < 100)
+    if (pulses != taken)
+      error("issue pulses differ from port transfers");
+    if (latency_checks != 4 || release_launches < 100 || full_fence_waits < 100 || queue_waits < 100 || strict_changes < 100)
       error("a case was not reached");
     $display("latency checks %0d, fenced launches %0d, waits on four fences %0d, waits on a held queue %0d",
              latency_checks, release_launches, full_fence_waits, queue_waits);
+    $display("issue pulses %0d of %0d transfers, launches whose class mode changed after the transfer %0d",
+             pulses, taken, strict_changes);
 
     if (errors == 0)
       $display("ct_issue_tb PASS");

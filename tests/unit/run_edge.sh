@@ -17,7 +17,7 @@ units[ct_wrappers_tb]="ct_sram_256x64 ct_sram_256x32 ct_regfile_128x64 ct_regfil
 units[ct_station_tb]="ct_station ct_clock_gate"
 units[ct_credit_tb]="ct_credit"
 units[ct_desc_port_tb]="ct_desc_port ct_clock_gate"
-units[ct_ack_tb]="ct_ack ct_input_skid ct_clock_gate"
+units[ct_ack_tb]="ct_ack ct_clock_gate"
 units[ct_issue_tb]="ct_issue ct_input_skid ct_clock_gate"
 units[ct_cpl_tb]="ct_cpl ct_regfile_32x46 ct_clock_gate"
 
