@@ -108,14 +108,16 @@ def main():
         target = f"{READ_WORD}{position}]"
         if net in ports or len(drivers.get(net, [])) != 1:
             item("FAIL", name, f"{instance} drives {net}, which is a port or has another driver")
-        elif len(readers) != 1:
-            item("FAIL", name, f"{instance} drives {net} with {len(readers)} loads, expected one")
+        elif len({reader for reader, pin in readers}) != 1:
+            item("FAIL", name, f"{instance} drives {net} with {len(readers)} loads on "
+                               f"{len({reader for reader, pin in readers})} cells, expected one gate")
         elif not any(flop.startswith(target) for flop in reached(net)):
             item("FAIL", name, f"{instance} drives {net}, whose load does not lead to {target}")
         else:
-            reader, pin = readers[0]
-            item("PASS", name, f"{master} {instance} drives {net}, one load: {cells[reader][0]} {reader} "
-                               f"pin {pin}, on to {target}")
+            reader = readers[0][0]
+            pins = ", ".join(pin for each, pin in readers)
+            item("PASS", name, f"{master} {instance} drives {net}, one gate: {cells[reader][0]} {reader} "
+                               f"pin {pins}, on to {target}")
 
     return failed
 

@@ -330,8 +330,11 @@ foreach inst [$block getInsts] {
       }
     }
   }
-  if {[llength $loads] != 1 || [llength [$output getBTerms]]} {
-    lappend wrong_bits "bit $bit drives [llength $loads] cell inputs, not one gate"
+  # synthesis may tie two inputs of the reading gate together, whose pins a
+  # metal change then moves as one
+  set gates [lsort -unique [lmap iterm $loads {[$iterm getInst] getName}]]
+  if {[llength $gates] != 1 || [llength [$output getBTerms]]} {
+    lappend wrong_bits "bit $bit drives [llength $loads] cell inputs on [llength $gates] cells, not one gate"
     continue
   }
   set load [lindex $loads 0]

@@ -1308,9 +1308,11 @@ cell changes, and the revision needs no new cell. From 0x14 to 0x15 only bit
 ``TIEHIx1`` and bits 2 and 4 to one ``TIELOx1``.
 
 The revision cells are checked with the spares (Checks below): from
-synthesis on, each of the eight is one tie cell of the bit's value with a
-single load, a gate input of the read logic of address 0x00, and in the
-layout each is ``dont_touch`` and within 10 um of its load. A constant
+synthesis on, each of the eight is one tie cell of the bit's value read by
+one gate of the read logic of address 0x00, and in the layout each is
+``dont_touch`` and within 10 um of that gate. Synthesis may tie two inputs
+of the gate to the bit (an ``AO332x1`` reads bits 1 to 3 on its A2 and A3
+in release 1.4), and a metal-only change then moves both pins. A constant
 carried into the read logic would leave ``ID`` reading right with no pin to
 move, so the testbench alone cannot see that fault. ``ID`` is a constant of the
 ring registers, so it reads the same before and after either reset and in the
@@ -1537,7 +1539,7 @@ and fails unless:
   ``ring_clk`` group, ``clk`` for the others): on the clock port's net before
   the clock tree, and on a leaf net below no clock gate after it;
 * the eight revision cells are each one tie cell of the bit's value (bits 2
-  and 4 high, the rest low, for 0x14) with one load, a gate input of the read
+  and 4 high, the rest low, for 0x14) read by one gate of the read
   logic of address 0x00, ``dont_touch`` and within 10 um of that load; the
   synthesized netlist is held to the same, but for the box and
   ``dont_touch``.
