@@ -140,15 +140,15 @@ routed database of ``make layout``; the release 1.3 tag keeps it.
      - 17 at the first global route, 10 after the repairs (attempt 7: 0 to 18 over placements)
      - 0
      - 18,568
-   * - ``r15_signoff14`` (r14, r15)
-     - 1ddf704 (r14), ee1a9ef (r15), clean checkouts of release 1.4's base
-     - whole ``make signoff``, not finished: r14 lost with its machine, r15 stopped to land; every check that ended passed
-     - not reported
-     - not reported
-     - not reported
-     - repair DEF equal to layout B's (r13)
-     - not reported
-     - not reported
+   * - ``r15_signoff14`` (r14, r15, r15b)
+     - 1ddf704 (r14), ee1a9ef (r15), e16619c (r15b), clean checkouts of release 1.4's earlier base
+     - whole ``make signoff``: r14 lost with its machine, r15 stopped to land, r15b SIGNOFF PASS
+     - +15.4 (sign-off, SS, r15b)
+     - 0
+     - +9.4 (sign-off, FF, r15b)
+     - 17 at the first global route (r15b); repair DEF equal to layout B's (r13)
+     - 0
+     - 18,568
 
 Releases and tags
 -----------------

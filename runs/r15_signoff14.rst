@@ -1,11 +1,13 @@
-Runs r14 and r15: release 1.4's whole sign-off, not finished
-=============================================================
+Runs r14, r15 and r15b: the whole sign-off of release 1.4's earlier base
+========================================================================
 
-Release 1.4's whole ``make signoff`` (``checks/signoff.sh``: the layout from
-a clean checkout, the views, ``signoff run signoff/frondelite_ct.toml
---record``, the own checks and the hand-off views) was started twice. Neither
-run ended, so neither wrote ``report.json`` or ``runs/signoff.csv``, no
-release run of release 1.4 was made, and release 1.4 is not tagged.
+The whole ``make signoff`` (``checks/signoff.sh``: the layout from a clean
+checkout, the views, ``signoff run signoff/frondelite_ct.toml --record``, the
+own checks and the hand-off views) of release 1.4's earlier base (layout B of
+run r13) was started three times. Runs r14 and r15 did not end. Run r15b
+ended SIGNOFF PASS. That base is not what release 1.4 hands off, because the
+RTL repairs of the acknowledgment and issue paths came after it (run r16), so
+no release run of it was made.
 
 Run r14
 -------
@@ -72,3 +74,38 @@ What is left for release 1.4
 The two runs cannot be started side by side (one whole sign-off at a time),
 and together they take longer than what was left of this session after the
 machine was replaced.
+
+Run r15b
+--------
+
+A clean clone of e16619c (the same flow and RTL as ee1a9ef; only records
+differ) on the same machine, started at 01:28 UTC the next day:
+
+- ``make needs`` passed; ``make layout reports`` passed in 383 s and
+  ``make check-views`` in 3 s.
+- The sign-off command passed in 3,925 s:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 943 s
+   PASS  bench        15 of 15 items passed, 1823 s
+   PASS  slack        36 of 36 items passed, 2742 s
+   PASS  drc          3 of 3 items passed, 3340 s
+   PASS  mutants      2 of 2 items passed, 3724 s
+           note: survivor 4 (all): rtl/ct_cpl.v:46: u_cpl.g_queue[0].count[2] stuck at 0 ...
+           note: survivor 15 (all): rtl/ct_walk_release.v:26: u_walk.u_release.push_tag[17] stuck at 0 ...
+   PASS  routing      5 of 5 items passed, 3919 s
+   N/A   record       35 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS frondelite_ct: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+- Its figures (``runs/signoff.csv`` as it wrote it, not committed, since
+  run r16's whole sign-off replaces it): setup slack +15.4 ps, hold slack
+  +9.4 ps, 57.3 mW, 18,567.9 um2 of cells, 1,370,520 um of wire.
+- The own checks failed on ``check-congestion`` alone (17 gcell edges at
+  the first global route, the open row of ``signoff/pending``); the hand-off
+  views and ``check-handoff`` passed.
+- The memory in use peaked at 31.9 GB of 47, while two layouts and
+  testbench builds ran beside it.
+- The drc check's deck ran on 113 of the die's 564 windows, as the command
+  chooses them; the rest were not checked.
+
