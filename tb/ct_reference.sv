@@ -500,6 +500,9 @@ package ct_reference;
       tag = word[11:0];
       if (int'(tag[11:8]) < BANKS) begin
         op = by_tag[tag];
+        // at the edge of its descriptor the tag has not been shown yet
+        if (op != null && op.desc_edge == at)
+          return ACK_UNCLEAR;
         if (op != null && !op.retired && !op.acked) begin
           op.acked = 1;
           op.ack_edge = at;

@@ -107,7 +107,7 @@ module frondelite_ct_tb;
   ct_random rng_test;
 
   int unsigned seed = 0;
-  int hazard_case = 0;
+  int case_number = 0;
   string test_name;
   longint cycle = 0;
   longint ring_cycle = 0;
@@ -1013,7 +1013,7 @@ module frondelite_ct_tb;
     ct_op op;
     op = op_of(cookie);
     if (op != null && op.completed != completed)
-      fail($sformatf("%s %s, %s", op.name(), completed ? "has no completion" : "completed", why));
+      fail($sformatf("%s %s, %s", op.name(), completed ? string'("has no completion") : string'("completed"), why));
   endfunction
 
   task automatic expect_issue_stalled(int cycles, string why);
@@ -2959,30 +2959,406 @@ module frondelite_ct_tb;
     startup(0);
     auto_ack = 0;
     set_class_mode(4'b1010);
-    if (hazard_case == 0 || hazard_case == 1)
+    if (case_number == 0 || case_number == 1)
       hazard_pairs();
-    if (hazard_case == 0 || hazard_case == 2)
+    if (case_number == 0 || case_number == 2)
       hazard_ack_meets_issue();
-    if (hazard_case == 0 || hazard_case == 3)
+    if (case_number == 0 || case_number == 3)
       hazard_long_queue();
-    if (hazard_case == 0 || hazard_case == 4)
+    if (case_number == 0 || case_number == 4)
       hazard_one_bank();
-    if (hazard_case == 0 || hazard_case == 5)
+    if (case_number == 0 || case_number == 5)
       hazard_repeats();
-    if (hazard_case == 0 || hazard_case == 6)
+    if (case_number == 0 || case_number == 6)
       hazard_late_reports();
-    if (hazard_case == 0 || hazard_case == 7)
+    if (case_number == 0 || case_number == 7)
       hazard_quick_acks();
-    if (hazard_case == 0 || hazard_case == 8)
+    if (case_number == 0 || case_number == 8)
       hazard_report_backlog();
-    if (hazard_case == 0 || hazard_case == 9)
+    if (case_number == 0 || case_number == 9)
       hazard_parked_counts();
-    if (hazard_case == 0 || hazard_case == 10)
+    if (case_number == 0 || case_number == 10)
       hazard_cpl_backlog();
-    if (hazard_case == 0 || hazard_case == 11)
+    if (case_number == 0 || case_number == 11)
       hazard_marked_heads();
-    if (hazard_case < 0 || hazard_case > 11)
-      fail($sformatf("no hazard case %0d", hazard_case));
+    if (case_number < 0 || case_number > 11)
+      fail($sformatf("no hazard case %0d", case_number));
+    drain();
+    check_counters();
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // acknowledgments that wait behind a completion backlog
+
+  task automatic tick_until(longint at);
+    while (cycle < at)
+      tick();
+  endtask
+
+  function automatic bit [31:0] random_op();
+    int destination;
+    destination = rng_test.below(128);
+    return issue_op(destination, rng_test.below(4));
+  endfunction
+
+  // With every class relaxed and cpl_ready low from T - 209, up to 64 acknowledgments a walker outside bank 0
+  // fill the completion path, eight of bank 0 follow at T - 9, and four with status 15 at T - 1. These four
+  // name the lowest tags of bank 0 that no operation holds, or repeat four of the eight. They wait for a bank 0
+  // credit until long after cpl_ready rises at T + 145, while new operations take bank 0 tags and are not
+  // acknowledged. The new operations start at T + 165, or for the repeats at T + 145 with cpl_ready high 30%
+  // of the time, so that the repeated tags are given out again while the repeats still wait.
+  task automatic late_backlog(bit repeats);
+    bit [31:0] first[$];
+    bit [31:0] fresh[$];
+    ct_op op;
+    ct_op bank_zero[$];
+    ct_op acked[$];
+    logic [15:0] late[$];
+    int per_walker[2];
+    longint at;
+    longint last_late;
+
+    // both walkers alike, so that neither holds more reports than the banks can keep
+    for (int i = 0; i < 160; i++)
+      first.push_back(issue_op(2 * rng_test.below(64) + i % 2, rng_test.below(4)));
+    wait_described(first[159], 400);
+    tick(20);
+
+    at = cycle + 209;
+    cpl_ready_pct = 0;
+    per_walker = '{0, 0};
+    foreach (first[i]) begin
+      op = op_of(first[i]);
+      if (op == null)
+        continue;
+      if (op.tag[11:8] == 4'd0) begin
+        bank_zero.push_back(op);
+      end else if (per_walker[op.destination[0]] < 64) begin
+        per_walker[op.destination[0]]++;
+        ack_op(op.cookie, rng_test.range(0, 14));
+      end
+    end
+    tick_until(at - 10);
+
+    // heads of their queues first, so that their tags retire once the completions drain
+    foreach (bank_zero[i])
+      if (acked.size() < 8 && model.waiting[bank_zero[i].queue][0] == bank_zero[i])
+        acked.push_back(bank_zero[i]);
+    foreach (bank_zero[i])
+      if (acked.size() < 8 && model.waiting[bank_zero[i].queue][0] != bank_zero[i])
+        acked.push_back(bank_zero[i]);
+    if (acked.size() < 8)
+      fail($sformatf("bench: only %0d of 160 operations in bank 0", acked.size()));
+    foreach (acked[i])
+      ack_op(acked[i].cookie, rng_test.range(0, 14));
+
+    if (repeats) begin
+      for (int i = 0; i < 4 && i < acked.size(); i++)
+        late.push_back({4'hF, acked[i].tag});
+    end else begin
+      for (int slot = 0; slot < 256 && late.size() < 4; slot++) begin
+        op = model.by_tag[slot];
+        if (op == null || op.retired)
+          late.push_back({4'hF, 4'd0, 8'(slot)});
+      end
+    end
+    foreach (late[i])
+      ack_directed.push_back(late[i]);
+
+    // ack_ready may fall while cpl_ready is low, so the wait ends at T + 145 in any case
+    last_late = -1;
+    while (cycle < at + 145) begin
+      tick();
+      if (last_late < 0 && ack_fired && ack_from_directed && ack_directed.size() == 0)
+        last_late = cycle;
+    end
+    if (last_late < 0)
+      fail("bench: the late acknowledgments were not all taken before cpl_ready rose");
+    else
+      $display("note: acknowledgments %04h %04h %04h %04h with status 15, the last taken at T + %0d", late[0],
+               late[1], late[2], late[3], last_late - at);
+
+    cpl_ready_pct = repeats ? 30 : 100;
+    wait_directed_acks();
+    tick_until(at + (repeats ? 145 : 164));
+    for (int i = 0; i < 128; i++)
+      fresh.push_back(random_op());
+    foreach (first[i]) begin
+      op = op_of(first[i]);
+      if (op != null && op.ack_planned)
+        wait_completed(first[i], 1000);
+    end
+    wait_described(fresh[127], 400);
+    cpl_ready_pct = 100;
+    tick(300);
+    drain();
+  endtask
+
+  // Every tag is outstanding, so a fence held behind the oldest operation of its queue takes the one tag just
+  // freed. A repeat of that tag's last acknowledgment is sent while the fence is held, and waits in the bank
+  // behind relaxed reports that have no completion room in walker 0. The fence's queue is of walker 1, whose
+  // completion path is free, so acknowledging the oldest operation releases the fence before the repeat
+  // reaches the head of its bank.
+  task automatic late_fence();
+    bit [31:0] oldest;
+    bit [31:0] fenced;
+    bit [31:0] fill[$];
+    ct_op early;
+    ct_op freed;
+    ct_op op;
+    ct_op backlog[$];
+    ct_op in_bank[16][$];
+    int bank_oldest;
+    int bank_fence;
+
+    oldest = issue_op(1, 0);
+    for (int i = 0; i < 2047; i++)
+      fill.push_back(issue_op(2 * (i % 64), (i / 64) % 4));
+    wait_described(fill[2046], 4000);
+    early = op_of(oldest);
+    if (early == null)
+      return;
+    bank_oldest = int'(early.tag[11:8]);
+
+    // the first 256 are the heads of their queues
+    freed = null;
+    for (int i = 0; i < 256 && freed == null; i++) begin
+      op = op_of(fill[i]);
+      if (op != null && int'(op.tag[11:8]) != bank_oldest)
+        freed = op;
+    end
+    if (freed == null)
+      return;
+    bank_fence = int'(freed.tag[11:8]);
+    ack_op(freed.cookie, 3);
+    wait_completed(freed.cookie);
+    fenced = issue_op(1, 0, 1);
+    wait_taken(fenced);
+    tick(30);
+    expect_held(fenced, "the oldest operation of its queue is not acknowledged");
+
+    // walker 0 out of completion room, then three reports and two acknowledgments waiting in the fence's bank
+    for (int i = 256; i < fill.size(); i++) begin
+      op = op_of(fill[i]);
+      if (op != null)
+        in_bank[op.tag[11:8]].push_back(op);
+    end
+    cpl_ready_pct = 0;
+    for (int k = 0; k < 12; k++)
+      for (int bank = 0; bank < BANKS; bank++)
+        if (bank != bank_oldest && bank != bank_fence && in_bank[bank].size() > k) begin
+          backlog.push_back(in_bank[bank][k]);
+          ack_op(in_bank[bank][k].cookie, rng_test.range(0, 14));
+        end
+    wait_directed_acks();
+    tick(30);
+    for (int k = 0; k < 5 && k < in_bank[bank_fence].size(); k++) begin
+      backlog.push_back(in_bank[bank_fence][k]);
+      ack_op(in_bank[bank_fence][k].cookie, rng_test.range(0, 14));
+    end
+    wait_directed_acks();
+    tick(20);
+
+    ack_directed.push_back({4'hF, freed.tag});
+    wait_directed_acks();
+    tick(4);
+    ack_op(oldest, 5);
+    wait_described(fenced, 300);
+    op = op_of(fenced);
+    if (op != null && op.tag != freed.tag)
+      fail($sformatf("bench: %s got tag %03h, the only tag not outstanding was %03h", op.name(), op.tag, freed.tag));
+
+    tick(40);
+    cpl_ready_pct = 100;
+    foreach (backlog[i])
+      wait_completed(backlog[i].cookie, 1000);
+    wait_completed(oldest);
+    tick(100);
+    ack_op(fenced, 6);
+    wait_completed(fenced);
+    drain(8000);
+  endtask
+
+  task automatic test_late_drops();
+    startup(0);
+    auto_ack = 0;
+    set_class_mode(4'h0);
+    if (case_number == 0 || case_number == 1)
+      late_backlog(0);
+    if (case_number == 0 || case_number == 2)
+      late_backlog(1);
+    if (case_number == 0 || case_number == 3)
+      late_fence();
+    if (case_number < 0 || case_number > 3)
+      fail($sformatf("no late_drops case %0d", case_number));
+    drain();
+    check_counters();
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // class mode kept from the issue transfer
+
+  // The words checked follow an unacknowledged head in its queue. They are taken before a CLASS_MODE write
+  // that flips their class, and leave the issue buffer after it, held there behind a word that waits for a
+  // held fence or by desc_ready low.
+  task automatic mode_flip(int class_id, bit strict_before, bit port_stalled);
+    bit [3:0] first_mode;
+    bit [31:0] head;
+    bit [31:0] oldest;
+    bit [31:0] fenced;
+    bit [31:0] waiting;
+    bit [31:0] taken[$];
+    bit [31:0] others[$];
+    bit [31:0] late[$];
+    int other_class;
+    ct_op op;
+    string why;
+
+    other_class = (class_id + 1) % 4;
+    first_mode = strict_before ? 4'hF : 4'hF & ~(4'h1 << class_id);
+    set_class_mode(first_mode);
+    head = issue_op(20, class_id);
+    wait_described(head);
+
+    if (port_stalled) begin
+      // eight leave the issue unit, the next three wait in its buffer and a twelfth at the port
+      desc_ready_pct = 0;
+      for (int i = 0; i < 8; i++)
+        others.push_back(issue_op(40 + i, other_class));
+      for (int i = 0; i < 3; i++)
+        late.push_back(issue_op(20, class_id));
+      others.push_back(issue_op(48, other_class));
+      wait_taken(late[0]);
+      tick(20);
+      foreach (late[i])
+        if (model.find(late[i]) != null)
+          taken.push_back(late[i]);
+    end else begin
+      oldest = issue_op(30, other_class);
+      wait_described(oldest);
+      fenced = issue_op(30, other_class, 1);
+      waiting = issue_op(30, other_class);
+      taken.push_back(issue_op(20, class_id));
+      wait_taken(taken[0]);
+      tick(10);
+      expect_held(fenced, "the oldest operation of its queue is not acknowledged");
+      expect_held(waiting, "it follows a held fence of its queue");
+      others = '{oldest, fenced, waiting};
+    end
+    foreach (taken[i])
+      expect_held(taken[i], "it waits in the issue buffer");
+
+    set_class_mode(first_mode ^ (4'h1 << class_id));
+    ring_tick(14);
+    if (port_stalled) begin
+      desc_ready_pct = 100;
+    end else begin
+      ack_op(oldest);
+      wait_described(fenced, 60);
+      wait_described(waiting, 60);
+    end
+    foreach (taken[i])
+      wait_described(taken[i], 60);
+    foreach (late[i])
+      wait_described(late[i], 60);
+
+    why = $sformatf("class %0d was %s when it was taken", class_id,
+                    strict_before ? string'("strict") : string'("relaxed"));
+    foreach (taken[i])
+      ack_op(taken[i], 9);
+    tick(40);
+    foreach (taken[i])
+      expect_completed(taken[i], !strict_before, strict_before ? {why, " and the oldest is not acknowledged"} : why);
+
+    ack_op(head);
+    foreach (late[i]) begin
+      op = op_of(late[i]);
+      if (op != null && !op.ack_planned)
+        ack_op(late[i]);
+    end
+    foreach (others[i]) begin
+      op = op_of(others[i]);
+      if (op != null && !op.ack_planned)
+        ack_op(others[i]);
+    end
+    wait_completed(head);
+    foreach (late[i])
+      wait_completed(late[i]);
+    foreach (others[i])
+      wait_completed(others[i]);
+  endtask
+
+  task automatic test_mode_taken();
+    startup(1);
+    auto_ack = 0;
+    for (int round = 0; round < 8; round++)
+      mode_flip(round % 4, round % 2 == 0, round >= 4);
+    set_class_mode(4'hF);
+    drain();
+    check_counters();
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // ISSUE_COUNT with words waiting in the issue buffer
+
+  task automatic count_waiting(bit port_stalled);
+    bit [31:0] oldest;
+    bit [31:0] fenced;
+    bit [31:0] waiting;
+    bit [31:0] behind[$];
+    string why;
+
+    if (port_stalled) begin
+      desc_ready_pct = 0;
+      for (int i = 0; i < 12; i++)
+        behind.push_back(issue_op(70 + i, i % 4));
+      tick(100);
+      why = "desc_ready low";
+      if (issue_total - desc_total < 4)
+        fail($sformatf("bench: only %0d operations without descriptor with desc_ready low",
+                       issue_total - desc_total));
+    end else begin
+      oldest = issue_op(60, 1);
+      wait_described(oldest);
+      fenced = issue_op(60, 1, 1);
+      waiting = issue_op(60, 1);
+      for (int i = 0; i < 4; i++)
+        behind.push_back(issue_op(61 + i, i));
+      expect_buffer_full(waiting, behind, "a held fence of its queue waits");
+      why = "a word waiting for a held fence";
+    end
+
+    for (int i = 0; i < 3; i++) begin
+      ring_tick(40);
+      ring_check(ISSUE_COUNT, model.issues, $sformatf("ISSUE_COUNT with %s", why));
+    end
+
+    if (port_stalled) begin
+      desc_ready_pct = 100;
+    end else begin
+      ack_op(oldest);
+      wait_described(fenced, 60);
+      wait_described(waiting, 60);
+      ack_op(fenced);
+      ack_op(waiting);
+    end
+    foreach (behind[i])
+      wait_described(behind[i], 60);
+    foreach (behind[i])
+      ack_op(behind[i]);
+    foreach (behind[i])
+      wait_completed(behind[i]);
+    if (!port_stalled)
+      wait_completed(waiting);
+  endtask
+
+  task automatic test_issue_count();
+    startup(0);
+    auto_ack = 0;
+    count_waiting(0);
+    count_waiting(1);
+    count_waiting(0);
+    count_waiting(1);
     drain();
     check_counters();
     $display("FIGURE cycles %0d", cycle);
@@ -3443,8 +3819,8 @@ module frondelite_ct_tb;
     void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    hazard_case = 0;
-    void'($value$plusargs("case=%d", hazard_case));
+    case_number = 0;
+    void'($value$plusargs("case=%d", case_number));
 
     model = new();
     rng_word = new(64'(seed) * 8 + 1);
@@ -3487,6 +3863,15 @@ module frondelite_ct_tb;
     end else if (test_name == "hazards") begin
       cycle_limit = 80000;
       test_hazards();
+    end else if (test_name == "late_drops") begin
+      cycle_limit = 20000;
+      test_late_drops();
+    end else if (test_name == "mode_taken") begin
+      cycle_limit = 20000;
+      test_mode_taken();
+    end else if (test_name == "issue_count") begin
+      cycle_limit = 20000;
+      test_issue_count();
     end else begin
       fail($sformatf("no run named %s", test_name));
     end
