@@ -78,9 +78,7 @@
       "+test=hazards +seed=1",
       "+test=drop_sources +seed=1",
       "+test=id +seed=1",
-      "+test=late_drops +seed=1",
-      "+test=mode_taken +seed=1",
-      "+test=issue_count +seed=1"
+      "+test=repairs +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

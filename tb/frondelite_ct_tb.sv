@@ -3364,6 +3364,37 @@ module frondelite_ct_tb;
     $display("FIGURE cycles %0d", cycle);
   endtask
 
+  // the three repaired defects in one run, which the sign-off bench takes
+  // with its limit on the number of runs
+
+  task automatic test_repairs();
+    startup(0);
+    auto_ack = 0;
+    set_class_mode(4'h0);
+    if (case_number == 0 || case_number == 1)
+      late_backlog(0);
+    if (case_number == 0 || case_number == 2)
+      late_backlog(1);
+    if (case_number == 0 || case_number == 3)
+      late_fence();
+    drain();
+    if (case_number == 0 || case_number == 4) begin
+      count_waiting(0);
+      count_waiting(1);
+      drain();
+    end
+    if (case_number == 0 || case_number == 5) begin
+      for (int round = 0; round < 8; round++)
+        mode_flip(round % 4, round % 2 == 0, round >= 4);
+      set_class_mode(4'hF);
+      drain();
+    end
+    if (case_number < 0 || case_number > 5)
+      fail($sformatf("no repairs case %0d", case_number));
+    check_counters();
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
   // drop sources
 
   // only while no operation is outstanding, or in the issue hold, where every tag is free
@@ -3872,6 +3903,9 @@ module frondelite_ct_tb;
     end else if (test_name == "issue_count") begin
       cycle_limit = 20000;
       test_issue_count();
+    end else if (test_name == "repairs") begin
+      cycle_limit = 50000;
+      test_repairs();
     end else begin
       fail($sformatf("no run named %s", test_name));
     end
