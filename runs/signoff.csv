@@ -37,7 +37,7 @@ ack_drop_sources,wire_length_um,1.36915e+06
 frondelite_ct,bench_ack_latency_high_bank_cycles,8
 frondelite_ct,bench_ack_latency_low_bank_cycles,8
 frondelite_ct,bench_ack_rate_pct,100
-frondelite_ct,bench_cycles,7836
+frondelite_ct,bench_cycles,7896
 frondelite_ct,bench_fence_empty_latency_cycles,10
 frondelite_ct,bench_issue_latency_cycles,4
 frondelite_ct,bench_issue_rate_pct,100
@@ -56,16 +56,16 @@ frondelite_ct,bench_one_queue_random_ack_rate_pct,100
 frondelite_ct,bench_one_queue_random_issue_rate_pct,100
 frondelite_ct,bench_ring_sampling_ack_rate_pct,100
 frondelite_ct,bench_ring_sampling_issue_rate_pct,100
-frondelite_ct,cell_area_um2,18676.8
+frondelite_ct,cell_area_um2,18774.1
 frondelite_ct,core_area_um2,51183.1
 frondelite_ct,die_area_um2,53666.4
-frondelite_ct,excepted_endpoints,684
+frondelite_ct,excepted_endpoints,756
 frondelite_ct,exceptions,18
-frondelite_ct,hold_slack_ns,0.009282
+frondelite_ct,hold_slack_ns,0.009284
 frondelite_ct,max_delays_ns,11.176
 frondelite_ct,period_ns,1.176
-frondelite_ct,power_mw,57.4501
-frondelite_ct,setup_slack_ns,0.027207
-frondelite_ct,synth_cells,103414
-frondelite_ct,timed_endpoints,90282
-frondelite_ct,wire_length_um,1.36807e+06
+frondelite_ct,power_mw,58.0016
+frondelite_ct,setup_slack_ns,0.039716
+frondelite_ct,synth_cells,104808
+frondelite_ct,timed_endpoints,90658
+frondelite_ct,wire_length_um,1.40152e+06

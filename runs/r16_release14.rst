@@ -1,0 +1,119 @@
+Run r16: release 1.4's layout with the repaired acknowledgment and issue paths
+=============================================================================
+
+Release 1.4 takes three RTL repairs into one new layout: acknowledgments
+judged by their tag's state at the transfer (a stale flag from the transfer
+on), the class mode sampled at the issue port, and ``ISSUE_COUNT`` counted
+at the port (f5c81d0, 2f292da). The flow is that of layout B (run r13) but
+for the order buffers' home box.
+
+Placement
+---------
+
+The repaired netlist's first layout (f5c81d0, flow unchanged) met timing,
++29.9 ps setup at SS and +10.1 ps hold at FF, but its first global route had
+44 gcell edges over adjusted capacity (the router's summary says 47). Almost
+all of them were horizontal edges at x 136 to 148 um, y 0 to 16 um. The
+nets there are walker 0's order buffer (``u_order.cpl_data``,
+``g_entry[11].source``), whose cells had piled up against the core's south
+edge, where the rows have fewer horizontal tracks. Two changes were tried
+from the same netlist, each to the first global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - gcell edges at the first global route (router)
+     - worst setup at the global route (ps)
+   * - order buffers start in the lower half of the band (layout B's flow)
+     - 47
+     - not read
+   * - padding of the walkers' registers 4 sites instead of 3
+     - 74
+     - -19.4
+   * - order buffers start in the lower four fifths of the band
+     - 5
+     - +1.2
+
+The last one was committed (63ae3dd). Its five edges are each one track
+over, and none is on the hub's band: one at x 94.6 um y 6.3 um, one at x
+322.1 um y 25.7 um and three at x 388.7 to 391.6 um y 71.3 to 74.7 um. The
+global-route row of ``signoff/pending`` carries it as attempt 8.
+
+Whole sign-off
+--------------
+
+``make signoff`` from a clean clone of fbb7dc7, started at 03:50 UTC. An
+earlier start of 0398ec6 failed the design check (``bench/runs: 14 runs (at
+most 12)``) and was stopped; fbb7dc7 runs the three repair tests as one
+bench run. A second start at 03:43 shared its build folder with a first
+that had not been stopped, so both were stopped and the folder emptied.
+
+- ``make layout reports`` passed in 432 s and ``make check-views`` in 3 s.
+  The repair DEF has sha256
+  ``62694f0e228ba1d8a93ec5e1e705648cd0db646bd450f113a09e125cad6e16e9``,
+  the same as the trial layout of 63ae3dd: the RTL commit after it changed
+  only simulation semantics, and synthesis gave the same netlist.
+- The sign-off command passed in 5,758 s at ``-j 5``:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 1919 s
+   PASS  lvs          7 of 7 items passed, 2332 s
+   PASS  slack        36 of 36 items passed, 3056 s
+   PASS  bench        16 of 16 items passed, 4210 s
+   PASS  ir           2 of 2 items passed, 4852 s
+   PASS  drc          3 of 3 items passed, 5442 s
+   PASS  routing      5 of 5 items passed, 5521 s
+   PASS  mutants      2 of 2 items passed, 5751 s
+           note: survivor 4 (all): rtl/ct_cpl.v:46: u_cpl.g_queue[0].count[2] stuck at 0 ...
+           note: survivor 16 (all): rtl/ct_walk_release.v:26: u_walk.u_release.push_tag[17] stuck at 0 ...
+   SIGNOFF PASS frondelite_ct: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+- The own checks failed on the two listed rows alone:
+
+.. code-block:: text
+
+   FAIL fence_empty_latency_cycles     10 cycles, issue to descriptor, fenced operation to an empty queue (bound 6, fences run)
+   FAIL overflow 5 gcell edges over adjusted capacity at the first global route (3 horizontal, 2 vertical)
+   PASS clock insertion clk ss       332.7 ps at u_walk.g_walker[1].u_walker.marks[85]$_DFFE_PP_/CLK, all 21628 pins read (limit 350)
+   PASS clock skew clk ss            42.5 ps, ... all 21628 pins read (limit 80)
+   PASS issue_latency_cycles           4 cycles, issue to descriptor (bound 6, ring run)
+
+- The hand-off views were rebuilt, and ``make check-handoff`` and the
+  README picture passed (``r16_final.png``).
+- The memory in use peaked at 21.9 GB of 47.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4's earlier base (run r15b)
+     - run r16
+   * - setup slack at SS, func
+     - +15.4 ps (chase loop)
+     - +39.7 ps (``cpl_ready`` to ``u_cpl.g_queue[0].count``)
+   * - hold slack at FF
+     - +9.4 ps
+     - +9.3 ps
+   * - power at the workload
+     - 57.3 mW
+     - 58.0 mW
+   * - static IR drop, VDD and VSS
+     - 1.79% and 1.95% (run r13, layout A)
+     - 1.67% and 1.49%
+   * - cells at synthesis, in the layout
+     - 103,509 and 129,600
+     - 104,808 and 130,670
+   * - cell area, wire
+     - 18,567.9 um2, 1,370,520 um
+     - 18,774.1 um2, 1,401,520 um
+   * - first global route
+     - 17 gcell edges
+     - 5 gcell edges
+
+Not checked or not met: the drc deck ran on 113 of the die's 564 windows,
+as the command draws them; the fenced operation to an empty queue takes 10
+cycles against 6 (listed in ``signoff/pending``); the global-route target is
+not met (5 edges). The two mutant survivors are the same as before the
+repairs.
