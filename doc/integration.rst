@@ -8,12 +8,13 @@ its ports. This guide gives what the top needs to place, route, power and
 time it. The behaviour at the ports is specified in the interface
 specification, and the internal structure in the plan.
 
-The layout described here is release 1.4's base, laid out again from RTL
-that holds release 1.3's function and the ``REVISION`` field, with 36 groups
-of spare cells for later metal-only changes (Change since release 1.3). Its
-outline and pins are those of releases 1.2 and 1.3. The layout handed off is
-run r13's layout B (commit af7e0b2), and every figure of this guide is
-measured on it unless another run or release is named with the figure.
+The layout described here is release 1.4's, laid out again from RTL that
+holds release 1.3's function, the ``REVISION`` field and the repairs of the
+acknowledgment and issue paths, with 36 groups of spare cells for later
+metal-only changes (Change since release 1.3). Its outline and pins are those
+of releases 1.2 and 1.3. The layout handed off is that of run r16 (commit
+fbb7dc7), and every figure of this guide is measured on it unless another
+run or release is named with the figure.
 
 Views
 -----
@@ -134,35 +135,127 @@ gives the spread through its ``min_clock_tree_path`` and
 (``clocks.CORNER.rpt``) are taken from the routed block in func mode, midway
 between the early and late arrival at each register clock pin, without
 memories and clock gates, and count from the clock pin. The flow's own timing
-reports put the SDC's driving cell on the clock ports and so read 7 to 27 ps
+reports put the SDC's driving cell on the clock ports and so read 6 to 23 ps
 later.
-
-Run r13's clock reports at SS are set against release 1.3's in Change since
-release 1.3. Its mean insertions, its clock reports at TT and FF and the
-model's clock tree arcs were not read out into the run's record, so this
-guide gives none of them. The released views carry them, the means in the
-top's SDC of each corner and the arcs in the models.
-
-The specification bounds the insertion at 350 ps and the skew at 80 ps at
-every corner. Counted with the driving cell and over the memory clock pins
-too (``make check-targets``), the latest arrival and the largest skew of run
-r13 are these. Both figures at SS are those of ``clk``.
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
+   * - clock
+     - corner
+     - registers
+     - mean insertion (ps)
+     - earliest to latest (ps)
+     - skew (ps)
+   * - ``clk``
+     - SS
+     - 21,606
+     - 282.8
+     - 266.9 to 309.4
+     - 42.5
+   * - ``clk``
+     - TT
+     - 21,606
+     - 212.7
+     - 200.8 to 233.8
+     - 33.0
+   * - ``clk``
+     - FF
+     - 21,606
+     - 173.5
+     - 163.1 to 191.2
+     - 28.1
+   * - ``ring_clk``
+     - SS
+     - 253
+     - 117.1
+     - 107.6 to 120.5
+     - 12.9
+   * - ``ring_clk``
+     - TT
+     - 253
+     - 86.1
+     - 80.5 to 88.6
+     - 8.1
+   * - ``ring_clk``
+     - FF
+     - 253
+     - 69.0
+     - 65.2 to 71.1
+     - 5.9
+
+The model's clock tree arcs, for a rising edge at zero input slew, are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - ``min_clock_tree_path`` (ps)
+     - ``max_clock_tree_path`` (ps)
+   * - ``clk``
+     - SS
+     - 257.90
+     - 318.24
+   * - ``clk``
+     - TT
+     - 194.70
+     - 239.80
+   * - ``clk``
+     - FF
+     - 158.76
+     - 195.62
+   * - ``ring_clk``
+     - SS
+     - 105.81
+     - 125.56
+   * - ``ring_clk``
+     - TT
+     - 79.25
+     - 91.81
+   * - ``ring_clk``
+     - FF
+     - 64.22
+     - 73.35
+
+The specification bounds the insertion at 350 ps and the skew at 80 ps at
+every corner. Counted with the driving cell and over the memory clock pins
+too (``make check-targets``, which reads all 21,628 ``clk`` pins and all 253
+``ring_clk`` pins), the latest arrival and the largest skew are these. The
+largest slew at a register clock pin is 52.8 ps on ``clk`` and 40.3 ps on
+``ring_clk``, against a limit of 60 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
      - latest arrival (ps)
      - largest skew (ps)
-   * - SS
-     - 324.8
-     - 37.4
-   * - TT
-     - 244.5
-     - 31.1
-   * - FF
-     - 200.8
-     - 30.8
+   * - ``clk``
+     - SS
+     - 332.7
+     - 42.5
+   * - ``clk``
+     - TT
+     - 247.8
+     - 33.0
+   * - ``clk``
+     - FF
+     - 200.6
+     - 28.1
+   * - ``ring_clk``
+     - SS
+     - 135.2
+     - 12.9
+   * - ``ring_clk``
+     - TT
+     - 97.7
+     - 8.1
+   * - ``ring_clk``
+     - FF
+     - 77.4
+     - 5.9
 
 A top that balances to an earlier layout of the block (a placed or
 clock-tree database) can miss hold against the routed one, so the balancing
@@ -246,9 +339,9 @@ SDC. The tolerance at a port is 0.007 ps for printed figures, the error bound
 of the linear interpolation along the load axis of the table, taken from the
 curvature of its neighbouring entries, and 0.25% of the figure. The last term
 covers the derate: flat timing derates every stage of a path, where the top
-derates a model arc as one cell. On the views of run r13, of layout A and of
-layout B, every arc of the three models is within its tolerance. The arc
-nearest its tolerance was not read out.
+derates a model arc as one cell. On the views of run r16 every arc of the
+three models is within its tolerance, and the nearest to it is the late
+clock-to-output arc of ``ring_out[2]`` at FF (0.262 ps against 0.413 ps).
 
 Credit feedthrough
 ------------------
@@ -315,19 +408,20 @@ check.
 
    * - rail
      - power at the workload
+     - current at 0.7 V
      - static IR drop
    * - VDD
-     - not read out
-     - 1.79%
+     - 58.0 mW
+     - 83 mA
+     - 1.67%, 11.7 mV
    * - VSS
      - return of the same current
-     - 1.95%
+     - 83 mA
+     - 1.49%, 10.4 mV
 
-The drops are run r13's, taken on layout A, whose cells differ from the
-layout handed off in the repair stage alone. The power check passed its four
-items there, but the run was stopped before its report was written, so the
-power and the current were not read out. Release 1.2 drew 57.5 mW (82 mA at
-0.7 V) at the workload (run r10).
+The figures are those of run r16's sign-off, whose workload is the
+testbench's workload run with seed 1 in func mode. Release 1.2 drew 57.5 mW
+(82 mA) at the workload (run r10).
 
 .. list-table::
    :header-rows: 1
@@ -430,9 +524,10 @@ own straps on those layers continue the block's.
 Latencies
 ---------
 
-The latencies are measured on the routed netlist of run r13 (commit
-af7e0b2) in the testbench's ring run with seed 1 (``make check-latency``),
-with the ready inputs high and no other traffic.
+The latencies are measured on the routed netlist of run r16 (commit
+fbb7dc7) with seed 1 (``make check-latency``), with the ready inputs high
+and no other traffic. The fenced operation is measured in the testbench's
+fences run and every other path in its ring run.
 
 .. list-table::
    :header-rows: 1
@@ -456,11 +551,11 @@ with the ready inputs high and no other traffic.
    * - fenced operation to an empty queue, issue to descriptor
      - T+10
      - T+6
-     - not measured, since the ring run has no fence
+     - T+10, a listed miss
    * - credit feedthrough
      - T+3
      - exactly T+3
-     - T+3, no miss in 41,782 cycles
+     - T+3, no miss in 42,020 cycles
 
 Estimates and what was not run
 ------------------------------
@@ -472,10 +567,9 @@ Estimates and what was not run
   served a top run.
 * The abstract has no antenna figures, since the kit has no antenna rules.
 * No timing model is written for shift mode.
-* The latencies were measured with one seed of the ring run.
-* Run r13's power, its mean clock insertions, its clock reports at TT and FF,
-  its model clock tree arcs and the hand-off check's nearest arc were not
-  read out (Clocks, Port budgets, Power).
+* The latencies were measured with one seed of the ring and fences runs.
+* The sign-off's DRC deck ran on 113 of the die's 564 windows in run r16,
+  and the other windows were not checked.
 
 Change since release 1.1
 ------------------------
@@ -535,12 +629,18 @@ Change since release 1.3
 Release 1.4 is a new base layout from the same outline, pins and
 constraints. Its RTL holds release 1.3's ``ACK_DROP_SOURCES`` and
 ``CTRL.DROP_CLEAR``, which release 1.3 added by an ECO, and ``ID`` gains the
-``REVISION`` field (interface specification, Register ring). The layout adds
-36 groups of spare cells for metal-only changes (Plan, Release 1.4), and the
-power grid's via stacks from the M6 to the M3 straps have two rows of cuts
-instead of five. Every cell is placed and routed afresh, so the timing model
-changes on every port, and a top takes the views of this release for its
-sign-off.
+``REVISION`` field (interface specification, Register ring). The RTL also
+repairs three defects of the acknowledgment and issue paths. Every
+acknowledgment is judged by the state of its tag at its transfer, through a
+stale flag that it carries while it waits. The class mode is sampled when
+the word is taken at the issue port, and ``ISSUE_COUNT`` counts transfers at
+the port (interface specification, Normal operation, Where requests meet
+and Register ring). The layout adds 36 groups of spare cells for metal-only
+changes (Plan, Release 1.4), the walkers' order buffers start in the lower
+four fifths of the logic band instead of the lower half, and the power
+grid's via stacks from the M6 to the M3 straps have two rows of cuts instead
+of five. Every cell is placed and routed afresh, so the timing model changes
+on every port, and a top takes the views of this release for its sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -554,6 +654,15 @@ sign-off.
    * - registers and ``CTRL``
      - ``ACK_DROP_SOURCES`` at 0x28 and ``DROP_CLEAR`` by ECO
      - the same, from the RTL
+   * - acknowledgment outcome
+     - taken from the tag's state when the acknowledgment reaches the head of its bank's queue, so an acknowledgment that waited behind a completion backlog could complete the operation that later got its tag
+     - taken from the tag's state at the acknowledgment's transfer
+   * - class mode of an operation
+     - the ``CLASS_MODE`` bit as the word leaves the issue buffer, so a write could reach a waiting word
+     - the ``CLASS_MODE`` bit at the edge at which the word is taken at ``issue``
+   * - ``ISSUE_COUNT``
+     - words leaving the issue buffer
+     - transfers at ``issue``
    * - abstract and pin table
      - 396 pins
      - unchanged: the floorplan draws release 1.2's pin shapes from the pin table, the 396 pins of the two abstracts are equal and ``make pin-table`` writes the same tables
@@ -561,31 +670,40 @@ sign-off.
      - none
      - 550 cells in 36 groups (80 ``SDFHx1`` flops, 74 on ``clk`` and 6 on ``ring_clk``, off the scan chains), inputs tied, outputs open
    * - scan chains
-     - 16 chains, 1,429 to 1,450 ``clk`` flops each, 241 on chain 15
-     - 16 chains, 1,431 or 1,432 ``clk`` flops each, 241 on chain 15 (scan report)
-   * - ``clk`` latest arrival and skew at SS, in the model
-     - 307.7 and 57.0 ps
-     - 303.7 and 37.4 ps
-   * - ``ring_clk`` latest arrival and skew at SS, in the model
-     - 120.6 and 15.8 ps
-     - 134.0 and 3.1 ps
+     - 16 chains, 1,429 to 1,450 ``clk`` flops each, 241 on chain 15; chains 0, 2, 4, 6, 10, 12 and 15 invert
+     - 16 chains, 1,435 ``clk`` flops each on chains 0 to 13 and 1,436 on chain 14, 241 on chain 15; every chain but chain 14 inverts
+   * - ``clk`` registers, latest arrival and skew at SS, in the views' clock report
+     - 21,476, 307.7 and 57.0 ps
+     - 21,606 (74 of them spare flops), 309.4 and 42.5 ps
+   * - ``ring_clk`` registers, latest arrival and skew at SS, in the views' clock report
+     - 247, 120.6 and 15.8 ps
+     - 253 (6 of them spare flops), 120.5 and 12.9 ps
    * - timing model, clock to output at SS
      - as released
-     - 812 arcs, the largest change -111.2 ps (``credit_out[13]``)
+     - 812 arcs, the largest change -134.0 ps (``credit_out[10]``)
    * - timing model, setup and hold at SS
      - as released
-     - 300 and 296 arcs, the largest changes +90.7 and -71.9 ps (``credit_in[15]``)
-   * - timing model, ``ring_clk`` minimum period at SS
-     - 974.0 ps
-     - 844.9 ps
+     - 300 and 296 arcs, the largest changes +208.7 ps (``issue_data[10]``) and +57.4 ps (``credit_in[35]``)
+   * - timing model, ``clk`` and ``ring_clk`` minimum period at SS
+     - 1,151.1 and 974.0 ps
+     - 1,117.2 and 805.9 ps
    * - timing model, scan ports at SS
      - as released
-     - 64 arcs, the largest change +233.1 ps (``scan_out[11]``), shift mode only
+     - 64 arcs, the largest change +143.3 ps (``scan_out[11]``), shift mode only
 
-The figures of this table come from the views of run r13 set against those
-of run r11 (``flow/model_changes.py`` on the two models of each corner, and
-the clock reports of the views). At TT and FF the largest changes are
-smaller (clock to output -69.8 and -49.0 ps, setup -60.7 and -44.2 ps).
+The figures of this table come from the views of run r16 (commit fbb7dc7)
+set against those of release 1.3, rebuilt at the release 1.3 tag with
+``make layout``, ``make eco`` and ``make eco-views``, whose ``repair.def``
+and ``eco.def`` are byte for byte those of runs r10 and r11. The models were
+compared with ``flow/model_changes.py`` for each corner, the clocks with the
+clock reports of the views, the scan chains with the scan reports of the two
+layouts, the spare cells with run r16's spare report, and the pins with the
+two abstracts and the tables that ``make pin-table`` writes from them. At
+TT and FF the largest changes are smaller (clock to output -88.9 and
+-64.1 ps, setup +146.2 and +121.5 ps, hold +29.6 and +22.7 ps). The large
+setup change is on the class bits ``issue_data[10:9]``, which now select
+the class's ``CLASS_MODE`` bit ahead of the input register. The arcs stay
+within the port budgets, which the sign-off's timing of run r16 meets.
 
 Change since release 1.2
 ------------------------
@@ -680,19 +798,23 @@ These weaknesses remain, each listed where it is measured:
 * The design review of release 1.3's ECO came after the first version of its
   RTL patch, not before it; no finding changed the RTL (Design review, Drop
   sources ECO). Release 1.4's review came before its RTL and flow changes.
-* The first global route leaves 17 gcell edges one track over, which
-  ``signoff/pending`` keeps open; detailed routing ends with no violation
-  (run r13). The hub's band demand moves the count from one placement to the
-  next (0 to 18 over the placements of attempt 7).
-* The chase loop has +15.4 ps of setup slack at SS in the sign-off's timing
-  of run r13 (release 1.2: +27.2), from bank 0's link macro to a forwarding
-  register of bank 3; with the repair's former margin it missed by 1.5 ps.
-* The static drop on VSS (Power) is higher than release 1.2's 1.47%, within
-  the 3% limit. The via stacks from the M6 to the M3 straps have two rows of
-  cuts since attempt 7.
+* The first global route leaves 5 gcell edges one track over, and 5 remain
+  after the repairs, none on the hub's band (run r16, attempt 8).
+  ``signoff/pending`` keeps the row open, and detailed routing ends with no
+  violation. The count moves from one placement to the next (0 to 18 over
+  the placements of attempt 7, 17 on release 1.4's earlier base).
+* The worst setup path at SS in the sign-off's timing of run r16 has
+  +39.7 ps, from ``cpl_ready`` to the count of completion queue 0. The chase
+  loop, the worst path of the earlier bases (release 1.2: +27.2 ps, release
+  1.4's earlier base: +15.4 ps), has +94.2 ps, from bank 6's link macro to a
+  forwarding register of bank 5.
+* The static drop on VSS (Power) is slightly above release 1.2's 1.47%,
+  within the 3% limit. The via stacks from the M6 to the M3 straps have two
+  rows of cuts since attempt 7.
 * The spare cells are off the scan chains, so their 3,340 fault sites (0.30%
-  of the cell pin faults in run r13) are not tested, and a metal-only change with them is
-  limited to a few register bits and some dozens of gates in one place (Plan,
-  Release 1.4, What the spares serve).
-* Release 1.4 has no whole sign-off run and no release run yet (README,
-  Status).
+  of the 1,108,890 cell pin faults in run r16) are not tested, and a
+  metal-only change with them is limited to a few register bits and some
+  dozens of gates in one place (Plan, Release 1.4, What the spares serve).
+* Release 1.4's whole sign-off (run r16) ended SIGNOFF PASS, but the release
+  is not tagged while the fence row of ``signoff/pending`` has no attempt
+  behind it (README, Releases).
