@@ -149,6 +149,15 @@ routed database of ``make layout``; the release 1.3 tag keeps it.
      - 17 at the first global route (r15b); repair DEF equal to layout B's (r13)
      - 0
      - 18,568
+   * - ``r16_release14``
+     - f5c81d0 (first layout), 63ae3dd (order buffers raised), fbb7dc7 (whole sign-off)
+     - whole ``make signoff`` from a clean checkout, SIGNOFF PASS; own checks fail on the two listed rows
+     - +39.7 (sign-off, SS)
+     - 0
+     - +9.3 (sign-off, FF)
+     - 5 at the first global route, 5 after the repairs (44 on the first layout)
+     - 0
+     - 18,774
 
 Releases and tags
 -----------------
@@ -183,9 +192,9 @@ missed.
      - ``global_route_overflow`` (six, r04, r08 and r10)
      - ``v1.3`` at 46313c3
    * - 1.4
-     - none yet: the whole sign-off did not finish (r14, r15)
-     - ``global_route_overflow`` (seven, r04, r08, r10 and r13)
-     - none: no whole sign-off and no release run
+     - r16's release run from a clean checkout of b2f2fce (``r16_release14``)
+     - ``global_route_overflow`` (eight, r04, r08, r10, r13 and r16) and ``fence_empty_latency`` (none)
+     - none: the fence row has no attempt
 
 ``signoff.csv`` holds the figures of the recorded whole run; the sign-off
 command writes it (``signoff run ... --record``), and it is committed as
