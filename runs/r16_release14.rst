@@ -117,3 +117,57 @@ as the command draws them; the fenced operation to an empty queue takes 10
 cycles against 6 (listed in ``signoff/pending``); the global-route target is
 not met (5 edges). The two mutant survivors are the same as before the
 repairs.
+
+Bad inputs on this layout
+-------------------------
+
+``make -k check-targets-bad check-revision-bad check-latency-bad`` on the
+run's build: every case failed as it must, among them
+
+.. code-block:: text
+
+   FAIL clock insertion clk ss       no figure, 0 of 21628 pins read (limit 350)
+   FAIL clock insertion clk tt       521.3 ps at g_bank[6].u_bank.u_link_port.buffer_fill[0]$_DFF_P_/CLK, all 21628 pins read (limit 350)
+   FAIL clock skew clk ss            342.9 ps, from u_cpl.g_queue[1].upper[12][5]$_DFFE_PP_/CLK to ...
+   FAIL bit 0  u_ring.u_registers.g_revision[0].u_revision._1_ drives _023068_ with 2 loads on 2 cells, expected one gate
+   FAIL fence_empty_latency_cycles     figure missing, issue to descriptor, fenced operation to an empty queue (bound 6, fences run)
+
+The slew item's unread-pin path has no bad case of its own.
+
+CI
+--
+
+``.ci/run`` on a clean clone of fbb7dc7 with an empty ``HOME`` passed, 8 of
+8 steps, in 2,642 s, over its aim of 20 minutes.
+
+Release run
+-----------
+
+First release run: a clean clone of b2f2fce (this record's first commit,
+with the run's ``signoff.csv``), ``make needs``, ``make layout reports`` and
+``make check-views`` (399 s), then ``signoff run signoff/frondelite_ct.toml
+--release -j 5``, started at 05:44 UTC. The repair DEF is the same as the
+whole sign-off's (sha256 62694f0e...6e9). It did not end: its machine was
+shut down after 4,268 s, and its log went with it. The checks that had
+ended had all passed, as the log printed them, in seconds from its start:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 44 s
+   PASS  structure    7 of 7 items passed, 82 s
+   PASS  design       14 of 14 items passed, 135 s
+   PASS  equiv        6 of 6 items passed, 838 s
+   PASS  crossings    8 of 8 items passed, 935 s
+   PASS  lvs          7 of 7 items passed, 1003 s
+   PASS  grid         7 of 7 items passed, 1457 s
+   PASS  coverage     3 of 3 items passed, 2473 s
+   PASS  placement    4 of 4 items passed, 2817 s
+   PASS  bench        16 of 16 items passed, 2946 s
+
+and after it parasitics, slack (36 of 36), corners, rtl, power (4,114 s)
+and gatesim (24 of 24, 4,268 s), whose lines were read from the log while
+it ran but not copied before the machine was lost. A run that has not
+ended is no verdict.
+
+RELEASE_END
