@@ -3,12 +3,35 @@ ECO
 
 Release 1.3 added ``ACK_DROP_SOURCES`` and ``CTRL.DROP_CLEAR`` as a
 functional ECO on release 1.2's routed database. From release 1.4 on, the
-RTL holds that function, so the ECO's patch and its cone copy have nothing
-left to apply here, and the ECO, its sign-off configuration
-(``signoff/ack_drop_sources.toml``) and its own checks are kept at the tag
-``v1.3``.
+RTL holds that function, so the layout of release 1.4 needs no ECO, and
+nothing in this folder is part of the build, ``make ci`` or ``make
+signoff``.
 
-To rebuild release 1.3 and sign it off:
+``ack_drop_sources/`` keeps the ECO's files as they stood at the tag
+``v1.3`` (commit 46313c3), where they run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - what it is
+   * - ``change.patch``
+     - the RTL, reference model and testbench change, applied to a copy of
+       the sources
+   * - ``eco.mk``, ``layout.mk``
+     - the make rules of the patched copy, its synthesis, tests and mutants,
+       and of the ECO stage on the routed database
+   * - ``cones.py``, ``eco.tcl``
+     - the copy of the new registers' fan-in cones and the ECO stage
+   * - ``mutants.py``
+     - the hand-written mutants of the new lines
+   * - ``design.json``
+     - the ECO's design description for the sign-off command
+   * - ``ack_drop_sources.toml``
+     - the ECO's sign-off configuration, at ``v1.3`` in ``signoff/``
+
+The paths inside them are those of ``v1.3``. To rebuild release 1.3 and
+sign it off:
 
 .. code-block:: sh
 
