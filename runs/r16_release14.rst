@@ -170,4 +170,25 @@ and gatesim (24 of 24, 4,268 s), whose lines were read from the log while
 it ran but not copied before the machine was lost. A run that has not
 ended is no verdict.
 
+Second release run: a clean clone of 0f48384 in a folder outside the
+project's workspace, ``make needs``, ``make layout reports`` and
+``make check-views`` (451 s; the repair DEF again sha256 62694f0e...6e9),
+then ``signoff run signoff/frondelite_ct.toml --release -j 5`` from 07:22 to
+08:45 UTC (4,976 s). It ended SIGNOFF PASS with the figures of the whole
+sign-off (setup +39.7 ps SS, hold +9.3 ps FF, 58.0 mW, IR drop 1.67%), but
+its ``lock`` check was not applicable, since that folder has no locked
+limits beside it:
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  bench        16 of 16 items passed, 3616 s
+   PASS  mutants      2 of 2 items passed, 4971 s
+   PASS  record       37 of 37 items passed, 0 s
+   SIGNOFF PASS frondelite_ct: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+A release run that compares no lock is not taken as the release run, and a
+third was started from a clean clone of the same commit beside the working
+checkout.
+
 RELEASE_END
