@@ -177,11 +177,10 @@ then ``signoff run signoff/frondelite_ct.toml --release -j 5`` from 07:22 to
 08:45 UTC (4,976 s). It ended SIGNOFF PASS with the figures of the whole
 sign-off (setup +39.7 ps SS, hold +9.3 ps FF, 58.0 mW, IR drop 1.67%), but
 its ``lock`` check was not applicable, since that folder has no locked
-limits beside it:
+limits beside it (its line says that nothing was compared):
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  bench        16 of 16 items passed, 3616 s
    PASS  mutants      2 of 2 items passed, 4971 s
    PASS  record       37 of 37 items passed, 0 s
