@@ -815,6 +815,6 @@ These weaknesses remain, each listed where it is measured:
   of the 1,108,890 cell pin faults in run r16) are not tested, and a
   metal-only change with them is limited to a few register bits and some
   dozens of gates in one place (Plan, Release 1.4, What the spares serve).
-* Release 1.4's whole sign-off (run r16) ended SIGNOFF PASS, but the release
-  is not tagged while the fence row of ``signoff/pending`` has no attempt
-  behind it (README, Releases).
+* Release 1.4's whole sign-off (run r16) and its release run ended SIGNOFF
+  PASS, but the release is not tagged while the fence row of
+  ``signoff/pending`` has no attempt behind it (README, Releases).

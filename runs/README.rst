@@ -192,7 +192,7 @@ missed.
      - ``global_route_overflow`` (six, r04, r08 and r10)
      - ``v1.3`` at 46313c3
    * - 1.4
-     - r16's release run from a clean checkout of b2f2fce (``r16_release14``)
+     - r16's third release run, a clean checkout of 0f48384: SIGNOFF PASS, 29 checks, record 37 of 37 (``r16_release14``; the first ended with its machine, the second compared no lock)
      - ``global_route_overflow`` (eight, r04, r08, r10, r13 and r16) and ``fence_empty_latency`` (none)
      - none: the fence row has no attempt
 

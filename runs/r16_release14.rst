@@ -190,4 +190,55 @@ A release run that compares no lock is not taken as the release run, and a
 third was started from a clean clone of the same commit beside the working
 checkout.
 
-RELEASE_END
+Third release run, the release run of release 1.4: a clean clone of 0f48384
+beside the working checkout, ``make needs``, ``make layout reports`` and
+``make check-views`` (327 s; the repair DEF again sha256 62694f0e...6e9),
+then ``signoff run signoff/frondelite_ct.toml --release -j 8`` from 08:58
+to 10:06 UTC (4,050 s). It ended SIGNOFF PASS, the lock compared, with the
+figures of the whole sign-off (setup +39.7 ps SS, hold +9.3 ps FF, 58.0 mW,
+IR drop 1.67%, 130,670 cells, fenced latency 10 cycles). Its lines, in
+seconds from its start:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 39 s
+   PASS  structure    7 of 7 items passed, 74 s
+   PASS  design       14 of 14 items passed, 133 s
+   PASS  crossings    8 of 8 items passed, 171 s
+   PASS  equiv        6 of 6 items passed, 666 s
+   PASS  placement    4 of 4 items passed, 679 s
+   PASS  coverage     3 of 3 items passed, 799 s
+   PASS  rtl          6 of 6 items passed, 1511 s
+   PASS  lvs          7 of 7 items passed, 1930 s
+   PASS  bench        16 of 16 items passed, 1981 s
+   PASS  power        4 of 4 items passed, 2342 s
+   PASS  grid         7 of 7 items passed, 2401 s
+   PASS  gatesim      24 of 24 items passed, 2468 s
+   PASS  electrical   13 of 13 items passed, 2713 s
+   PASS  parasitics   3 of 3 items passed, 2715 s
+   PASS  slack        36 of 36 items passed, 2720 s
+   PASS  corners      11 of 11 items passed, 2720 s
+   PASS  macros       19 of 19 items passed, 2723 s
+   PASS  drc          3 of 3 items passed, 2754 s
+   PASS  ir           2 of 2 items passed, 2826 s
+   PASS  mutants      2 of 2 items passed, 3033 s
+   PASS  exceptions   3 of 3 items passed, 3715 s
+   PASS  clocks       16 of 16 items passed, 3715 s
+   PASS  constrained  19 of 19 items passed, 3715 s
+   PASS  sdc          21 of 21 items passed, 3716 s
+   PASS  routing      5 of 5 items passed, 4044 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       37 of 37 items passed, 0 s
+   SIGNOFF PASS frondelite_ct: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.4 is still not tagged: the tag rule asks three well-founded
+attempts of every row left in ``signoff/pending``, and the row
+``fence_empty_latency`` has none.
+
+CI on the same commit
+---------------------
+
+``.ci/run`` on a clean clone of 0f48384 with an empty ``HOME``, beside the
+second release run and at lower priority: 8 passed, 0 failed, in 2,391 s,
+over its aim of 20 minutes.
