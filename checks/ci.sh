@@ -23,7 +23,7 @@ step() {
 }
 
 # The function checks are the longest step, so they run in the background
-# beside the flow and report at the end.
+# beside the flow, on eight cores of their own, and report at the end.
 finish() {
   wait "$1"
   status=$?
@@ -32,7 +32,7 @@ finish() {
 }
 
 mkdir -p build/ci
-signoff run signoff/frondelite_ct.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function \
+signoff run signoff/frondelite_ct.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function \
   > build/ci/function.log 2>&1 &
 function_run=$!
 step mutants make hand-mutants hand-mutants-bad bench-id-bad
