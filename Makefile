@@ -312,7 +312,7 @@ check-targets-bad: $(CHECK_DB)
 	@mkdir -p $(CASES_DIR)
 	CHECK_DB=$(CHECK_DB) CASE_DB=$(CASES_DIR)/slvt.odb $(LAYOUT) tests/cases/checks/slvt_cells.tcl > $(CASES_DIR)/slvt.log 2>&1
 	@$(call expect_fail,CHECK_DB=$(CASES_DIR)/slvt.odb $(LAYOUT) checks/targets.tcl,$(CASES_DIR)/targets.log,check-targets,SLVT)
-	@for fault in unread inverted late early; do \
+	@for fault in unread inverted late early unclocked; do \
 	  CHECK_DB=$(CHECK_DB) CASE_DB=$(CASES_DIR)/clock_$$fault.odb CLOCK_FAULT=$$fault $(LAYOUT) \
 	    tests/cases/checks/clock_faults.tcl > $(CASES_DIR)/clock_$$fault.log 2>&1 || { tail -20 $(CASES_DIR)/clock_$$fault.log; exit 1; }; \
 	  grep '^clock_faults: ' $(CASES_DIR)/clock_$$fault.log; \
@@ -321,6 +321,7 @@ check-targets-bad: $(CHECK_DB)
 	@$(call expect_fail,CHECK_DB=$(CASES_DIR)/clock_inverted.odb $(LAYOUT) checks/targets.tcl,$(CASES_DIR)/targets_inverted.log,check-targets (no clock pin read),clock (insertion|skew) clk [a-z]+ +no figure. 0 of [0-9]+ pins read)
 	@$(call expect_fail,CHECK_DB=$(CASES_DIR)/clock_late.odb $(LAYOUT) checks/targets.tcl,$(CASES_DIR)/targets_late.log,check-targets (late clock root),clock insertion clk (tt|ff) +[0-9])
 	@$(call expect_fail,CHECK_DB=$(CASES_DIR)/clock_early.odb $(LAYOUT) checks/targets.tcl,$(CASES_DIR)/targets_early.log,check-targets (early clock pin),clock skew clk)
+	@$(call expect_fail,CHECK_DB=$(CASES_DIR)/clock_unclocked.odb $(LAYOUT) checks/targets.tcl,$(CASES_DIR)/targets_unclocked.log,check-targets (clock pin without a clock),clock on every clock pin +1 of)
 
 # latency of the netlist in the testbench's ring and fences runs
 check-latency: $(CHECKS_DIR)/netlist.f

@@ -93,15 +93,29 @@ if {[file exists $spef]} {
 foreach clock {clk ring_clk} {
   set pins($clock) {}
 }
+# A register or macro clock pin that no clock reaches would be left out of
+# every figure below, so it fails an item of its own.
+set clocked 0
+set unclocked {}
 foreach pin [all_registers -clock_pins] {
   set cell [[get_property $pin instance] cell]
   if {[string match ICG* [get_name $cell]]} {
     continue
   }
-  foreach clock [get_property $pin clocks] {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 0} {
+    lappend unclocked [get_full_name $pin]
+    continue
+  }
+  incr clocked
+  foreach clock $clocks {
     lappend pins([get_name $clock]) $pin
   }
 }
+set registers [expr {$clocked + [llength $unclocked]}]
+item [expr {$clocked > 0 && [llength $unclocked] == 0}] "clock on every clock pin" \
+  "[llength $unclocked] of $registers register and macro clock pins without a clock"
+list_unread "clock" $unclocked
 
 # insertion and skew of the rising edge, midway between early and late arrival
 # A pin whose arrival does not parse fails both items of its clock and corner,

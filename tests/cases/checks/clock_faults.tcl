@@ -1,5 +1,5 @@
 # One fault in the clk tree of CHECK_DB, written as CASE_DB: CLOCK_FAULT is
-# unread, inverted, late or early.
+# unread, inverted, late, early or unclocked.
 source flow/settings.tcl
 
 read_db $::env(CHECK_DB)
@@ -112,6 +112,14 @@ switch $fault {
     $clock_pin connect $root
     $flop setLocation [[$port getBBox] xMin] [[$port getBBox] yMin]
     puts "clock_faults: [$flop getName]/CLK on the clk port net, beside the port"
+  }
+  unclocked {
+    # one flop's clock pin on a net that nothing drives, so no clock reaches it
+    set net [odb::dbNet_create $block clock_fault_floating]
+    loosen $flop $leaf
+    $clock_pin disconnect
+    $clock_pin connect $net
+    puts "clock_faults: [$flop getName]/CLK on clock_fault_floating, which nothing drives"
   }
   default {
     puts "clock_faults: no fault named $fault"
