@@ -134,6 +134,21 @@ run's build: every case failed as it must, among them
 
 The slew item's unread-pin path has no bad case of its own.
 
+Later, on a rebuild of this layout in the working checkout (repair DEF
+sha256 62694f0e...6e9), the clock items also count the register and macro
+clock pins that no clock reaches (e1711ec). ``make check-targets`` passes
+with ``0 of 21881 register and macro clock pins without a clock``, and the
+new bad case, one flop's clock pin on an undriven net, fails as it must:
+
+.. code-block:: text
+
+   FAIL clock on every clock pin     1 of 21881 register and macro clock pins without a clock
+
+The check as it stood before said ``all 21627 pins read`` on that database,
+leaving the flop out of every count; it failed there only on the slow
+corner's insertion (351.3 ps), which the placement estimates of a case
+database put near the limit.
+
 CI
 --
 
