@@ -257,3 +257,9 @@ CI on the same commit
 ``.ci/run`` on a clean clone of 0f48384 with an empty ``HOME``, beside the
 second release run and at lower priority: 8 passed, 0 failed, in 2,391 s,
 over its aim of 20 minutes.
+
+With the sign-off bench of CI's function step on eight cores instead of four
+(51d5803), ``.ci/run`` on a clean clone of 51d5803 with an empty ``HOME``,
+alone on the machine's 15 cores: 8 passed, 0 failed, in 1,528 s, still over
+its aim. The function step took 1,125 s (bench 687 s, mutants to 1,526 s
+from the step's start, beside the other steps).
