@@ -781,6 +781,15 @@ These weaknesses remain, each listed where it is measured:
   completion room and can hold its bank's ack credits behind a completion
   backlog (Plan, Completion). Neither case is among the rates the
   specification asks for.
+* An acknowledgment is counted as a drop a few ``clk`` cycles after its
+  transfer, less than one ``ring_clk`` cycle, unless it waits behind
+  acknowledgments whose relaxed completions cannot leave while ``cpl_ready``
+  is low; it is then counted once those completions find room, at the latest
+  a few ``clk`` cycles after they have left on ``cpl_data``. Until then
+  ``ACK_DROPS`` and ``ACK_DROP_SOURCES`` do not show it, and it can set its
+  bit after a ``CTRL.DROP_CLEAR`` written after its transfer (interface
+  specification, Register ring, Drop sources). The drop itself follows the
+  tag's state at the transfer.
 * The walk unit test fails one unreached coverage point (Unit tests, Listed
   miss).
 * The descriptor of a fenced operation to an empty queue leaves at T+10,
@@ -793,8 +802,9 @@ These weaknesses remain, each listed where it is measured:
   0x4354_0014.
 * The ``drop_sources`` testbench run places the core's take of a ``CTRL``
   write from the rise of ``issue_ready`` and counts a drop 3 or 5 ``clk``
-  edges after its acknowledgment, as the RTL gives them with the block idle;
-  a change of that pipeline needs those numbers changed with it.
+  edges after its acknowledgment, as the RTL gives them with the block idle
+  and no completion backlog; a change of that pipeline needs those numbers
+  changed with it.
 * The design review of release 1.3's ECO came after the first version of its
   RTL patch, not before it; no finding changed the RTL (Design review, Drop
   sources ECO). Release 1.4's review came before its RTL and flow changes.

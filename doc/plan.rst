@@ -229,9 +229,18 @@ because its descriptor has not left.
 Acknowledgment
 ~~~~~~~~~~~~~~
 
-The ack unit drops an acknowledgment whose bank is ``BANKS`` or more. It sends
-the others on the ack bus only while the bank has a credit (six a bank);
-``ack_ready`` falls when the skid buffer fills behind a bank without credit.
+The ack unit drops an acknowledgment whose bank is ``BANKS`` or more when it
+is the oldest word in the input register and skid buffer. It sends the others
+on the ack bus only while the bank has a credit (six a bank); ``ack_ready``
+falls when the skid buffer fills behind a bank without credit.
+
+A drop is counted where it is found: as the oldest word in the ack unit, or in
+the check at the head of its bank's ack queue (below). With no wait that is a
+few cycles after the transfer. An acknowledgment behind one whose bank has no
+credit, or behind acknowledgments of its own bank whose relaxed reports wait
+for order room (Completion), waits with them, so its drop is counted only when
+they move on; while ``cpl_ready`` is low that wait has no bound (interface
+specification, Register ring, Drop sources).
 
 The outcome of every acknowledgment follows the state of its tag at the
 acknowledgment's transfer, wherever it waits after that. Each acknowledgment
@@ -393,7 +402,8 @@ completion backlog of a strict class while ``cpl_data`` carries one word a
 cycle. A relaxed report waits for order room. While it waits it holds its
 bank's report slots, and behind them the bank's ack credits, so a backlog
 that fills the order buffer while relaxed reports arrive can still lower
-``ack_ready``.
+``ack_ready``. The acknowledgments behind it wait too, drops among them, and
+their drops are counted only when the report has found room (Acknowledgment).
 
 Queue depth read
 ~~~~~~~~~~~~~~~~
