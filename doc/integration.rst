@@ -785,7 +785,9 @@ These weaknesses remain, each listed where it is measured:
   transfer, less than one ``ring_clk`` cycle, unless it waits behind
   acknowledgments whose relaxed completions cannot leave while ``cpl_ready``
   is low; it is then counted once those completions find room, at the latest
-  a few ``clk`` cycles after they have left on ``cpl_data``. Until then
+  a few ``clk`` cycles after they have left on ``cpl_data``; with
+  ``cpl_ready`` high, completions that come faster than ``cpl_data`` carries
+  them can make the same wait until their backlog has drained. Until then
   ``ACK_DROPS`` and ``ACK_DROP_SOURCES`` do not show it, and it can set its
   bit after a ``CTRL.DROP_CLEAR`` written after its transfer (interface
   specification, Register ring, Drop sources). The drop itself follows the

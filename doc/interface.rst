@@ -476,9 +476,10 @@ acknowledgments whose relaxed completions cannot leave while ``cpl_ready`` is
 low; it is then counted once those completions find room, at the latest a few
 ``clk`` cycles after they have left on ``cpl_data``. With ``cpl_ready`` high
 the same wait can follow completions that come faster than ``cpl_data``
-carries them, one a cycle, until their backlog has drained. The drop is the
-one that the tag's state at the transfer asks for; only the time of its count
-moves, and until then ``ACK_DROPS`` and ``ACK_DROP_SOURCES`` do not show it.
+carries them, one a cycle, until their backlog has drained. The wait sets when
+the drop is counted, not whether: the drop is the one that the tag's state at
+the transfer asks for, and until it is counted ``ACK_DROPS`` and
+``ACK_DROP_SOURCES`` do not show it.
 
 Seen from the ports, the drop of an acknowledgment transferred before the last
 byte of the clear's frame is cleared, the drop of one transferred more than 16
