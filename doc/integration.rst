@@ -784,14 +784,14 @@ These weaknesses remain, each listed where it is measured:
 * An acknowledgment is counted as a drop a few ``clk`` cycles after its
   transfer, less than one ``ring_clk`` cycle, unless it waits behind
   acknowledgments whose relaxed completions cannot leave while ``cpl_ready``
-  is low; it is then counted once those completions find room, at the latest
-  a few ``clk`` cycles after they have left on ``cpl_data``; with
-  ``cpl_ready`` high, completions that come faster than ``cpl_data`` carries
-  them can make the same wait until their backlog has drained. Until then
-  ``ACK_DROPS`` and ``ACK_DROP_SOURCES`` do not show it, and it can set its
-  bit after a ``CTRL.DROP_CLEAR`` written after its transfer (interface
-  specification, Register ring, Drop sources). The drop itself follows the
-  tag's state at the transfer.
+  is low. It is then counted once those completions find room, at the latest a
+  few ``clk`` cycles after they have left on ``cpl_data``. With ``cpl_ready``
+  high, completions that come faster than ``cpl_data`` carries them can cause
+  the same wait until their backlog has drained. Until then ``ACK_DROPS`` and
+  ``ACK_DROP_SOURCES`` do not show it, and it can set its bit after a
+  ``CTRL.DROP_CLEAR`` written after its transfer (interface specification,
+  Register ring, Drop sources). The drop itself follows the tag's state at the
+  transfer.
 * The walk unit test fails one unreached coverage point (Unit tests, Listed
   miss).
 * The descriptor of a fenced operation to an empty queue leaves at T+10,

@@ -473,13 +473,13 @@ The cycle in which the core takes a ``CTRL`` write cannot be seen at the
 ports. An acknowledgment is counted as a drop a few ``clk`` cycles after its
 transfer, less than one ``ring_clk`` cycle, unless it waits behind
 acknowledgments whose relaxed completions cannot leave while ``cpl_ready`` is
-low; it is then counted once those completions find room, at the latest a few
-``clk`` cycles after they have left on ``cpl_data``. With ``cpl_ready`` high
-the same wait can follow completions that come faster than ``cpl_data``
-carries them, one a cycle, until their backlog has drained. The wait sets when
-the drop is counted, not whether: the drop is the one that the tag's state at
-the transfer asks for, and until it is counted ``ACK_DROPS`` and
-``ACK_DROP_SOURCES`` do not show it.
+low. It is then counted once those completions find room, at the latest a few
+``clk`` cycles after they have left on ``cpl_data``. With ``cpl_ready`` high,
+completions that come faster than ``cpl_data`` carries them, one a cycle, can
+cause the same wait until their backlog has drained. The wait changes only the
+time of the count. The drop is the one that the tag's state at the transfer
+asks for, and ``ACK_DROPS`` and ``ACK_DROP_SOURCES`` show it once it is
+counted.
 
 Seen from the ports, the drop of an acknowledgment transferred before the last
 byte of the clear's frame is cleared, the drop of one transferred more than 16
@@ -488,8 +488,8 @@ between may do either. A drop that waits as above is counted when its wait
 ends, so it can set its bit after a clear written after its transfer. A clear
 written together with ``RESUME`` after a core reset therefore removes every
 bit set by the hold's drops, except those of acknowledgments that arrive while
-the write is on its way; during the hold no operation is outstanding, so no
-drop of the hold waits behind a completion.
+the write is on its way. No operation is outstanding during the hold, so none
+of the hold's drops waits behind a completion.
 
 Queue depth
 ~~~~~~~~~~~

@@ -239,7 +239,7 @@ the check at the head of its bank's ack queue (below). With no wait that is a
 few cycles after the transfer. An acknowledgment behind one whose bank has no
 credit, or behind acknowledgments of its own bank whose relaxed reports wait
 for order room (Completion), waits with them, so its drop is counted only when
-they move on; while ``cpl_ready`` is low that wait has no bound (interface
+they move on. While ``cpl_ready`` is low that wait has no bound (interface
 specification, Register ring, Drop sources).
 
 The outcome of every acknowledgment follows the state of its tag at the
